@@ -284,3 +284,52 @@ Clocks
 handshakes with two-flop synchronizers. Both resets are asserted
 asynchronously and released through reset synchronizers, which
 ``test_mode`` bypasses.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree starts at the core centre and reaches every flop and the
+five SRAM clock pins within 2.7 ns at every corner, with at most 0.6 ns of
+skew. The SRAM clock pins sit on the same tree level as the flops, with no
+planned offset, because the tree's own skew already takes about half of the
+skew limit. The SRAM read path sets the clock: clock-to-output is 5.15 to
+5.46 ns at the slow corner, which leaves about 0.7 ns after derate and
+uncertainty, so every ``A_DOUT`` goes straight into a register placed at
+the SRAM's pins. SRAM input hold is 0.99 to 1.22 ns at the slow corner, so
+hold repair puts delay cells on the data, address and BIST inputs of every
+SRAM (about 1,500 cells). ``ring_clk`` has its own small tree.
+
+Floorplan
+---------
+
+The outline is 1.5 times as wide as it is tall. Utilization is standard-cell
+plus macro area over core area, 52% at the floorplan. The five SRAMs (784 x
+64 um, pins on one long edge) lie horizontally with their pins facing the
+logic that uses them.
+
+::
+
+     north: ring_*, bist_* (west half)
+    +------------------------------------+-----------------------------------+
+    | ring, configuration, BIST pipeline | [LANE 0 SRAM, pins down]          |
+    | [LAT B SRAM, pins down] (3/4 H)    | lane 0 logic                      |
+    |                                    | [LANE 1 SRAM, pins down] (2/3 H)  |
+    | lattice region: register file at   | lane 1 logic, combine -> out_*    |
+    | the centre, multipliers on either  | [LANE 2 SRAM, pins down] (1/3 H)  |
+    | side, input stage                  | lane 2 logic                      |
+    | [LAT A SRAM, pins up] (south edge) |                                   |
+    +------------------------------------+-----------------------------------+
+     west: rx_*, ref_* between the lattice SRAM rows   south: clk, rst_n, scan
+
+The lattice SRAMs are flush with the west edge, lattice A on the south edge
+and lattice B at about three quarters of the height. The lattice, register
+file, multipliers, scaler, power accumulator and reciprocal form one
+contiguous region between them. The lane SRAMs are flush with the east edge,
+each at the top of its lane's band, with 40 um halos. A lattice SRAM and a
+lane SRAM never share a row. The boundary between the lattice region and
+the lane bands is set by area, so that no region starts above 60%.
+
+Signals use Metal1 to Metal5. The supply grid has Metal1 rails, Metal5
+straps and TopMetal1 straps carrying the block's supply pins, and a Metal5
+macro grid crosses each SRAM's Metal4 supply pins. TopMetal2 belongs to the
+chip. The static drop must stay within 3% on each rail.
