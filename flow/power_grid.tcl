@@ -1,0 +1,41 @@
+# Power grid: Metal1 rails, TopMetal1 straps, Metal5 straps over the SRAMs
+source flow/common.tcl
+load_stage 2_scan_replace
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD!$}
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The rails join the TopMetal1 straps by via stacks, and the straps are the
+# block's supply pins. TopMetal2 is left to the chip. Metal5 straps run only
+# over the SRAMs: rails and Metal5 are both horizontal, and the grid builder
+# leaves the rails beside a full-width Metal5 strap unconnected.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width \
+    -pitch $top_strap_pitch -offset $top_strap_offset
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAM grid
+# The SRAMs' supply pins run upright on Metal4, so Metal5 straps cross them.
+# The grid keeps a margin of 1 um: with the SRAMs' own 40 um halos as its
+# margin, the core grid stopped 80 um short of them and left the rails
+# beside each halo without vias.
+define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -grid_over_boundary -halo 1
+add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch -offset $sram_strap_offset
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+check_supply
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+save_stage 3_power_grid

@@ -1,0 +1,66 @@
+# Kirriemuir-EC layout settings, by stage
+
+# Design and kit
+set top kirriemuir_ec
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit/sg13g2_sram/lef/$sram_master.lef]
+set slow_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set wire_rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set sdc_file constraints/kirriemuir_ec.sdc
+set site CoreSite
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll*}
+
+# Repairs
+# The library allows 2.5 ns of slew, at which one small buffer drives half a
+# millimetre of wire and a high-fanout tree costs several nanoseconds. The
+# layout's repairs aim at this slew instead. Sign-off keeps the library's.
+set repair_max_slew 0.75
+
+# Floorplan
+# The outline follows from the synthesized area until the RTL is frozen, and
+# is then fixed by core_width and core_height.
+set core_utilization 0.52
+set core_aspect 1.5
+set core_width {}
+set core_height {}
+set core_margin_x 10.08
+set core_margin_y 11.34
+set macro_halo 40.0
+set region_utilization_limit 0.60
+set lattice_b_height 0.75
+set lane_band_tops {1.0 0.6667 0.3333}
+set lattice_units {u_lattice u_input}
+set hor_pin_layer Metal3
+set ver_pin_layer Metal2
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Scan
+set scan_flops {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set clock_gate_master sg13g2_slgcp_1
+set core_chains 8
+set ring_chains 1
+set scan_stripe 20.0
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set sram_strap_width 2.0
+set sram_strap_pitch 15.12
+set sram_strap_offset 1.0
+
+# Placement
+set place_density 0.62
