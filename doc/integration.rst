@@ -9,18 +9,38 @@ description.
 Views
 -----
 
-=================== ==================================== ===================
-View                File (built by ``make handoff``)     Notes
-=================== ==================================== ===================
-Layout              ``build/handoff/kirriemuir_ec.gds``  SRAMs included
-Abstract            ``build/handoff/kirriemuir_ec.lef``  pins, obstructions
-Timing, slow        ``build/handoff/kirriemuir_ec_slow.lib``  1.08 V, 125 C
-Timing, fast        ``build/handoff/kirriemuir_ec_fast.lib``  1.32 V, -40 C
-Netlist             ``build/handoff/kirriemuir_ec.v``    with scan
-Parasitics          ``build/handoff/kirriemuir_ec.spef`` slow corner RC
-Constraints         ``build/handoff/kirriemuir_ec.sdc``  functional mode
-Ring register map   the interface description, section Registers
-=================== ==================================== ===================
+``make handoff`` builds the views in ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - Layout
+     - ``kirriemuir_ec.gds``
+     - SRAMs included
+   * - Abstract
+     - ``kirriemuir_ec.lef``
+     - pins and obstructions
+   * - Timing, slow
+     - ``kirriemuir_ec_slow.lib``
+     - 1.08 V, 125 C
+   * - Timing, fast
+     - ``kirriemuir_ec_fast.lib``
+     - 1.32 V, -40 C
+   * - Netlist
+     - ``kirriemuir_ec.v``
+     - with scan
+   * - Parasitics
+     - ``kirriemuir_ec.spef``
+     - slow corner RC
+   * - Constraints
+     - ``kirriemuir_ec.sdc``
+     - functional mode
+   * - Ring register map
+     - the interface description
+     - section Registers
 
 Each timing view is written in a session with only its own corner loaded,
 because with both corners loaded the fast view takes the slow
@@ -69,5 +89,5 @@ Test
 Scan has nine chains, 0 to 7 on ``clk`` and 8 on ``ring_clk``. Shift runs at
 25 MHz on both clocks with ``test_mode`` and ``scan_en`` high. ``test_mode``
 bypasses both reset synchronizers so that the resets are controlled from
-their pins in test. The five SRAMs are tested through the BIST ports
+their pins in test. The four SRAMs are tested through the BIST ports
 described in the interface description.

@@ -30,7 +30,7 @@ Port               Dir   Width  Clock     Edge  Use
 ``ring_out_data``  out   8      ring_clk  north forwarded byte
 ``ring_node_id``   in    6      static    north node address strap
 ``bist_en``        in    1      clk       north SRAM BIST session
-``bist_sel``       in    3      clk       north SRAM select, lanes 0 to 2, lattice A 4, lattice B 5
+``bist_sel``       in    3      clk       north SRAM select, lanes 0 to 1, lattice A 4, lattice B 5
 ``bist_men``       in    1      clk       north memory enable
 ``bist_wen``       in    1      clk       north write enable
 ``bist_ren``       in    1      clk       north read enable
@@ -46,7 +46,7 @@ Port               Dir   Width  Clock     Edge  Use
 
 There is no TREADY. All inputs on ``clk`` are sampled on its rising edge and
 all outputs change after it. A ``bist_sel`` value with no SRAM behind it
-(3, 6 and 7 with three lanes) sends BIST accesses nowhere, and
+(2, 3, 6 and 7 with two lanes) sends BIST accesses nowhere, and
 ``bist_dout`` then reads zero.
 
 Streams
@@ -131,34 +131,38 @@ the core never captures changing or default data by accident.
 Collisions and ordering
 -----------------------
 
-============================================ =========================================================
-Case                                         Outcome
-============================================ =========================================================
-reference and received sample of one         the reference is accepted first and used by the
-carrier in one cycle                         received sample
-received sample with no new reference        the previous reference (zero after reset) is used and
-                                             the carrier's stale flag is set
-beat less than 28 cycles after the last      dropped and counted on its stream
-accepted beat of its stream
-beat less than 112 cycles after the last     dropped and counted on its stream
-accepted beat of its carrier and stream
-two register file writes to one entry in     the higher-numbered write port wins, in the bypass and
-one cycle                                    in the array (never done by the sequencer)
-ring write during a publish                  the publish in flight completes with the old data, then
-                                             the new value is published
-configuration published while samples are   a sample uses the configuration held when the lattice
-in the lattice                               admits it, in every stage
-BIST access before the switch                ignored
-beats while ``bist_en`` is high, or until    dropped and counted
-the clear after BIST has finished
-core reset alone                             all core state returns to reset; the ring registers
-                                             keep their values and are published again
-ring reset alone                             ring registers return to their defaults; the core keeps
-                                             its configuration until the defaults are published
-first cycle after core reset                 beats are dropped and counted until the core is ready
-first ring cycle after ring reset            a frame that starts there is dropped whole, since the
-                                             node has not seen an idle cycle; the next frame is taken
-============================================ =========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Reference and received sample of one carrier in one cycle
+     - The reference is accepted first and used by the received sample.
+   * - Received sample with no new reference
+     - The previous reference (zero after reset) is used and the carrier's stale flag is set.
+   * - Beat less than 28 cycles after the last accepted beat of its stream
+     - Dropped and counted on its stream.
+   * - Beat less than 112 cycles after the last accepted beat of its carrier and stream
+     - Dropped and counted on its stream.
+   * - Two register file writes to one entry in one cycle
+     - The higher-numbered write port wins, in the bypass and in the array. The sequencer never does this.
+   * - Ring write during a publish
+     - The publish in flight completes with the old data, then the new value is published.
+   * - Configuration published while samples are in the lattice
+     - A sample uses the configuration held when the lattice admits it, in every stage.
+   * - BIST access before the switch
+     - Ignored.
+   * - Beats while ``bist_en`` is high, or until the clear after BIST has finished
+     - Dropped and counted.
+   * - Core reset alone
+     - All core state returns to reset. The ring registers keep their values and are published again.
+   * - Ring reset alone
+     - The ring registers return to their defaults. The core keeps its configuration until the defaults are published.
+   * - First cycle after core reset
+     - Beats are dropped and counted until the core is ready.
+   * - First ring cycle after ring reset
+     - A frame that starts there is dropped whole, since the node has not seen an idle cycle. The next frame is taken.
 
 Timing of readiness
 -------------------

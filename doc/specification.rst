@@ -4,7 +4,8 @@ Kirriemuir-EC specification
 Kirriemuir-EC cancels the transmit leakage of a four-carrier on-frequency
 repeater. For each carrier it receives the donor samples ``d(n)`` and the
 delayed transmit reference ``x(n)``, whitens both with an order-8 gradient
-adaptive lattice, adapts a 24-tap complex NLMS filter on the whitened pair,
+adaptive lattice, adapts a complex NLMS filter of ``8 x LANES`` taps on the
+whitened pair,
 and subtracts the same filter applied to the unwhitened reference from
 ``d(n)``. The block is one flat level, ``kirriemuir_ec``, in IHP SG13G2. The
 core clock ``clk`` runs at 140 MHz (7.142 ns) and the configuration ring
@@ -30,7 +31,8 @@ accepted reference sample of carrier ``c``, including one accepted in the
 same cycle. The pair then starts two engines.
 
 * The lanes (``u_lane[0..LANES-1]``, eight taps each) start in the cycle
-  after the sample arrives. They update the 24 coefficients with the step of
+  after the sample arrives. They update the ``T = 8 x LANES`` coefficients
+  with the step of
   the carrier's previous sample, form the cancelled output and the whitened
   partial sum ``S(n)``, and pass ``S(n)`` and ``hi16(w_0(n))`` to the
   lattice.
@@ -164,14 +166,14 @@ Whitened error and step
 Lanes
 ~~~~~
 
-Tap ``k`` (0 to 23) belongs to lane ``k / 8``. For sample ``n`` of carrier
+Tap ``k`` (0 to ``T-1``) belongs to lane ``k / 8``. For sample ``n`` of carrier
 ``c``, with ``u(n-1)`` and ``step(n-1)`` from the lattice (zero after reset):
 
 ::
 
     w_k(n)  = sat(w_k(n-1) + ((step(n-1) * conj(u(n-1-k))) >>> 4), 24)
-    Y(n)    = sum over k = 0..23 of  hi16(w_k(n)) * x(n-k)
-    Sacc(n) = sum over k = 1..23 of  hi16(w_k(n)) * u(n-k)
+    Y(n)    = sum over k = 0..T-1 of  hi16(w_k(n)) * x(n-k)
+    Sacc(n) = sum over k = 1..T-1 of  hi16(w_k(n)) * u(n-k)
     S(n)    = sat(Sacc(n) >>> 15, 16)
 
 Samples before reset count as zero. Sums are exact (``Y`` needs 35 bits a
@@ -261,10 +263,335 @@ two ports write one entry in one cycle the higher-numbered port wins, in the
 bypass as in the array. The sequencer never does this, and the testbench
 asserts it. Each entry has its own clock gate.
 
+Lane schedule
+-------------
+
+Every accepted received sample gives each lane one slot of 28 cycles. The
+lanes run the slot in lockstep, all with the same carrier ``c`` and head
+pointer ``h``. We count cycles of the slot from cycle 0, the cycle in which
+``slot_start`` is high. A beat seen at port edge ``t`` is in the port
+register after edge ``t``, and ``slot_start`` is high after edge ``t+1``, so
+cycle ``k`` of the slot ends at edge ``t+2+k``.
+
+SRAM schedule
+~~~~~~~~~~~~~
+
+The SRAM port is busy in cycles 0 to 24. All reads come first, because the
+last read sets the latency, and the writes follow from the write-back
+buffer. The word map is in the specification, section Lanes.
+
+=========== ============================= ==================================
+Cycle       Access                        Address
+=========== ============================= ==================================
+0           read, oldest history word     ``16c + 8 + h``
+1           read, coefficient 0           ``16c``
+2j          read, history word of tap j   ``16c + 8 + ((h - j) mod 8)``
+2j+1        read, coefficient j           ``16c + j``
+16          write, new history word       ``16c + 8 + h``
+17+j        write, coefficient j          ``16c + j``
+25 to 27    idle
+=========== ============================= ==================================
+
+In the read rows ``j`` runs from 1 to 7, in the write rows from 0 to 7.
+Data read in cycle ``k`` is in the
+read register (``sram_q``) during cycle ``k+2``. The new history word goes
+into the slot of the oldest one, which was read in cycle 0, and the head
+pointer of the carrier then advances in the input stage.
+
+While ``clear_active`` is high the port writes zero to ``clear_addr`` and
+there is no functional access. Samples never arrive then, because the core
+is not ready.
+
+Datapath per tap
+~~~~~~~~~~~~~~~~
+
+The full-rate multiplier forms the update product ``step * conj(u)`` in the
+even cycles and the whitened product ``hi16(w) * u`` in the odd ones. The
+half-rate multiplier is two real 16x12 multipliers, which form the I part
+of ``hi16(w) * x`` in one cycle and the Q part in the next.
+
+===================================== =================================
+Step for local tap j (0 to 7)         Cycle
+===================================== =================================
+update product                        2j+2
+coefficient update and sat24          2j+3
+output product, I then Q part         2j+4, 2j+5
+whitened product, taps 1 to 7         2j+5
+whitened product, tap 0               18
+===================================== =================================
+
+Each product is accumulated in the cycle after it is formed, so both
+partial sums are final at the end of cycle 20 and hold until the next slot
+starts. The updated coefficient of tap ``j`` waits in entry ``j`` of the
+write-back buffer until its write in cycle ``17+j``. Entry 0 also supplies
+``hi16(w_0(n))`` for the lattice.
+
+Hand-off between lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Lane ``L`` passes two values to lane ``L+1``:
+
+* its oldest word, which lane ``L+1`` takes as its new word, straight from
+  lane ``L``'s read register in cycle 2. Lane ``L+1`` forms its tap-0
+  update product from it in that cycle and keeps a copy for the output
+  product, the tap-1 whitened product and the history write.
+* the u field of its word for local tap 7. That word is read in cycle 14
+  and its u field is held from cycle 17 to the next slot. Lane ``L+1``
+  forms its tap-0 whitened product with it in cycle 18.
+
+Lane 0 takes ``{x(n), u(n-1)}`` from the slot as its new word, and its
+hand-in u is tied to zero, because the lattice forms the whitened product
+of global tap 0.
+
+As an example, take sample ``n = 100`` of one carrier. Lane 0 holds the
+words ``m = 99`` to ``92`` (a word ``m`` holds ``x(m)`` and ``u(m-1)``). It
+reads word 92 in cycle 0 and hands it to lane 1, whose tap 8 needs
+``x(92)`` and, for its update, ``u(91)``. Lane 0 then writes
+``{x(100), u(99)}`` over word 92. The whitened product of tap 8 needs
+``u(92)``, which is not in word 92 but in word 93, lane 0's word for local
+tap 7, so lane 0 hands over the u field of word 93. Handing over the u
+field of the oldest word instead would give every lane after the first a
+whitened product one sample too old.
+
+Latency
+~~~~~~~
+
+The table gives the registers that a sample passes on its way from the
+received port to the cancelled port, by the edge at which each is loaded.
+
+============ ===================================================
+Edge         Register loaded
+============ ===================================================
+``t``        port register
+``t+1``      slot issue, ``slot_start`` high in cycle 0
+``t+2``      SRAM takes read 0 (to ``t+17`` for read 15)
+``t+18``     read register holds coefficient 7
+``t+19``     updated coefficient of tap 7
+``t+20``     output product of tap 7, I part
+``t+21``     output product, Q part
+``t+22``     lane partial sums final
+``t+23``     hand-back ``hb_*`` to the lattice
+``t+25``     ``v = (d << 15) - Y`` from the lane sums
+``t+26``     rounded and saturated ``out_tdata``, ``out_tvalid``
+============ ===================================================
+
+So ``out_tvalid`` is high after edge ``t+26`` and a receiver sees the
+cancelled beat at edge ``t+27``, 27 cycles after the received one. The lane
+sums hold from edge ``t+22`` until the next slot starts, so the combine
+stage adds them in the cycle that forms ``v`` (or ``S(n)``) and needs no
+register for the sums. The hand-back is valid in cycle 22 of the slot,
+within the 26 cycles that the lattice allows.
+
+The hand-back of ``u(n)`` and ``step(n)`` must reach the input stage before
+the carrier's next sample is issued. The input stage does not bypass a
+hand-back that arrives in the same cycle as that issue. The lattice's
+bound of 80 cycles after its frame start keeps the two well apart.
+
+Lattice schedule
+----------------
+
+The lattice runs a fixed modulo schedule with an initiation interval of 28
+cycles. A free-running frame counter starts at core reset (and again after
+``datapath_clear``), and at most one sample is admitted in each frame start
+cycle. Every operation of that sample then happens at a fixed cycle after
+that frame start, so the same table serves every frame. The last operation
+of a sample falls in cycle 42, so two samples overlap: the one admitted at
+this frame start and the one admitted 28 cycles earlier.
+
+Admission
+~~~~~~~~~
+
+A request (``slot_start`` with its carrier, ``x`` and ``d``) is held in a
+pending register until the next frame start. A request that comes in the
+frame start cycle itself is admitted at once, unless an older one is
+pending, in which case the older one is admitted and the new one waits for
+the next frame. Samples come at least 28 cycles apart, so at most one
+request is pending. The configuration (``cfg_mu``, ``cfg_muk``,
+``cfg_beta``, ``cfg_floor``) is latched with the sample in the admitting
+cycle and used by all of its operations.
+
+``S(n)`` and ``hi16(w0(n))`` come from the combine stage at most 26 cycles
+after ``slot_start``, and so at most 26 cycles after the frame start. They
+are kept in one register pair per carrier and loaded into the register
+file in cycles 28 and 29.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Operation
+     - Timing, for an issue in cycle t
+   * - Multiplier 0 and 1
+     - ``sat(A - (a * b) >>> 15, 16)``, also with ``conj(a)``, and in cross
+       mode ``sat(((a * b) >>> 12) - A, 16)``
+     - operands read in t, addend A taken in t+2, result written in t+3
+   * - Power accumulator
+     - ``Es = min((|a|^2 + |b|^2) >> 13, 32767)`` and ``a - b``
+     - operands read in t, ``a - b`` in t+2, Es from t+3 until the next Es
+   * - Reciprocal
+     - ``(y, z) = recip(p)``
+     - p in t, y and z from t+5 until the next result
+   * - Scaler
+     - a complex value times an unsigned 15-bit real, then shifted
+     - operands in t, ``conj(h) Es`` and the step from t+3, ``k'`` written to
+       SRAM A in t+4
+
+The multipliers' addends are the power accumulator's captured operands
+(``f`` and ``b'``, or ``g`` and ``c'``) for the four lattice products, the
+scaler's ``conj(h) Es`` for the cross term, and ``d_w - S`` for ``P0``. A
+lattice stage therefore reads the power accumulator's ports in the cycle
+after its multipliers issue.
+
+Stage operations
+~~~~~~~~~~~~~~~~
+
+Stage ``m`` of a sample runs three cycles after stage ``m - 1``. Its cycles
+below count from ``e = 7 + 3 (m - 1)``, the cycle in which the power
+accumulator reads ``f = f_{m-1}`` and ``b'``.
+
+======== =====================================================================
+Cycle    Operations of stage m
+======== =====================================================================
+e - 5    SRAM A read of ``k`` and ``P``
+e - 3    SRAM B read of ``b'`` and ``c'``
+e - 1    ``h`` and ``b'`` into the register file, ``k`` and ``P`` into the
+         stage buffer; F (``conj(h) b'``) on multiplier 0, B (``h f``) on
+         multiplier 1
+e        ``c'`` into the register file; G (``conj(h) c'``) and C (``h g``);
+         E, the power read of ``f`` and ``b'``
+e + 1    A, the power read of ``g`` and ``c'`` for the addends of G and C;
+         SRAM B write of ``b_{m-1}`` and ``c_{m-1}``
+e + 2    ``f_m`` into the register file
+e + 3    ``g_m`` into the register file; H (``conj(h) Es``) on the scaler;
+         R, ``Pn`` and its reciprocal
+e + 4    X (``f conj(b') - conj(h) Es``, giving ``gs``) on multiplier 0
+e + 8    K (``conj(gs) y``) on the scaler
+e + 12   SRAM A write of ``k'`` and ``Pn``
+======== =====================================================================
+
+The chain from one stage to the next is only the addend path: ``f_{m-1}``
+is written in ``e - 1``, read by the power accumulator in ``e``, met by the
+product of F in ``e + 1`` and written back as ``f_m`` in ``e + 2``. Stage 8
+forms ``b_8`` and ``c_8`` too, on multiplier 1, and drops them.
+
+Once per sample, in cycles after the frame start: SRAM A read of ``Pu`` (27),
+``hi16(w0)`` and ``S`` into the register file (28, 29), the power read of
+``u, u`` for ``|u|^2`` (30), P0 (``hi16(w0) u``) on multiplier 0 with the
+power read of ``d_w`` and ``S`` for its addend (31), ``Pu_n`` and its
+reciprocal (33), SRAM A write of ``Pu_n`` (35), the step on the scaler (39)
+and the hand-back (42). The step's scaler operation waits for ``yu``, which
+is ready in cycle 38.
+
+Modulo table
+~~~~~~~~~~~~
+
+Each row is one cycle of the frame. Names without parentheses belong to the
+sample admitted at this frame start, names in parentheses to the one
+admitted 28 cycles earlier, and the number is the stage. Reads counts the
+busy register file read ports (two for each multiplier, two for the power
+accumulator). SRAM accesses are ``rd`` and ``wr`` with the stage, and
+``rdPu`` and ``wrPu`` for the carrier's ``Pu``.
+
+=====  ======  ======  ======  =====  =====  =====  ======  ======  ======  ======  ======
+Cycle  Mult 0  Mult 1  Scaler  Power  Recip  Reads  Port 0  Port 1  Port 2  SRAM A  SRAM B
+=====  ======  ======  ======  =====  =====  =====  ======  ======  ======  ======  ======
+0      (G8)    (C8)    (H7)    (E8)   (R7)   6      (g7)    (c'8)   (w0)    (wr4)
+1      (X7)                    (A8)          4      (S)                             (wr8)
+2                      (K6)    (U)           2      (f8)                    rd1
+3      (P0)            (H8)    (D)    (R8)   4      (g8)                    (wr5)
+4      (X8)                                  2                                      rd1
+5                      (K7)           (Ru)                                  rd2
+6      F1      B1                            4      f0      h1      b'1     (wr6)
+7      G1      C1              E1            6      g0      c'1             (wrPu)  rd2
+8                      (K8)    A1            2                              rd3     wr1
+9      F2      B2                            4      f1      h2      b'2     (wr7)
+10     G2      C2      H1      E2     R1     6      g1      c'2                     rd3
+11     X1              (step)  A2            4                              rd4     wr2
+12     F3      B3                            4      f2      h3      b'3     (wr8)
+13     G3      C3      H2      E3     R2     6      g2      c'3                     rd4
+14     X2                      A3            4                              rd5     wr3
+15     F4      B4      K1                    4      f3      h4      b'4
+16     G4      C4      H3      E4     R3     6      g3      c'4                     rd5
+17     X3                      A4            4                              rd6     wr4
+18     F5      B5      K2                    4      f4      h5      b'5
+19     G5      C5      H4      E5     R4     6      g4      c'5             wr1     rd6
+20     X4                      A5            4                              rd7     wr5
+21     F6      B6      K3                    4      f5      h6      b'6
+22     G6      C6      H5      E6     R5     6      g5      c'6             wr2     rd7
+23     X5                      A6            4                              rd8     wr6
+24     F7      B7      K4                    4      f6      h7      b'7
+25     G7      C7      H6      E7     R6     6      g6      c'7             wr3     rd8
+26     X6                      A7            4                                      wr7
+27     F8      B8      K5                    4      f7      h8      b'8     rdPu
+=====  ======  ======  ======  =====  =====  =====  ======  ======  ======  ======  ======
+
+Use per frame
+~~~~~~~~~~~~~
+
+================================= ========= =======
+Resource                          Per frame Limit
+================================= ========= =======
+Multiplier 0 (F, G, X, P0)        25        28
+Multiplier 1 (B, C)               16        28
+Both multipliers                  41        56
+Scaler (H, K, step)               17        28
+Power accumulator                 18        28
+Reciprocal                        9         28
+Register file reads in one cycle  6 at most 6
+Register file write port 0        19        28
+Register file write port 1        16        28
+Register file write port 2        9         28
+SRAM A                            18        28
+SRAM B                            16        28
+================================= ========= =======
+
+Port 0 takes the results of multiplier 0 (``f_m``, ``g_m``) and the loads of
+``f_0 = x << 2``, ``g_0 = d << 2`` and ``S``. Port 1 takes ``h`` and ``c'``
+from the SRAM registers, port 2 ``b'`` and ``hi16(w0)``. Multiplier 1's
+results, E, ``gs``, ``e_w``, the reciprocals and ``k'`` never enter the
+register file: ``b_m`` and ``c_m`` go to SRAM B's write register, the
+others to the unit that uses them.
+
+Latency
+~~~~~~~
+
+The hand-back (``ub_valid``) comes in cycle 42 after the admitting frame
+start, against a bound of 80. The last SRAM write of a sample is the SRAM A
+write of stage 8 in cycle 40, against a bound of 84 (SRAM B's last is in
+cycle 29, ``Pu`` in cycle 35).
+
+Register file entries
+~~~~~~~~~~~~~~~~~~~~~
+
+Entries are given to values by kind and stage parity, the same for every
+sample. A value is read at most six cycles after it is written and the same
+entry is written again no sooner than that, and two samples are 28 cycles
+apart, so a sample never finds an entry still in use by the one before.
+
+======= =================================================================
+Entry   Holds
+======= =================================================================
+0       ``h`` of the current stage
+1       ``c'`` of the current stage
+2       ``g_m`` (``g_0 = d << 2``, and ``g_8 = d_w``)
+3, 4    ``b'`` of stage m in entry ``3 + (m - 1) mod 2``
+5, 6    ``f_m`` in entry ``5 + m mod 2`` (``f_0`` and ``u = f_8`` in 5)
+7       ``hi16(w0)``
+8       ``S``
+9 to 15 unused
+======= =================================================================
+
+The stage buffer beside the register file holds ``k`` and ``P`` of four
+stages, from the SRAM A read until the write of ``k'``. ``P`` is replaced
+by ``Pn`` when the reciprocal is issued.
+
 Control, reset and BIST
 -----------------------
 
-After core reset ``u_ctrl`` writes zeros to every word of the five SRAMs (64
+After core reset ``u_ctrl`` writes zeros to every word of the four SRAMs (64
 cycles) and the core requests a publish of the configuration. The core is
 ready when both are done.
 
@@ -289,7 +616,7 @@ Clock tree
 ~~~~~~~~~~
 
 The ``clk`` tree starts at the core centre and reaches every flop and the
-five SRAM clock pins within 2.7 ns at every corner, with at most 0.6 ns of
+four SRAM clock pins within 2.7 ns at every corner, with at most 0.6 ns of
 skew. The SRAM clock pins sit on the same tree level as the flops, with no
 planned offset, because the tree's own skew already takes about half of the
 skew limit. The SRAM read path sets the clock: clock-to-output is 5.15 to
@@ -303,7 +630,7 @@ Floorplan
 ---------
 
 The outline is 1.5 times as wide as it is tall. Utilization is standard-cell
-plus macro area over core area, 52% at the floorplan. The five SRAMs (784 x
+plus macro area over core area, 52% at the floorplan. The four SRAMs (784 x
 64 um, pins on one long edge) lie horizontally with their pins facing the
 logic that uses them.
 
@@ -313,10 +640,10 @@ logic that uses them.
     +------------------------------------+-----------------------------------+
     | ring, configuration, BIST pipeline | [LANE 0 SRAM, pins down]          |
     | [LAT B SRAM, pins down] (3/4 H)    | lane 0 logic                      |
-    |                                    | [LANE 1 SRAM, pins down] (2/3 H)  |
-    | lattice region: register file at   | lane 1 logic, combine -> out_*    |
-    | the centre, multipliers on either  | [LANE 2 SRAM, pins down] (1/3 H)  |
-    | side, input stage                  | lane 2 logic                      |
+    |                                    |                                   |
+    | lattice region: register file at   | [LANE 1 SRAM, pins down] (1/2 H)  |
+    | the centre, multipliers on either  | lane 1 logic, combine -> out_*    |
+    | side, input stage                  |                                   |
     | [LAT A SRAM, pins up] (south edge) |                                   |
     +------------------------------------+-----------------------------------+
      west: rx_*, ref_* between the lattice SRAM rows   south: clk, rst_n, scan
@@ -333,3 +660,30 @@ Signals use Metal1 to Metal5. The supply grid has Metal1 rails, Metal5
 straps and TopMetal1 straps carrying the block's supply pins, and a Metal5
 macro grid crosses each SRAM's Metal4 supply pins. TopMetal2 belongs to the
 chip. The static drop must stay within 3% on each rail.
+
+Size
+----
+
+The plan estimated 33,000 cells for three lanes. The first synthesis of the
+whole design (slow corner, registers kept under their own names, before
+scan) gave these counts, buffers included.
+
+================================== ============ ============
+Unit                               LANES = 3    LANES = 2
+================================== ============ ============
+Lanes (each)                       11,700       11,750
+Lattice with register file         31,840       31,710
+Input stage                        2,520        2,530
+Combine stage                      2,420        1,710
+Ring node and crossings            1,090        1,090
+BIST pipeline                      1,260        1,110
+Control and top                    320          250
+Total                              74,530       61,910
+================================== ============ ============
+
+The lanes are over the plan because the library has no full-adder cell, so
+each 16 x 16 multiplier takes about 900 cells, and a lane has six of them
+besides an eight-entry write-back buffer. The lattice holds sixteen
+multipliers and squarers. The lane count is set to the value nearest
+33,000 cells, so ``LANES = 2`` (four lanes would be about 86,000). The
+filter then has 16 taps, and the block holds four SRAMs.

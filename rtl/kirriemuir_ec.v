@@ -1,6 +1,6 @@
 // Kirriemuir-EC top level
 module kirriemuir_ec #(
-  parameter LANES = 3
+  parameter LANES = 2
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -5,7 +5,7 @@
 // SRAMs are numbered as bist_sel counts them, and lanes from LANES up drive
 // zero.
 module kirriemuir_ec_bist #(
-  parameter LANES = 3
+  parameter LANES = 2
 ) (
   input  wire         clk,
   input  wire         rst_n,

@@ -3,7 +3,7 @@
 // and the first coefficient to the lattice. It follows the slot by its own
 // cycle count, so the output leaves a fixed 27 cycles after the port beat.
 module kirriemuir_ec_combine #(
-  parameter LANES = 3
+  parameter LANES = 2
 ) (
   input  wire                clk,
   input  wire                rst_n,
