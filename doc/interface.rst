@@ -96,7 +96,7 @@ zero and ignore writes.
 Address  Name           Type  Reset     Fields
 ======== ============== ===== ========= ==========================================================
 0x00     ID             RO    0x4B45    block identifier
-0x01     STEP           RW    0x0456    [3:0] MU, [7:4] MU_K, [10:8] BETA
+0x01     STEP           RW    0x04A5    [3:0] MU, [7:4] MU_K, [10:8] BETA
 0x02     FLOOR          RW    0x0004    [14:0] FLOOR
 0x03     FLAGS          RO    0x0000    [3:0] stale reference of carriers 3..0, [4] core holds a
                                         configuration, [5] core ready, [6] SRAMs on the BIST ports
@@ -167,9 +167,17 @@ Collisions and ordering
 Timing of readiness
 -------------------
 
-After ``rst_n`` rises, with ``ring_clk`` running and ``ring_rst_n`` high,
-the core is ready within 200 cycles. Beats in the first 64 cycles are
-always dropped. FLAGS bit 5 shows readiness.
+Both resets are asserted at once and released through two-flop
+synchronizers. Core reset ends at the second rising edge of ``clk`` after
+``rst_n`` rises, and ring reset at the second rising edge of ``ring_clk``
+after ``ring_rst_n`` rises. Beats and bytes at those first two edges are
+ignored, neither accepted nor counted, since the logic behind the port is
+still in reset.
+
+From the third edge on, beats are dropped and counted until the core is
+ready. With ``ring_clk`` running and ``ring_rst_n`` high, the core is ready
+within 200 cycles of ``rst_n`` rising, and beats in the first 64 cycles
+after core reset ends are always dropped. FLAGS bit 5 shows readiness.
 
 BIST
 ----

@@ -153,6 +153,7 @@ module kirriemuir_ec_input (
   reg [11:0]  head;
   reg [127:0] u_prev;
   reg [127:0] step_prev;
+  integer     index;
 
   wire same_carrier_ref = ref_accept & (ref_carrier == rx_carrier);
   wire [23:0] paired_ref = same_carrier_ref ? ref_data : newest_ref[24*rx_carrier +: 24];
@@ -168,13 +169,15 @@ module kirriemuir_ec_input (
       fresh_ref <= 4'd0;
       head <= 12'd0;
     end else begin
-      if (ref_accept) begin
-        newest_ref[24*ref_carrier +: 24] <= ref_data;
-        fresh_ref[ref_carrier] <= 1'b1;
-      end
-      if (rx_accept) begin
-        fresh_ref[rx_carrier] <= 1'b0;
-        head[3*rx_carrier +: 3] <= head[3*rx_carrier +: 3] + 3'd1;
+      for (index = 0; index < 4; index = index + 1) begin
+        if (ref_accept & (ref_carrier == index)) begin
+          newest_ref[24*index +: 24] <= ref_data;
+          fresh_ref[index] <= 1'b1;
+        end
+        if (rx_accept & (rx_carrier == index)) begin
+          fresh_ref[index] <= 1'b0;
+          head[3*index +: 3] <= head[3*index +: 3] + 3'd1;
+        end
       end
     end
   end
@@ -186,9 +189,13 @@ module kirriemuir_ec_input (
     end else if (datapath_clear) begin
       u_prev <= 128'd0;
       step_prev <= 128'd0;
-    end else if (ub_valid) begin
-      u_prev[32*ub_carrier +: 32] <= ub_u;
-      step_prev[32*ub_carrier +: 32] <= ub_step;
+    end else begin
+      for (index = 0; index < 4; index = index + 1) begin
+        if (ub_valid & (ub_carrier == index)) begin
+          u_prev[32*index +: 32] <= ub_u;
+          step_prev[32*index +: 32] <= ub_step;
+        end
+      end
     end
   end
 

@@ -50,8 +50,8 @@ module kirriemuir_ec_ring_core (
     if (!rst_n) begin
       publish_ack <= 1'b0;
       cfg_valid   <= 1'b0;
-      cfg_mu      <= 4'h6;
-      cfg_muk     <= 4'h5;
+      cfg_mu      <= 4'h5;
+      cfg_muk     <= 4'hA;
       cfg_beta    <= 3'h4;
       cfg_floor   <= 15'h0004;
     end else if (publish_req_s && !publish_ack) begin

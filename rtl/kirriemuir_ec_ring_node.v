@@ -35,7 +35,7 @@ module kirriemuir_ec_ring_node (
   localparam [7:0] ADDR_PUBLISH      = 8'h09;
 
   localparam [15:0] BLOCK_ID    = 16'h4B45;
-  localparam [10:0] STEP_RESET  = 11'h456;
+  localparam [10:0] STEP_RESET  = 11'h4A5;
   localparam [14:0] FLOOR_RESET = 15'h0004;
 
   wire publish_ack_s;

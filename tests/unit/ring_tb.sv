@@ -301,7 +301,7 @@ module ring_tb;
     rst_raw_n = 1'b1;
     ring_rst_raw_n = 1'b1;
     idle(2);
-    check(!cfg_valid && cfg_mu == 4'h6 && cfg_muk == 4'h5 && cfg_beta == 3'h4 && cfg_floor == 15'd4,
+    check(!cfg_valid && cfg_mu == 4'h5 && cfg_muk == 4'hA && cfg_beta == 3'h4 && cfg_floor == 15'd4,
           "core defaults after reset");
     wait_publish_idle;
     check(cfg_valid, "configuration held after start-up");
@@ -309,7 +309,7 @@ module ring_tb;
 
     // register map
     expect_reg(8'h00, 16'h4B45, "ID");
-    expect_reg(8'h01, 16'h0456, "STEP reset");
+    expect_reg(8'h01, 16'h04A5, "STEP reset");
     expect_reg(8'h02, 16'h0004, "FLOOR reset");
     expect_reg(8'h0A, 16'h0000, "unknown address reads zero");
     expect_reg(8'h09, 16'h0000, "PUBLISH idle");
@@ -425,7 +425,7 @@ module ring_tb;
     check(cfg_valid && cfg_floor == 15'h0100 && cfg_mu == 4'h5, "core keeps its configuration in ring reset");
     wait_publish_idle;
     check(capture_count == first + 1, "one publish after ring reset");
-    check(cfg_valid && cfg_floor == 15'd4 && cfg_mu == 4'h6 && cfg_muk == 4'h5 && cfg_beta == 3'h4,
+    check(cfg_valid && cfg_floor == 15'd4 && cfg_mu == 4'h5 && cfg_muk == 4'hA && cfg_beta == 3'h4,
           "defaults published after ring reset");
     idle(15);
     expect_reg(8'h04, 16'h1111, "status copied again after ring reset");
@@ -443,7 +443,7 @@ module ring_tb;
     ring_rst_raw_n = 1'b1;
     wait_publish_idle;
     check(capture_count == first + 2, "capture before ring reset, then the defaults");
-    check(captured[first % 16] == {15'h0777, 11'h456}, "capture at ring reset takes the steady value");
+    check(captured[first % 16] == {15'h0777, 11'h4A5}, "capture at ring reset takes the steady value");
     check(cfg_floor == 15'd4, "defaults published after ring reset in a handshake");
 
     // frame in the first ring cycle after ring reset
@@ -493,9 +493,9 @@ module ring_tb;
     idle(2);
     check(seen_count <= 2, "nothing forwarded after a reset in mid-frame");
     expect_reg(8'h02, 16'h0004, "frame cut by ring reset writes nothing");
-    expect_reg(8'h01, 16'h0456, "burst after ring reset writes nothing");
+    expect_reg(8'h01, 16'h04A5, "burst after ring reset writes nothing");
     wait_publish_idle;
-    check(cfg_floor == 15'd4 && cfg_mu == 4'h6, "defaults in the core after reset in mid-frame");
+    check(cfg_floor == 15'd4 && cfg_mu == 4'h5 && cfg_muk == 4'hA, "defaults in the core after reset in mid-frame");
 
     // PUBLISH while the core is held in reset
     @(negedge clk);
@@ -534,7 +534,7 @@ module ring_tb;
       wait (cfg_valid);
       idle(20);
       expect_reg(8'h04, 16'h5000 + round[15:0], "status copy resumes after core reset");
-      check(cfg_floor == 15'd5 && cfg_mu == 4'h6, "configuration published again after core reset");
+      check(cfg_floor == 15'd5 && cfg_mu == 4'h5, "configuration published again after core reset");
     end
 
     $display("slowest configuration after core reset: %0d cycles", slowest_config);
