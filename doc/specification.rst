@@ -566,23 +566,42 @@ cycle 29, ``Pu`` in cycle 35).
 Register file entries
 ~~~~~~~~~~~~~~~~~~~~~
 
-Entries are given to values by kind and stage parity, the same for every
-sample. A value is read at most six cycles after it is written and the same
-entry is written again no sooner than that, and two samples are 28 cycles
-apart, so a sample never finds an entry still in use by the one before.
+The sixteen entries form two banks of eight, one for each sample in flight.
+A sample uses the bank given by the parity of its admitting frame, so its
+value in bank entry ``i`` is held in register file entry ``8 p + i``, where
+``p`` is that parity. The sample admitted at this frame start and the one
+admitted 28 cycles earlier are therefore always in different banks, and
+neither can overwrite a value that the other still reads. With one shared
+set of entries the separation would rest on a gap of one or two cycles,
+between the older sample's last reads in its cycles 31 and 32 (cycles 3 and
+4 of the new frame) and the new sample's first writes in cycle 6, and every
+change to the schedule would have to keep that gap.
 
-======= =================================================================
-Entry   Holds
-======= =================================================================
-0       ``h`` of the current stage
-1       ``c'`` of the current stage
-2       ``g_m`` (``g_0 = d << 2``, and ``g_8 = d_w``)
-3, 4    ``b'`` of stage m in entry ``3 + (m - 1) mod 2``
-5, 6    ``f_m`` in entry ``5 + m mod 2`` (``f_0`` and ``u = f_8`` in 5)
-7       ``hi16(w0)``
-8       ``S``
-9 to 15 unused
-======= =================================================================
+Within a bank, entries are given to values by kind and stage parity, the
+same for every sample. The table gives the cycles, after the admitting frame
+start, from the first write of an entry to its last read. A sample's bank
+is busy from cycle 6 to cycle 32, and the next sample in the same bank
+writes it first in cycle 62.
+
+============= ====================================================== =========
+Bank entry    Holds                                                  Cycles
+============= ====================================================== =========
+0             ``h`` of the current stage                             6 to 28
+0             ``S``                                                  29 to 31
+1             ``c'`` of the current stage                            7 to 29
+2             ``g_m`` (``g_0 = d << 2``, and ``g_8 = d_w``)          7 to 31
+3             ``b'`` of the odd stages                               6 to 29
+4             ``b'`` of the even stages                              9 to 32
+5             ``f_m`` of even m (``f_0`` and ``u = f_8``)            6 to 31
+6             ``f_m`` of odd m                                       9 to 32
+7             ``hi16(w0)``                                           28 to 31
+============= ====================================================== =========
+
+``S`` shares entry 0 with ``h`` because it is loaded in cycle 29, the cycle
+after G8 reads ``h`` of stage 8 for the last time. They are the only two
+values in the table whose cycles do not overlap. A value is read at most
+five cycles after it is written, and its entry is written again only after
+that read.
 
 The stage buffer beside the register file holds ``k`` and ``P`` of four
 stages, from the SRAM A read until the write of ``k'``. ``P`` is replaced

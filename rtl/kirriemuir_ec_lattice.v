@@ -74,14 +74,17 @@ module kirriemuir_ec_lattice (
   localparam [5:0] AT_STEP = 6'd39;
   localparam [5:0] AT_HAND_BACK = 6'd42;
 
-  // Register file entries
-  localparam [3:0] ENTRY_H = 4'd0;
-  localparam [3:0] ENTRY_C = 4'd1;
-  localparam [3:0] ENTRY_G = 4'd2;
-  localparam [3:0] ENTRY_B = 4'd3;
-  localparam [3:0] ENTRY_F = 4'd5;
-  localparam [3:0] ENTRY_W0 = 4'd7;
-  localparam [3:0] ENTRY_S = 4'd8;
+  // Register file entries within a bank. Every sample has its own bank of
+  // eight, addressed by its slot bit on top, so the two samples in flight
+  // never share an entry. S is loaded into h's entry in cycle 29, the cycle
+  // after h of stage 8 is last read.
+  localparam [2:0] ENTRY_H = 3'd0;
+  localparam [2:0] ENTRY_S = 3'd0;
+  localparam [2:0] ENTRY_C = 3'd1;
+  localparam [2:0] ENTRY_G = 3'd2;
+  localparam [2:0] ENTRY_B = 3'd3;
+  localparam [2:0] ENTRY_F = 3'd5;
+  localparam [2:0] ENTRY_W0 = 3'd7;
 
   // Port 0 write data
   localparam [1:0] SOURCE_RESULT = 2'd0;
@@ -355,40 +358,40 @@ module kirriemuir_ec_lattice (
     read_addr = 24'd0;
     // multiplier 0: f, g, cross term and P0
     if (next_issue_f[4]) begin
-      read_addr[3:0] = ENTRY_H;
-      read_addr[7:4] = ENTRY_B + {3'd0, next_issue_f[0]};
+      read_addr[3:0] = {next_issue_f[3], ENTRY_H};
+      read_addr[7:4] = {next_issue_f[3], ENTRY_B + {2'd0, next_issue_f[0]}};
     end else if (next_issue_g[4]) begin
-      read_addr[3:0] = ENTRY_H;
-      read_addr[7:4] = ENTRY_C;
+      read_addr[3:0] = {next_issue_g[3], ENTRY_H};
+      read_addr[7:4] = {next_issue_g[3], ENTRY_C};
     end else if (next_cross[4]) begin
-      read_addr[3:0] = ENTRY_B + {3'd0, next_cross[0]};
-      read_addr[7:4] = ENTRY_F + {3'd0, next_cross[0]};
+      read_addr[3:0] = {next_cross[3], ENTRY_B + {2'd0, next_cross[0]}};
+      read_addr[7:4] = {next_cross[3], ENTRY_F + {2'd0, next_cross[0]}};
     end else if (next_error[4]) begin
-      read_addr[3:0] = ENTRY_W0;
-      read_addr[7:4] = ENTRY_F;
+      read_addr[3:0] = {next_error[3], ENTRY_W0};
+      read_addr[7:4] = {next_error[3], ENTRY_F};
     end
     // multiplier 1: b and c
     if (next_issue_f[4]) begin
-      read_addr[11:8] = ENTRY_H;
-      read_addr[15:12] = ENTRY_F + {3'd0, next_issue_f[0]};
+      read_addr[11:8] = {next_issue_f[3], ENTRY_H};
+      read_addr[15:12] = {next_issue_f[3], ENTRY_F + {2'd0, next_issue_f[0]}};
     end else if (next_issue_g[4]) begin
-      read_addr[11:8] = ENTRY_H;
-      read_addr[15:12] = ENTRY_G;
+      read_addr[11:8] = {next_issue_g[3], ENTRY_H};
+      read_addr[15:12] = {next_issue_g[3], ENTRY_G};
     end
     // power accumulator: E with the f and b' addends, the g and c' addends,
     // |u|^2, and d_w with S
     if (next_issue_g[4]) begin
-      read_addr[19:16] = ENTRY_F + {3'd0, next_issue_g[0]};
-      read_addr[23:20] = ENTRY_B + {3'd0, next_issue_g[0]};
+      read_addr[19:16] = {next_issue_g[3], ENTRY_F + {2'd0, next_issue_g[0]}};
+      read_addr[23:20] = {next_issue_g[3], ENTRY_B + {2'd0, next_issue_g[0]}};
     end else if (next_b_write[4]) begin
-      read_addr[19:16] = ENTRY_G;
-      read_addr[23:20] = ENTRY_C;
+      read_addr[19:16] = {next_b_write[3], ENTRY_G};
+      read_addr[23:20] = {next_b_write[3], ENTRY_C};
     end else if (next_power_u[4]) begin
-      read_addr[19:16] = ENTRY_F;
-      read_addr[23:20] = ENTRY_F;
+      read_addr[19:16] = {next_power_u[3], ENTRY_F};
+      read_addr[23:20] = {next_power_u[3], ENTRY_F};
     end else if (next_error[4]) begin
-      read_addr[19:16] = ENTRY_G;
-      read_addr[23:20] = ENTRY_S;
+      read_addr[19:16] = {next_error[3], ENTRY_G};
+      read_addr[23:20] = {next_error[3], ENTRY_S};
     end
   end
 
@@ -420,23 +423,23 @@ module kirriemuir_ec_lattice (
       write_enable[0] <= 1'b0;
       if (next_issue_f[4] && next_issue_f[2:0] == 3'd0) begin
         write_enable[0] <= slot_valid[next_issue_f[3]];
-        write_addr[3:0] <= ENTRY_F;
+        write_addr[3:0] <= {next_issue_f[3], ENTRY_F};
         source_0 <= SOURCE_X;
       end else if (next_issue_g[4] && next_issue_g[2:0] == 3'd0) begin
         write_enable[0] <= slot_valid[next_issue_g[3]];
-        write_addr[3:0] <= ENTRY_G;
+        write_addr[3:0] <= {next_issue_g[3], ENTRY_G};
         source_0 <= SOURCE_D;
       end else if (next_store_f[4]) begin
         write_enable[0] <= slot_valid[next_store_f[3]];
-        write_addr[3:0] <= ENTRY_F + {3'd0, ~next_store_f[0]};
+        write_addr[3:0] <= {next_store_f[3], ENTRY_F + {2'd0, ~next_store_f[0]}};
         source_0 <= SOURCE_RESULT;
       end else if (next_store_g[4]) begin
         write_enable[0] <= slot_valid[next_store_g[3]];
-        write_addr[3:0] <= ENTRY_G;
+        write_addr[3:0] <= {next_store_g[3], ENTRY_G};
         source_0 <= SOURCE_RESULT;
       end else if (next_load_s[4]) begin
         write_enable[0] <= slot_valid[next_load_s[3]];
-        write_addr[3:0] <= ENTRY_S;
+        write_addr[3:0] <= {next_load_s[3], ENTRY_S};
         source_0 <= SOURCE_S;
         hand_carrier <= carrier[next_load_s[3]];
       end
@@ -444,22 +447,22 @@ module kirriemuir_ec_lattice (
       write_enable[1] <= 1'b0;
       if (next_issue_f[4]) begin
         write_enable[1] <= slot_valid[next_issue_f[3]];
-        write_addr[7:4] <= ENTRY_H;
+        write_addr[7:4] <= {next_issue_f[3], ENTRY_H};
         source_1 <= 1'b0;
       end else if (next_issue_g[4]) begin
         write_enable[1] <= slot_valid[next_issue_g[3]];
-        write_addr[7:4] <= ENTRY_C;
+        write_addr[7:4] <= {next_issue_g[3], ENTRY_C};
         source_1 <= 1'b1;
       end
       // port 2: b' from SRAM B and hi16(w0) from the hand-back registers
       write_enable[2] <= 1'b0;
       if (next_issue_f[4]) begin
         write_enable[2] <= slot_valid[next_issue_f[3]];
-        write_addr[11:8] <= ENTRY_B + {3'd0, next_issue_f[0]};
+        write_addr[11:8] <= {next_issue_f[3], ENTRY_B + {2'd0, next_issue_f[0]}};
         source_2 <= 1'b0;
       end else if (next_load_w0[4]) begin
         write_enable[2] <= slot_valid[next_load_w0[3]];
-        write_addr[11:8] <= ENTRY_W0;
+        write_addr[11:8] <= {next_load_w0[3], ENTRY_W0};
         source_2 <= 1'b1;
         hand_carrier <= carrier[next_load_w0[3]];
       end
