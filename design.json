@@ -28,7 +28,12 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {"top": "kirriemuir_ec_tb", "files": ["tb/kirriemuir_ec_tb.sv"], "inc": [],
+            "data": ["tests/cases"], "seconds": 2,
+            "plusargs": ["+test=workload", "+test=converge", "+test=jitter",
+                         "+test=core_reset", "+test=ring_reset", "+test=bist",
+                         "+test=floor", "+test=rules", "+test=config",
+                         "+test=stress"]},
   "spec": "doc/specification.rst",
   "model": "model/kirriemuir_ec.py",
   "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist"],
