@@ -190,6 +190,18 @@ Output
 ``rne(v, 15)`` divides by 2^15 and rounds to nearest, ties to even. An
 output counts as saturated when either part was clamped.
 
+Cancellation depth
+~~~~~~~~~~~~~~~~~~
+
+With the default configuration (STEP 0x04A5, FLOOR 4) the block must cancel
+a stationary echo by at least 30 dB once it has converged. The reference
+case is four carriers of coloured complex Gaussian reference (a first-order
+pole of radius 0.85, 280 to 340 LSB rms) passed through random 16-tap
+complex echo paths (tap gains decaying as exp(-k/6), about 168 LSB rms at
+the received port) with 2 LSB rms of white noise on each part. The ratio of
+received to residual power over samples 385 to 512 of each carrier is
+31.2 dB in the model, against 36.3 dB that the noise alone would allow.
+
 Configuration
 ~~~~~~~~~~~~~
 
