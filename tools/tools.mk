@@ -15,6 +15,9 @@ PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 layout_stage = FLOW_BUILD=$(FLOW) FLOW_NETLIST=$(FLOW)/synth/$(TOP).v $(PNR) flow/$(1).tcl \
 	> $(FLOW)/logs/$(1).log 2>&1 || { tail -20 $(FLOW)/logs/$(1).log; exit 1; }
 
+# A report on a saved layout, read by the layout tool: $(1) is the script
+layout_report = FLOW_BUILD=$(FLOW) $(PNR) $(1)
+
 # Equivalence of the placed netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the build folder's real path with its inputs one folder below.
