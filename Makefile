@@ -13,13 +13,15 @@ include tb/sim.mk
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan global-place place picture check-floorplan region-report equivalence ci clean-flow FORCE
+.PHONY: synth floorplan global-place place clock-tree global-route picture check-floorplan region-report clock-report ir-report equivalence ci clean-flow FORCE
 
 # Stages
 synth: $(FLOW)/synth/$(TOP).v
 floorplan: $(FLOW)/1_floorplan.odb
 global-place: $(FLOW)/4_global_place.odb
 place: $(FLOW)/6_detail_place.odb
+clock-tree: $(FLOW)/7_clock_tree.odb
+global-route: $(FLOW)/8_global_route.odb
 
 # Each stage has a stamp that holds a digest of its inputs. The stamp is
 # rewritten only when the digest changes, so a stage is redone when the
@@ -50,6 +52,10 @@ $(FLOW)/stamps/scan_stitch: $(FLOW)/4_global_place.odb flow/scan_stitch.tcl $(FL
 	$(stamp)
 $(FLOW)/stamps/detail_place: $(FLOW)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) $(SDC) FORCE
 	$(stamp)
+$(FLOW)/stamps/clock_tree: $(FLOW)/6_detail_place.odb flow/clock_tree.tcl $(FLOW_COMMON) $(SDC) FORCE
+	$(stamp)
+$(FLOW)/stamps/global_route: $(FLOW)/7_clock_tree.odb flow/global_route.tcl $(FLOW_COMMON) $(SDC) FORCE
+	$(stamp)
 
 $(FLOW)/1_floorplan.odb: $(FLOW)/stamps/floorplan
 $(FLOW)/2_scan_replace.odb: $(FLOW)/stamps/scan_replace
@@ -57,6 +63,8 @@ $(FLOW)/3_power_grid.odb: $(FLOW)/stamps/power_grid
 $(FLOW)/4_global_place.odb: $(FLOW)/stamps/global_place
 $(FLOW)/5_scan_stitch.odb: $(FLOW)/stamps/scan_stitch
 $(FLOW)/6_detail_place.odb: $(FLOW)/stamps/detail_place
+$(FLOW)/7_clock_tree.odb: $(FLOW)/stamps/clock_tree
+$(FLOW)/8_global_route.odb: $(FLOW)/stamps/global_route
 
 $(FLOW)/%.odb:
 	@mkdir -p $(FLOW)/logs
@@ -76,6 +84,19 @@ $(FLOW)/$(TOP)_placed.png: $(PLACED) flow/picture.tcl $(FLOW_COMMON)
 check-floorplan: $(PLACED)
 	FLOW_BUILD=$(FLOW) FLOOR_DEF=$(FLOW)/1_floorplan.def PLACED_DEF=$(PLACED_DEF) \
 		$(OPENROAD) scripts/check_floorplan.tcl
+
+# Clock insertion and skew, one corner a session; the tree's database
+clock-report: $(FLOW)/7_clock_tree.odb
+	@status=0; for corner in slow typical fast; do \
+		CLOCK_CORNER=$$corner CLOCK_LAYOUT=$(FLOW)/7_clock_tree.odb $(call layout_report,scripts/clock_report.tcl) \
+			> $(FLOW)/logs/clock_report_$$corner.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL)|insertion' $(FLOW)/logs/clock_report_$$corner.log; \
+	done; exit $$status
+
+# Static drop at the typical corner on the global route's database
+ir-report: $(FLOW)/8_global_route.odb
+	IR_STAGE=8_global_route $(call layout_report,scripts/ir_report.tcl) > $(FLOW)/logs/ir_report.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL)' $(FLOW)/logs/ir_report.log; exit $$status
 
 region-report: $(PLACED)
 	FLOW_BUILD=$(FLOW) PLACED_DEF=$(PLACED_DEF) $(OPENROAD) scripts/region_report.tcl

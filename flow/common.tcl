@@ -118,6 +118,30 @@ proc load_stage {name} {
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 }
 
+# A stage with the slow and the fast corner, for repairs that must hold at
+# both
+proc load_stage_corners {name} {
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+    read_db $::build/$name.odb
+    read_constraints
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+}
+
+proc report_corners {} {
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            puts "Corner $corner, [expr {$delay eq "max" ? "setup" : "hold"}]:"
+            report_checks -corner $corner -path_delay $delay -format slack_only
+        }
+    }
+}
+
 proc save_stage {name} {
     write_db $::build/$name.odb
     write_def $::build/$name.def

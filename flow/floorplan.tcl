@@ -30,23 +30,25 @@ set row_height [microns [$site_master getHeight]]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 puts [format "Outline: cells %.0f um2 + SRAMs %.0f um2 = %.0f um2, at %.0f%% a core of %.0f um2" \
     $cell_area $macro_area [expr {$cell_area + $macro_area}] [expr {100 * $core_utilization}] $core_area]
+set height [expr {sqrt($core_area / $core_aspect)}]
+set derived_width [expr {ceil($height * $core_aspect / $site_width) * $site_width}]
+set derived_height [expr {ceil($height / $row_height) * $row_height}]
+puts [format "Outline: height sqrt(%.0f / %.2f) = %.1f um, width %.2f x height; on the site grid %.2f x %.2f um" \
+    $core_area $core_aspect $height $core_aspect $derived_width $derived_height]
 if {$core_width eq {}} {
-    set height [expr {sqrt($core_area / $core_aspect)}]
-    set core_width [expr {ceil($height * $core_aspect / $site_width) * $site_width}]
-    set core_height [expr {ceil($height / $row_height) * $row_height}]
-    puts [format "Outline: height sqrt(%.0f / %.2f) = %.1f um, width %.2f x height; on the site grid %.2f x %.2f um" \
-        $core_area $core_aspect $height $core_aspect $core_width $core_height]
+    set core_width $derived_width
+    set core_height $derived_height
 } else {
     puts [format "Outline: fixed at %.2f x %.2f um" $core_width $core_height]
 }
-set core_x0 $core_margin_x
+set core_x0 $core_margin_west
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 puts [format "Outline: utilization %.1f%%, aspect %.3f" \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_width / $core_height}]]
 initialize_floorplan -site $site \
-    -die_area [list 0 0 [expr {$core_x1 + $core_margin_x}] [expr {$core_y1 + $core_margin_y}]] \
+    -die_area [list 0 0 [expr {$core_x1 + $core_margin_east}] [expr {$core_y1 + $core_margin_y}]] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 # Tracks
@@ -71,18 +73,24 @@ proc on_rows {y} {
     expr {$::core_y0 + round(($y - $::core_y0) / $::row_height) * $::row_height}
 }
 
+# Each lane has a band of equal height, from the north edge down, and its
+# SRAM sits at the top of the band.
+set lanes [dict size [dict filter $srams key lane*]]
+proc band_top {lane} {
+    expr {$::core_y0 + (1.0 - double($lane) / $::lanes) * $::core_height}
+}
+
 set sram_places [dict create \
     lattice_a [list $core_x0 $core_y0 MX] \
     lattice_b [list $core_x0 [on_rows [expr {$core_y0 + $lattice_b_height * $core_height - $sram_height / 2}]] R0]]
-set lane 0
-foreach top_share $lane_band_tops {
-    set y [expr {$core_y0 + $top_share * $core_height - $sram_height}]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set y [expr {[band_top $lane] - $sram_height}]
     if {$lane > 0} {
         set y [on_rows $y]
     }
     dict set sram_places lane$lane [list [expr {$core_x1 - $sram_width}] $y R0]
-    incr lane
 }
+puts "SRAMs: $lanes lanes"
 
 foreach role [lsort [dict keys $srams]] {
     set inst [dict get $srams $role]
@@ -101,6 +109,24 @@ foreach inst [dict values $srams] {
     odb::dbBox_create $inst $halo $halo $halo $halo
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Channel mouths
+# Wires that pass an SRAM crowd round its inner end. A soft blockage beside
+# the halo there keeps the placer's cells out and leaves the room to the
+# router, while repair buffers may still go in later.
+foreach inst [dict values $srams] {
+    set box [$inst getBBox]
+    set y0 [expr {max($core_y0, [microns [$box yMin]] - $macro_halo)}]
+    set y1 [expr {min($core_y1, [microns [$box yMax]] + $macro_halo)}]
+    set west [expr {[microns [$box xMin]] - $macro_halo}]
+    set east [expr {[microns [$box xMax]] + $macro_halo}]
+    if {$west > $core_x0} {
+        create_blockage -soft -region [list [expr {max($core_x0, $west - $channel_keepout)}] $y0 $west $y1]
+    }
+    if {$east < $core_x1} {
+        create_blockage -soft -region [list $east $y0 [expr {min($core_x1, $east + $channel_keepout)}] $y1]
+    }
+}
 
 # SRAM legality
 # Every SRAM must lie inside the core, on the manufacturing grid, apart from
@@ -134,19 +160,63 @@ foreach role [dict keys $srams] {
 
 # Regions
 # The lattice region lies between the lattice SRAMs, from the west edge to a
-# boundary that is set by area, and each lane has a band under its SRAM east
-# of that boundary. The input stage shares the lattice region, next to the
-# stream pins. The boundary is moved across the middle half of the die in
-# steps of eight sites, and stays where the fullest region is emptiest.
-set areas [unit_areas]
-set lattice_area 0.0
+# boundary that is set by area. The input stage shares it, next to the
+# stream pins. Each lane below the top one is held to its band, east of the
+# boundary and under its own SRAM, because a lane placed above its SRAM
+# reaches the pins only round the SRAM's ends. The top lane shares the rest
+# of the core (its band and the north-west) with the ring, the BIST pipeline
+# and the combine stage.
+# Areas are kept twice: as synthesized, which the utilization limit is
+# read against, and with each flop counted as its scan twin, which replaces
+# it in the next stage and sets the boundary.
+# The BIST pipeline's last stage for each SRAM joins that SRAM's region, so
+# that it sits on the SRAM's pin side. BIST selects 4 and 5 are lattice A
+# and B, and the lower selects are the lanes.
+proc region_of {inst} {
+    if {[regexp {^u_bist\.g_sram\[(\d+)\]} [plain_name $inst] -> select]} {
+        if {$select >= 4} {
+            return lattice
+        }
+        set lane $select
+    } elseif {[unit_of $inst] in $::lattice_units} {
+        return lattice
+    } else {
+        set lane [lane_of $inst]
+    }
+    if {$lane ne {} && $lane > 0} {
+        return lane$lane
+    }
+    return {}
+}
+
+set lattice_area {0.0 0.0}
 set lane_areas {}
-dict for {unit area} $areas {
-    set lane [regexp -inline {lane\[(\d+)\]} $unit]
-    if {$unit in $lattice_units} {
-        set lattice_area [expr {$lattice_area + $area}]
-    } elseif {$lane ne {}} {
-        dict set lane_areas [lindex $lane 1] $area
+set rest_area {0.0 0.0}
+proc add_area {sum netlist scan} {
+    list [expr {[lindex $sum 0] + $netlist}] [expr {[lindex $sum 1] + $scan}]
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set netlist [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set scan $netlist
+    if {[dict exists $scan_flops [$master getName]]} {
+        set twin [[ord::get_db] findMaster [dict get $scan_flops [$master getName]]]
+        set scan [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+    }
+    set region [region_of $inst]
+    if {$region eq "lattice"} {
+        set lattice_area [add_area $lattice_area $netlist $scan]
+    } elseif {$region ne {}} {
+        set lane [string range $region 4 end]
+        if {![dict exists $lane_areas $lane]} {
+            dict set lane_areas $lane {0.0 0.0}
+        }
+        dict set lane_areas $lane [add_area [dict get $lane_areas $lane] $netlist $scan]
+    } else {
+        set rest_area [add_area $rest_area $netlist $scan]
     }
 }
 
@@ -164,74 +234,87 @@ proc row_area {x0 y0 x1 y1} {
     return $area
 }
 
+set all_rows [row_area $core_x0 $core_y0 $core_x1 $core_y1]
 set lattice_y0 [microns [[[dict get $srams lattice_a] getBBox] yMax]]
 set lattice_y1 [microns [[[dict get $srams lattice_b] getBBox] yMin]]
-set band_edges [concat $lane_band_tops 0.0]
 proc region_boxes {boundary} {
     set boxes [dict create lattice [list $::core_x0 $::lattice_y0 $boundary $::lattice_y1]]
     dict for {lane area} $::lane_areas {
-        set y0 [expr {$::core_y0 + [lindex $::band_edges [expr {$lane + 1}]] * $::core_height}]
-        set y1 [expr {$::core_y0 + [lindex $::band_edges $lane] * $::core_height}]
-        dict set boxes lane$lane [list $boundary $y0 $::core_x1 $y1]
+        dict set boxes lane$lane [list $boundary [band_top [expr {$lane + 1}]] $::core_x1 [band_top $lane]]
     }
     return $boxes
 }
-proc region_utilization {boxes} {
-    set result [dict create lattice [expr {$::lattice_area / [row_area {*}[dict get $boxes lattice]]}]]
+
+# Cell areas and row area of each region, and of the rest of the core
+proc region_loads {boxes} {
+    set loads [dict create lattice [list {*}$::lattice_area [row_area {*}[dict get $boxes lattice]]]]
     dict for {lane area} $::lane_areas {
-        dict set result lane$lane [expr {$area / [row_area {*}[dict get $boxes lane$lane]]}]
+        dict set loads lane$lane [list {*}$area [row_area {*}[dict get $boxes lane$lane]]]
     }
-    return $result
+    set rows $::all_rows
+    foreach load [dict values $loads] {
+        set rows [expr {$rows - [lindex $load 2]}]
+    }
+    dict set loads rest [list {*}$::rest_area $rows]
+    return $loads
+}
+proc fullest {loads column} {
+    tcl::mathfunc::max {*}[lmap load [dict values $loads] {expr {[lindex $load $column] / [lindex $load 2]}}]
 }
 
 set best {}
 for {set boundary [expr {$core_x0 + $core_width / 4}]} {$boundary < $core_x1 - $core_width / 4} \
     {set boundary [expr {$boundary + 8 * $site_width}]} {
-    set fullest [tcl::mathfunc::max {*}[dict values [region_utilization [region_boxes $boundary]]]]
-    if {$best eq {} || $fullest < [lindex $best 1]} {
-        set best [list $boundary $fullest]
+    set fill [fullest [region_loads [region_boxes $boundary]] 1]
+    if {$best eq {} || $fill < [lindex $best 1]} {
+        set best [list $boundary $fill]
     }
 }
 set boundary [lindex $best 0]
 set boxes [region_boxes $boundary]
-set utilization [region_utilization $boxes]
+set loads [region_loads $boxes]
 puts [format "Regions: boundary at x = %.2f um" $boundary]
-set lines [list [format "%-8s %10s %10s %10s %10s %12s %12s %6s" \
-    region x0 y0 x1 y1 cells_um2 rows_um2 util]]
-dict for {region box} $boxes {
-    set rows [row_area {*}$box]
-    set area [expr {[dict get $utilization $region] * $rows}]
-    lappend lines [format "%-8s %10.2f %10.2f %10.2f %10.2f %12.0f %12.0f %5.1f%%" \
-        $region {*}$box $area $rows [expr {100 * [dict get $utilization $region]}]]
+set lines [list [format "%-8s %10s %10s %10s %10s %12s %12s %12s %6s %6s" \
+    region x0 y0 x1 y1 cells_um2 scan_um2 rows_um2 util scan]]
+dict for {region load} $loads {
+    lassign $load netlist scan rows
+    set box {- - - -}
+    if {[dict exists $boxes $region]} {
+        set box [lmap value [dict get $boxes $region] {format %.2f $value}]
+    }
+    lappend lines [format "%-8s %10s %10s %10s %10s %12.0f %12.0f %12.0f %5.1f%% %5.1f%%" \
+        $region {*}$box $netlist $scan $rows [expr {100 * $netlist / $rows}] [expr {100 * $scan / $rows}]]
 }
 set report [open $build/reports/regions.txt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
-dict for {region fill} $utilization {
-    if {$fill > $region_utilization_limit} {
-        error [format "region %s starts at %.1f%%, over %.0f%%" $region [expr {100 * $fill}] [expr {100 * $region_utilization_limit}]]
+dict for {region load} $loads {
+    lassign $load netlist scan rows
+    if {$netlist / $rows > $region_utilization_limit} {
+        error [format "region %s starts at %.1f%%, over %.0f%%" $region [expr {100 * $netlist / $rows}] [expr {100 * $region_utilization_limit}]]
     }
 }
 
-# The lattice's cells must stay in its region, and other cells may join
-# them there. The lane bands only size the region: a fence per band would
-# shut the other units and the repair buffers out of most of the core.
-set region [odb::dbRegion_create $block lattice]
-$region setRegionType INCLUSIVE
-lassign [dict get $boxes lattice] x0 y0 x1 y1
-odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+# Members must stay in their region, and other cells may join them there.
+dict for {name box} $boxes {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [unit_of $inst] in $lattice_units} {
-        $region addInst $inst
+    if {![[$inst getMaster] isBlock] && [region_of $inst] ne {}} {
+        [$block findRegion [region_of $inst]] addInst $inst
     }
 }
 
 # Pins
 # Streams enter on the west edge between the lattice SRAMs and leave on the
-# east edge in lane 1's band. Ring and BIST ports use the west half of the
-# north edge, and clocks, resets and test ports the south edge east of
-# lattice A.
+# east edge in the middle lane's band (the top band with two lanes), where
+# the combine stage sits.
+# Ring and BIST ports use the west half of the north edge, and clocks,
+# resets and test ports the south edge east of lattice A.
 proc ports_like {patterns} {
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -244,13 +327,16 @@ proc ports_like {patterns} {
     }
     return $names
 }
-set lane1_box [[dict get $srams lane1] getBBox]
-set lane2_box [[dict get $srams lane2] getBBox]
+set out_lane [expr {($lanes - 1) / 2}]
+set out_y0 [band_top [expr {$out_lane + 1}]]
+if {$out_lane + 1 < $lanes} {
+    set out_y0 [expr {$out_y0 + $macro_halo}]
+}
+set out_y1 [expr {[microns [[[dict get $srams lane$out_lane] getBBox] yMin]] - $macro_halo}]
 set lattice_a_box [[dict get $srams lattice_a] getBBox]
 set_io_pin_constraint -pin_names [ports_like {rx_* ref_*}] \
     -region left:[expr {$lattice_y0 + $macro_halo}]-[expr {$lattice_y1 - $macro_halo}]
-set_io_pin_constraint -pin_names [ports_like {out_*}] \
-    -region right:[expr {[microns [$lane2_box yMax]] + $macro_halo}]-[expr {[microns [$lane1_box yMin]] - $macro_halo}]
+set_io_pin_constraint -pin_names [ports_like {out_*}] -region right:$out_y0-$out_y1
 set_io_pin_constraint -pin_names [ports_like {ring_* bist_*}] \
     -region top:$core_x0-[expr {$core_x0 + $core_width / 2}]
 set_io_pin_constraint -pin_names [ports_like {clk rst_n scan_* test_mode}] \

@@ -1,6 +1,7 @@
-# Power grid: Metal1 rails, TopMetal1 straps, Metal5 straps over the SRAMs
+# Power grid: Metal1 rails, Metal5 and TopMetal1 straps, and Metal5 over the SRAMs
 source flow/common.tcl
 load_stage 2_scan_replace
+set row_height [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -13,14 +14,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # The rails join the TopMetal1 straps by via stacks, and the straps are the
-# block's supply pins. TopMetal2 is left to the chip. Metal5 straps run only
-# over the SRAMs: rails and Metal5 are both horizontal, and the grid builder
-# leaves the rails beside a full-width Metal5 strap unconnected.
+# block's supply pins. TopMetal2 is left to the chip. Metal5 runs along the
+# rails, so its straps lie in the middle of a row, between two rails, and
+# join the TopMetal1 straps alone. A Metal5 strap over a rail would need a
+# via bar along the whole row, and one wider than 1.4 um comes too close to
+# the stacks of the rails on either side, which the grid builder then drops
+# (PDN-0179).
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $core_strap_width -pitch $core_strap_pitch \
+    -offset [expr {$core_strap_row * $row_height + ($row_height - $core_strap_width) / 2}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width \
     -pitch $top_strap_pitch -offset $top_strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid
 # The SRAMs' supply pins run upright on Metal4, so Metal5 straps cross them.

@@ -9,6 +9,12 @@ set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit/sg13g2_sram/lef/$
 set slow_libs [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+set typical_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]
 set wire_rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set sdc_file constraints/kirriemuir_ec.sdc
 set site CoreSite
@@ -21,18 +27,25 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2
 set repair_max_slew 0.75
 
 # Floorplan
-# The outline follows from the synthesized area until the RTL is frozen, and
-# is then fixed by core_width and core_height.
+# The outline follows from the synthesized area (52% utilization, aspect
+# 1.5), which the floorplan prints, and is fixed here: 1713.12 x 1145.34 um
+# from 815,000 um2 of cells and 202,000 um2 of SRAMs at two lanes.
+# The SRAMs are flush with the core's west and east edges and block routing
+# below Metal5 over their whole length, so the margin outside the core is
+# the channel that wires take round their outer ends. At 10 um it overflowed
+# beside lattice B and lane 1. The east one also carries lane 1's partial
+# sums to the combine stage, about 200 wires, and is wider.
 set core_utilization 0.52
 set core_aspect 1.5
-set core_width {}
-set core_height {}
-set core_margin_x 10.08
+set core_width 1713.12
+set core_height 1145.34
+set core_margin_west 60.48
+set core_margin_east 100.8
 set core_margin_y 11.34
 set macro_halo 40.0
+set channel_keepout 80.0
 set region_utilization_limit 0.60
 set lattice_b_height 0.75
-set lane_band_tops {1.0 0.6667 0.3333}
 set lattice_units {u_lattice u_input}
 set hor_pin_layer Metal3
 set ver_pin_layer Metal2
@@ -55,6 +68,9 @@ set scan_stripe 20.0
 
 # Power grid
 set rail_width 0.44
+set core_strap_width 1.4
+set core_strap_pitch 75.6
+set core_strap_row 10
 set top_strap_width 2.2
 set top_strap_pitch 75.6
 set top_strap_offset 13.6
@@ -64,3 +80,13 @@ set sram_strap_offset 1.0
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+# The library's fanout limit of 8 holds on clock nets too, so leaf clusters
+# have 8 sinks at most.
+set clock_root_cell sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_max_skew 0.25
+set hold_margin 0.1
+set setup_margin 0.05

@@ -79,7 +79,14 @@ foreach inst [$block getInsts] {
         dict set srams lane$lane $inst
     }
 }
-verdict srams [expr {[lsort [dict keys $srams]] eq {lane0 lane1 lane2 lattice_a lattice_b}}] \
+# Lanes are numbered from 0 without a gap, and each has a band of equal
+# height from the north edge down.
+set lanes [dict size [dict filter $srams key lane*]]
+set expected {lattice_a lattice_b}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    lappend expected lane$lane
+}
+verdict srams [expr {$lanes > 0 && [lsort [dict keys $srams]] eq [lsort $expected]}] \
     "found [lsort [dict keys $srams]]"
 
 set tolerance 4.0
@@ -106,7 +113,7 @@ dict for {role inst} $srams {
         }
         lane* {
             set lane [string range $role 4 end]
-            set top [expr {$core_y0 + [lindex $lane_band_tops $lane] * ($core_y1 - $core_y0)}]
+            set top [expr {$core_y1 - double($lane) / $lanes * ($core_y1 - $core_y0)}]
             set ok [expr {$orient eq "R0" && [near $x1 $core_x1] && [near $y1 $top]}]
             set want [format "R0, flush with the east edge, top at %.1f um" $top]
         }

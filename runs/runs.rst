@@ -1,0 +1,34 @@
+Layout runs
+===========
+
+Each row is a run of the layout flow that decided something. Slacks are the
+worst over all path groups, at the slow corner for setup and at the fast
+corner for hold, on the parasitics of the stage reached. Overflow counts
+global-route tracks over the adjusted capacity. The records beside this
+table give the causes and fixes.
+
+=== ======================== ============= ========= ======== ======== ========== ===== ============
+Run Layout                   Stage         WNS (ns)  TNS (ns) Hold     Overflow   DRC   Area (um2)
+=== ======================== ============= ========= ======== ======== ========== ===== ============
+1   Two lanes, plan as       trial global  -1.65     -118.5   --       33,496     --    1,223,026
+    written                  route
+2   Lane 1 held, BIST stages trial global  -1.12     -8.3     --       8,993      --    --
+    by their SRAMs, soft     route
+    blockages
+3   Core margins 60 um,      trial global  +0.48     0.00     --       1,486      --    --
+    Metal5 core straps       route
+4   Clock tree               clock tree    +0.57     0.00     +0.07    --         --    1,245,607
+5   East margin 100.8 um,    global route  +0.55     0.00     +0.10    801        --    1,249,996
+    keep-out 80 um
+=== ======================== ============= ========= ======== ======== ========== ===== ============
+
+Records:
+
+* ``01_two_lane_congestion.rst``: runs 1 to 3 and 5, routing congestion
+  and the floorplan's fixes.
+* ``02_power_grid.rst``: the Metal5 core straps and the static drop.
+* ``03_clock_tree.rst``: run 4, the clock tree.
+
+Area is that of all cells and SRAMs as the stage reports it. Hold has no
+value before the clock tree, which repairs it. No run has reached detailed
+routing, so no DRC count is recorded.
