@@ -10,9 +10,9 @@ POPPY_TESTS ?= $(SIM_TESTS)
 # The SRAM model's setup and hold checks flag every access with zero delays
 # and drive nothing, so they are turned off.
 
-.PHONY: sim-poppy
+.PHONY: sim-four-state
 
-sim-poppy:
+sim-four-state:
 	@mkdir -p $(POPPY_BUILD)/logs
 	@printf '%s\n' $(SIM_BENCH) $(SIM_CELLS) $(SIM_RTL) > $(POPPY_BUILD)/files.f
 	@status=0; start=$$(date +%s.%N); \

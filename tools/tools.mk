@@ -18,19 +18,19 @@ layout_stage = FLOW_BUILD=$(FLOW) FLOW_NETLIST=$(FLOW)/synth/$(TOP).v $(PNR) flo
 # A report on a saved layout, read by the layout tool: $(1) is the script
 layout_report = FLOW_BUILD=$(FLOW) $(PNR) $(1)
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of a layout's netlist with the RTL: $(1) is the netlist, $(2)
+# the folder for the run under the build folder.
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the build folder's real path with its inputs one folder below.
 # Scan is compared in function (scan_en low), and the scan outputs, which
 # the RTL ties low, are taken off both sides. With two clocks the glitch and
 # crossing rule is off, which leaves crossings to sign-off.
-EQCHECK_DIR = $(realpath $(FLOW))/eqcheck
 EQCHECK_BUDGET_S ?= 3600
 
 define eqcheck_job
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
-  - ['in/placed.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
 verilog_design1_top: '$(TOP)'
 verilog_design2_top: '$(TOP)'
 liberty_files: ['$(SLOW_LIB)', '$(SRAM_SLOW_LIB)']
@@ -48,10 +48,10 @@ log_file: 'eqcheck.log'
 endef
 export eqcheck_job
 
-run_equivalence = rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in && \
+run_equivalence = dir=$(realpath $(FLOW))/$(2) && rm -rf $$dir && mkdir -p $$dir/in && \
 	gatesyn ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out \
-		-o $(EQCHECK_DIR)/in/reference.v $(RTL) > $(EQCHECK_DIR)/reference.log 2>&1 && \
+		-o $$dir/in/reference.v $(RTL) > $$dir/reference.log 2>&1 && \
 	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\boutput(\s*\[[^]]*\])?\s*scan_out;/wire$$1 scan_out;/' \
-		$(FLOW)/6_detail_place.v > $(EQCHECK_DIR)/in/placed.v && \
-	echo "$$eqcheck_job" > $(EQCHECK_DIR)/job.yaml && \
-	cd $(EQCHECK_DIR) && eqcheck --config job.yaml
+		$(1) > $$dir/in/netlist.v && \
+	echo "$$eqcheck_job" > $$dir/job.yaml && \
+	cd $$dir && eqcheck --config job.yaml
