@@ -5,15 +5,23 @@ TOP := kirriemuir_ec
 RTL := $(sort $(wildcard rtl/*.v))
 SDC := constraints/kirriemuir_ec.sdc
 FLOW := build/flow
+PYTHON_EXE ?= python3
 
 include tools/tools.mk
 include tools/sim.mk
 include tb/sim.mk
+include flow/handoff.mk
 
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan global-place place clock-tree global-route picture check-floorplan region-report clock-report ir-report equivalence ci clean-flow FORCE
+# The routed layout goes out once as it is (FINAL_STAGE=9_detail_route) for
+# a timing run of sign-off, whose parasitics the ECO stage then reads.
+FINAL_STAGE ?= 10_eco
+ECO_PARASITICS ?= build/signoff/timing/parasitics
+export FINAL_STAGE ECO_PARASITICS
+
+.PHONY: synth floorplan global-place place clock-tree global-route detail-route eco final gds layout-picture picture check-floorplan region-report clock-report ir-report equivalence equivalence-final ci $(CI_STEPS) clean-flow FORCE
 
 # Stages
 synth: $(FLOW)/synth/$(TOP).v
@@ -22,6 +30,10 @@ global-place: $(FLOW)/4_global_place.odb
 place: $(FLOW)/6_detail_place.odb
 clock-tree: $(FLOW)/7_clock_tree.odb
 global-route: $(FLOW)/8_global_route.odb
+detail-route: $(FLOW)/9_detail_route.odb
+eco: $(FLOW)/10_eco.odb
+final: $(FLOW)/final.def
+gds: $(FLOW)/final.gds
 
 # Each stage has a stamp that holds a digest of its inputs. The stamp is
 # rewritten only when the digest changes, so a stage is redone when the
@@ -57,6 +69,16 @@ $(FLOW)/stamps/clock_tree: $(FLOW)/6_detail_place.odb flow/clock_tree.tcl $(FLOW
 $(FLOW)/stamps/global_route: $(FLOW)/7_clock_tree.odb flow/global_route.tcl $(FLOW_COMMON) $(SDC) FORCE
 	$(stamp)
 
+$(FLOW)/stamps/detail_route: $(FLOW)/8_global_route.odb flow/detail_route.tcl $(FLOW_COMMON) $(SDC) FORCE
+	$(stamp)
+$(FLOW)/stamps/eco: $(FLOW)/9_detail_route.odb flow/eco.tcl $(FLOW_COMMON) $(SDC) \
+		$(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef FORCE
+	$(stamp)
+$(ECO_PARASITICS)/%.spef:
+	@echo "The ECO reads sign-off's parasitics of the routed layout: make final FINAL_STAGE=9_detail_route,"
+	@echo "then signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks,sdc,constrained,exceptions --out build/signoff/timing"
+	@exit 1
+
 $(FLOW)/1_floorplan.odb: $(FLOW)/stamps/floorplan
 $(FLOW)/2_scan_replace.odb: $(FLOW)/stamps/scan_replace
 $(FLOW)/3_power_grid.odb: $(FLOW)/stamps/power_grid
@@ -65,12 +87,31 @@ $(FLOW)/5_scan_stitch.odb: $(FLOW)/stamps/scan_stitch
 $(FLOW)/6_detail_place.odb: $(FLOW)/stamps/detail_place
 $(FLOW)/7_clock_tree.odb: $(FLOW)/stamps/clock_tree
 $(FLOW)/8_global_route.odb: $(FLOW)/stamps/global_route
+$(FLOW)/9_detail_route.odb: $(FLOW)/stamps/detail_route
+$(FLOW)/10_eco.odb: $(FLOW)/stamps/eco
 
 $(FLOW)/%.odb:
 	@mkdir -p $(FLOW)/logs
 	@echo "layout stage $*"
 	@start=$$(date +%s); $(call layout_stage,$(shell echo $* | sed 's/^[0-9]*_//')) && \
 		echo "$* $$(( $$(date +%s) - start )) s" >> $(FLOW)/logs/runtimes.txt
+
+# Final layout: database, DEF and netlist of the last stage, its GDS and
+# its picture
+$(FLOW)/stamps/final: $(FLOW)/$(FINAL_STAGE).odb flow/final.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(FLOW)/final.def: $(FLOW)/stamps/final
+	@echo "final layout from $(FINAL_STAGE)"
+	@$(call layout_stage,final)
+
+$(FLOW)/final.gds: $(FLOW)/final.def flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py $< $@ $(TOP) > $(FLOW)/logs/stream_gds.log 2>&1 || { tail -20 $(FLOW)/logs/stream_gds.log; exit 1; }
+	@tail -1 $(FLOW)/logs/stream_gds.log
+
+layout-picture: runs/$(TOP)_layout.png
+runs/$(TOP)_layout.png: $(FLOW)/final.def flow/picture.tcl $(FLOW_COMMON)
+	FLOW_BUILD=$(FLOW) FLOW_DEF=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) flow/picture.tcl > $(FLOW)/logs/layout_picture.log 2>&1 || { tail -20 $(FLOW)/logs/layout_picture.log; exit 1; }
 
 # Picture and checks of the placed layout, read from its DEF
 PLACED := $(FLOW)/6_detail_place.odb
@@ -102,10 +143,42 @@ region-report: $(PLACED)
 	FLOW_BUILD=$(FLOW) PLACED_DEF=$(PLACED_DEF) $(OPENROAD) scripts/region_report.tcl
 
 equivalence: $(PLACED)
-	$(run_equivalence)
+	$(call run_equivalence,$(FLOW)/6_detail_place.v,equivalence_placed)
 
-# Continuous integration: the bench, then the layout through global placement
-ci: sim global-place
+equivalence-final: $(FLOW)/final.def
+	$(call run_equivalence,$(FLOW)/final.v,equivalence_final)
+
+# Continuous integration
+# The function checks of sign-off, the layout through detailed placement
+# (each stage fails on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply), equivalence of the
+# placed netlist with the RTL, sign-off's early checks on the placed DEF and
+# the floorplan and scan targets. Every step runs, and the summary line
+# counts them.
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_STEPS := ci-function ci-layout ci-equivalence ci-early ci-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+ci-layout: place
+
+ci-equivalence: equivalence
+
+ci-early: $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci-early
+
+ci-floorplan: check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -13,7 +13,7 @@ Testbench
 The top-level testbench (``tb/kirriemuir_ec_tb.sv``) drives the ports only.
 Every run compares each cancelled beat bit-exactly with the model and checks
 its latency against the 36-cycle bound. ``make sim`` runs all of them in
-two-state simulation, and ``make sim-poppy`` in four-state simulation.
+two-state simulation, and ``make sim-four-state`` in four-state simulation.
 
 ================ ==========================================================
 Run              What it checks

@@ -309,6 +309,30 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Lattice beside a lane SRAM
+# Where a lane SRAM reaches into the lattice region, the lattice's north-south
+# wires on either side of it all pass its west end, and the lattice cells
+# beside that channel were placed at 80 to 100% density. A partial blockage
+# there holds them to the core's placement density, which leaves the
+# channel's approaches to the wires.
+foreach role [dict keys $srams] {
+    if {![string match lane* $role]} {
+        continue
+    }
+    set box [[dict get $srams $role] getBBox]
+    set west [expr {[microns [$box xMin]] - $macro_halo - $channel_keepout}]
+    if {[microns [$box xMin]] >= $boundary || $west <= $core_x0
+        || [microns [$box yMin]] >= $lattice_y1 || [microns [$box yMax]] <= $lattice_y0} {
+        continue
+    }
+    set y0 [expr {max($lattice_y0, [microns [$box yMin]] - $macro_halo - $channel_approach)}]
+    set y1 [expr {min($lattice_y1, [microns [$box yMax]] + $macro_halo + $channel_approach)}]
+    set x0 [expr {max($core_x0, $west - $channel_approach)}]
+    create_blockage -region [list $x0 $y0 $west $y1] -max_density [expr {round(100 * $place_density)}]
+    puts [format "Channel approach of %s: (%.2f, %.2f) - (%.2f, %.2f) at %.0f%%" \
+        $role $x0 $y0 $west $y1 [expr {100 * $place_density}]]
+}
+
 # Pins
 # Streams enter on the west edge between the lattice SRAMs and leave on the
 # east edge in the middle lane's band (the top band with two lanes), where

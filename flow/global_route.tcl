@@ -4,11 +4,15 @@ set ::clock_tree_built 1
 load_stage_corners 7_clock_tree
 
 # Routing capacity
-# Routes keep most of Metal2 and half of Metal3 free for the pins, which
-# the detailed router then reaches far sooner.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+# Routes keep part of Metal2 and Metal3 free for the pins, which the
+# detailed router then reaches far sooner. The reserve is less than the
+# 0.65 and 0.5 that served smaller blocks, and Metal4's less than the other
+# upper layers', because the north-south wires of the lattice all cross the
+# band of lane 1's SRAM west of it, where the overflow lay.
+set_global_routing_layer_adjustment Metal2 $metal2_adjustment
+set_global_routing_layer_adjustment Metal3 $metal3_adjustment
+set_global_routing_layer_adjustment Metal4 $metal4_adjustment
+set_global_routing_layer_adjustment Metal5-$max_routing_layer $upper_adjustment
 global_route -congestion_report_file $build/reports/congestion.rpt
 
 estimate_parasitics -global_routing

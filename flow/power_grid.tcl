@@ -22,8 +22,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # (PDN-0179).
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+# The grid builder's offset places a strap's centre line, not its edge. A
+# strap offset by its edge sat 0.27 um from the rail below it, and the
+# router found the rail's via stacks 0.18 um from it on Metal5.
 add_pdn_stripe -grid core -layer Metal5 -width $core_strap_width -pitch $core_strap_pitch \
-    -offset [expr {$core_strap_row * $row_height + ($row_height - $core_strap_width) / 2}]
+    -offset [expr {($core_strap_row + 0.5) * $row_height}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width \
     -pitch $top_strap_pitch -offset $top_strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

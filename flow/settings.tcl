@@ -35,15 +35,21 @@ set repair_max_slew 0.75
 # the channel that wires take round their outer ends. At 10 um it overflowed
 # beside lattice B and lane 1. The east one also carries lane 1's partial
 # sums to the combine stage, about 200 wires, and is wider.
+# The die is held to 1.5:1 as well. With 1874.40 um across, that asks for
+# 1249.6 um of height, so the north and south margins are 52.92 um each (14
+# rows), which gives 1251.18 um and 1.498. The SRAMs flush with the north
+# and south core edges get a channel round them there too.
 set core_utilization 0.52
 set core_aspect 1.5
+set die_aspect 1.5
 set core_width 1713.12
 set core_height 1145.34
 set core_margin_west 60.48
 set core_margin_east 100.8
-set core_margin_y 11.34
+set core_margin_y 52.92
 set macro_halo 40.0
 set channel_keepout 80.0
+set channel_approach 120.0
 set region_utilization_limit 0.60
 set lattice_b_height 0.75
 set lattice_units {u_lattice u_input}
@@ -90,3 +96,14 @@ set clock_cluster_size 8
 set clock_max_skew 0.25
 set hold_margin 0.1
 set setup_margin 0.05
+
+# Global route
+# Share of each layer's tracks that global routes leave free
+set metal2_adjustment 0.45
+set metal3_adjustment 0.4
+set metal4_adjustment 0.1
+set upper_adjustment 0.15
+
+# Detailed route
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_cell sg13g2_antennanp

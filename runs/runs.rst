@@ -20,6 +20,15 @@ Run Layout                   Stage         WNS (ns)  TNS (ns) Hold     Overflow 
 4   Clock tree               clock tree    +0.57     0.00     +0.07    --         --    1,245,607
 5   East margin 100.8 um,    global route  +0.55     0.00     +0.10    801        --    1,249,996
     keep-out 80 um
+6   Die 1.5:1, lattice at    trial global  -0.01     --       +0.10    613        --    1,259,783
+    62% by lane 1's SRAM,    route
+    Metal2 0.55, Metal3 0.45
+7   Metal2 0.45, Metal3 0.4, trial global  +0.22     --       +0.10    62         --    1,264,984
+    Metal4 0.1               route
+8   Metal5 straps centred    detailed      +0.337    0.00     +0.071   56         0     1,264,538
+    in their rows            route
+9   ECO on sign-off's        ECO           +0.337    0.00     +0.084   --         0     1,264,881
+    parasitics
 === ======================== ============= ========= ======== ======== ========== ===== ============
 
 Records:
@@ -28,7 +37,10 @@ Records:
   and the floorplan's fixes.
 * ``02_power_grid.rst``: the Metal5 core straps and the static drop.
 * ``03_clock_tree.rst``: run 4, the clock tree.
+* ``04_outline_and_routing.rst``: runs 6 to 9, the die at 1.5:1, the last
+  overflow, detailed routing, the ECO and sign-off.
 
 Area is that of all cells and SRAMs as the stage reports it. Hold has no
-value before the clock tree, which repairs it. No run has reached detailed
-routing, so no DRC count is recorded.
+value before the clock tree, which repairs it. The slacks of runs 8
+and 9 are sign-off's, and run 8's overflow is that of its global route.
+DRC counts the router's markers.

@@ -61,8 +61,15 @@ set core_y0 [microns $block [$core yMin]]
 set core_x1 [microns $block [$core xMax]]
 set core_y1 [microns $block [$core yMax]]
 set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
-verdict aspect [expr {abs($aspect - $core_aspect) <= 0.01}] \
+verdict "core aspect" [expr {abs($aspect - $core_aspect) <= 0.01}] \
     [format "%.3f (%.2f x %.2f um), target %.2f" $aspect [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_aspect]
+
+set die [$block getDieArea]
+set die_width [microns $block [$die dx]]
+set die_height [microns $block [$die dy]]
+set die_ratio [expr {$die_width / $die_height}]
+verdict "die aspect" [expr {abs($die_ratio - $die_aspect) <= 0.01}] \
+    [format "%.3f (%.2f x %.2f um), target %.2f" $die_ratio $die_width $die_height $die_aspect]
 
 # SRAMs
 set srams {}
@@ -164,7 +171,6 @@ verdict "sram rows" [expr {![llength $shared]}] [expr {[llength $shared] ? "shar
 # Pins on their sides
 set lattice_y0 [microns $block [[[dict get $srams lattice_a] getBBox] yMax]]
 set lattice_y1 [microns $block [[[dict get $srams lattice_b] getBBox] yMin]]
-set die [$block getDieArea]
 set die_x1 [microns $block [$die xMax]]
 set die_y1 [microns $block [$die yMax]]
 set misplaced {}

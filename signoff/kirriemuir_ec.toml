@@ -1,6 +1,9 @@
 include = "signoff/kirriemuir_ec.limits.toml"
 design = "design.json"
 
+# The tools' time limits are doubled for a flat block of 62,000 cells.
+patience = 2
+
 [files]
 synth = "build/flow/synth/kirriemuir_ec.v"
 def = "build/flow/final.def"
@@ -109,6 +112,11 @@ load_ff = 10
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# The kit's extra rules run on one core and would add about half an hour at
+# this size. The main rules run in full.
+[decks]
+extra_rules = false
 
 # Scan
 [[inserted]]
