@@ -660,37 +660,78 @@ SRAM (about 1,500 cells). ``ring_clk`` has its own small tree.
 Floorplan
 ---------
 
-The outline is 1.5 times as wide as it is tall. Utilization is standard-cell
-plus macro area over core area, 52% at the floorplan. The four SRAMs (784 x
-64 um, pins on one long edge) lie horizontally with their pins facing the
-logic that uses them.
+The outline is 1.5 times as wide as it is tall, and utilization
+(standard-cell plus macro area over core area) is 52% at the floorplan. The
+four SRAMs (784 x 64 um, pins on one long edge) lie horizontally with their
+pins facing the logic that uses them.
 
 ::
 
      north: ring_*, bist_* (west half)
     +------------------------------------+-----------------------------------+
     | ring, configuration, BIST pipeline | [LANE 0 SRAM, pins down]          |
-    | [LAT B SRAM, pins down] (3/4 H)    | lane 0 logic                      |
-    |                                    |                                   |
-    | lattice region: register file at   | [LANE 1 SRAM, pins down] (1/2 H)  |
-    | the centre, multipliers on either  | lane 1 logic, combine -> out_*    |
-    | side, input stage                  |                                   |
+    | [LAT B SRAM, pins down] (3/4 H)    | lane 0 logic, combine -> out_*    |
+    |                                    | [LANE 1 SRAM, pins down] (1/2 H)  |
+    | lattice region: register file,     |          lane 1 region            |
+    | multipliers, scaler, reciprocal,   |                                   |
+    | input stage                        |                                   |
     | [LAT A SRAM, pins up] (south edge) |                                   |
     +------------------------------------+-----------------------------------+
      west: rx_*, ref_* between the lattice SRAM rows   south: clk, rst_n, scan
 
-The lattice SRAMs are flush with the west edge, lattice A on the south edge
-and lattice B at about three quarters of the height. The lattice, register
-file, multipliers, scaler, power accumulator and reciprocal form one
-contiguous region between them. The lane SRAMs are flush with the east edge,
-each at the top of its lane's band, with 40 um halos. A lattice SRAM and a
-lane SRAM never share a row. The boundary between the lattice region and
-the lane bands is set by area, so that no region starts above 60%.
+The lattice SRAMs are flush with the core's west edge, lattice A on the
+south edge and lattice B at three quarters of the height. The lane SRAMs
+are flush with the east edge, each at the top of its lane's band, with
+40 um halos. A lattice SRAM and a lane SRAM never share a row. The lattice,
+register file, multipliers, scaler, power accumulator, reciprocal and input
+stage form one region between the lattice SRAMs, and lane 1 is held in its
+band below its own SRAM, because its SRAM's pins face south. The boundary
+between the lattice region and the lane bands is set by area with every
+flop counted as its scan twin.
+
+Outline
+~~~~~~~
+
+The outline was fixed from the synthesized netlist of the frozen RTL.
+
+=================================== ====================================
+Quantity                            Value
+=================================== ====================================
+standard cells (synthesis)          815,234 um2
+SRAMs (4 x 784.48 x 64.36 um)       201,957 um2
+core at 52%                         1,956,135 um2
+core height, sqrt(area / 1.5)       1,142.0 um
+core on the site grid               1,713.12 x 1,145.34 um (51.8%)
+core margins                        60.48 um west, 100.80 um east,
+                                    52.92 um north and south
+die                                 1,874.40 x 1,251.18 um (1.498:1)
+=================================== ====================================
+
+The SRAMs block Metal1 to Metal4 and sit flush with the core's edges, so
+the margins outside the core are routing channels round their outer ends.
+The east one is wider because lane 1's partial sums pass there on their way
+to the combine stage. An 80 um soft blockage lies beside each SRAM's inner
+end.
+
+================== ===================== ============ ============
+Region             Box (um)              Synthesized  Scan flops
+================== ===================== ============ ============
+lattice            60 to 1211 x 117 to   58.1%        64.7%
+                   881
+lane 1             1211 to 1774 x 53 to  58.4%        64.8%
+                   626
+rest of the core                         41.9%        47.2%
+================== ===================== ============ ============
+
+Supply grid
+~~~~~~~~~~~
 
 Signals use Metal1 to Metal5. The supply grid has Metal1 rails, Metal5
-straps and TopMetal1 straps carrying the block's supply pins, and a Metal5
-macro grid crosses each SRAM's Metal4 supply pins. TopMetal2 belongs to the
-chip. The static drop must stay within 3% on each rail.
+straps (1.4 um every 75.6 um, in mid-row, joined to TopMetal1), TopMetal1
+straps (2.2 um every 75.6 um) that carry the block's supply pins, and a
+Metal5 macro grid (2.0 um every 15.12 um) crossing each SRAM's Metal4
+supply pins. TopMetal2 belongs to the chip. The static drop must stay
+within 3% on each rail.
 
 Size
 ----
