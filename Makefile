@@ -22,7 +22,7 @@ FINAL_STAGE ?= 10_eco
 ECO_PARASITICS ?= build/signoff/timing/parasitics
 export FINAL_STAGE ECO_PARASITICS
 
-.PHONY: synth floorplan global-place place clock-tree global-route detail-route eco final gds layout-picture picture check-floorplan region-report clock-report ir-report equivalence equivalence-final ci $(CI_STEPS) clean-flow FORCE
+.PHONY: synth floorplan global-place place clock-tree global-route detail-route eco final gds layout-picture picture check-floorplan region-report clock-report ir-report equivalence equivalence-final ci $(CI_STEPS) signoff $(SIGNOFF_STEPS) clean-flow FORCE
 
 # Stages
 synth: $(FLOW)/synth/$(TOP).v
@@ -128,9 +128,10 @@ check-floorplan: $(PLACED)
 		$(OPENROAD) scripts/check_floorplan.tcl
 
 # Clock insertion and skew, one corner a session; the tree's database
-clock-report: $(FLOW)/7_clock_tree.odb
+CLOCK_LAYOUT ?= $(FLOW)/7_clock_tree.odb
+clock-report: $(CLOCK_LAYOUT)
 	@status=0; for corner in slow typical fast; do \
-		CLOCK_CORNER=$$corner CLOCK_LAYOUT=$(FLOW)/7_clock_tree.odb $(call layout_report,scripts/clock_report.tcl) \
+		CLOCK_CORNER=$$corner CLOCK_LAYOUT=$(CLOCK_LAYOUT) $(call layout_report,scripts/clock_report.tcl) \
 			> $(FLOW)/logs/clock_report_$$corner.log 2>&1 || status=1; \
 		grep -E '^(PASS|FAIL)|insertion' $(FLOW)/logs/clock_report_$$corner.log; \
 	done; exit $$status
@@ -141,7 +142,8 @@ ir-report: $(FLOW)/8_global_route.odb
 		status=$$?; grep -E '^(PASS|FAIL)' $(FLOW)/logs/ir_report.log; exit $$status
 
 region-report: $(PLACED)
-	FLOW_BUILD=$(FLOW) PLACED_DEF=$(PLACED_DEF) $(OPENROAD) scripts/region_report.tcl
+	FLOW_BUILD=$(FLOW) PLACED_DEF=$(PLACED_DEF) FLOOR_DEF=$(FLOW)/1_floorplan.def $(REGION_PARASITICS) \
+		$(OPENROAD) scripts/region_report.tcl
 
 equivalence: $(PLACED)
 	$(call run_equivalence,$(FLOW)/6_detail_place.v,equivalence_placed)
@@ -180,6 +182,42 @@ ci-early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci-early
 
 ci-floorplan: check-floorplan
+
+# Sign-off: every stage from a clean build to the GDS, the ECO included,
+# then the sign-off command and the project's own checks on the final
+# layout. Every step runs, and the summary line counts them.
+SIGNOFF_STEPS := signoff-run signoff-scan signoff-xcheck signoff-clocks signoff-region \
+	signoff-floorplan signoff-equivalence signoff-handoff
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-run: $(FLOW)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+
+signoff-scan: $(FLOW)/final.def
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW)/final.v
+
+signoff-xcheck: xcheck
+
+signoff-clocks: $(FLOW)/final.def
+	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(FLOW)/final.odb
+
+signoff-region: $(FLOW)/final.def
+	$(MAKE) --no-print-directory region-report PLACED_DEF=$(FLOW)/final.def REGION_PARASITICS=REGION_SPEF=$(FLOW)/final.spef
+
+signoff-floorplan: check-floorplan
+
+signoff-equivalence: equivalence-final
+
+signoff-handoff: handoff
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -16,9 +16,19 @@ foreach lib $slow_libs {
     read_liberty $lib
 }
 read_def $::env(PLACED_DEF)
-read_sdc $sdc_file
-source $wire_rc_script
-estimate_parasitics -placement
+
+# Parasitics
+# A routed layout comes with its extracted parasitics and a built clock
+# tree, a placed one is timed by placement estimates with ideal clocks.
+if {[info exists ::env(REGION_SPEF)]} {
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    read_spef $::env(REGION_SPEF)
+} else {
+    read_sdc $sdc_file
+    source $wire_rc_script
+    estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 
@@ -33,21 +43,38 @@ if {$unplaced} {
     exit 1
 }
 
+# Region box
+# The clock tree stage removes the regions, so a later layout takes the
+# box from the floorplan's DEF.
 set region [$block findRegion lattice]
-if {$region eq "NULL"} {
-    puts "region_report: the layout has no lattice region"
-    exit 1
+if {$region ne "NULL"} {
+    set boxes [$region getBoundaries]
+    if {[llength $boxes] != 1} {
+        puts "region_report: the lattice region has [llength $boxes] boxes"
+        exit 1
+    }
+    set box [lindex $boxes 0]
+    set x0 [expr {[$box xMin] / double($scale)}]
+    set y0 [expr {[$box yMin] / double($scale)}]
+    set x1 [expr {[$box xMax] / double($scale)}]
+    set y1 [expr {[$box yMax] / double($scale)}]
+} else {
+    if {![info exists ::env(FLOOR_DEF)] || ![file readable $::env(FLOOR_DEF)]} {
+        puts "region_report: the layout has no lattice region and no floorplan DEF is given"
+        exit 1
+    }
+    set floor [open $::env(FLOOR_DEF)]
+    set text [read $floor]
+    close $floor
+    if {![regexp {REGIONS.*?-\s+lattice\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $text -> dx0 dy0 dx1 dy1]} {
+        puts "region_report: no lattice region in $::env(FLOOR_DEF)"
+        exit 1
+    }
+    set x0 [expr {$dx0 / double($scale)}]
+    set y0 [expr {$dy0 / double($scale)}]
+    set x1 [expr {$dx1 / double($scale)}]
+    set y1 [expr {$dy1 / double($scale)}]
 }
-set boxes [$region getBoundaries]
-if {[llength $boxes] != 1} {
-    puts "region_report: the lattice region has [llength $boxes] boxes"
-    exit 1
-}
-set box [lindex $boxes 0]
-set x0 [expr {[$box xMin] / double($scale)}]
-set y0 [expr {[$box yMin] / double($scale)}]
-set x1 [expr {[$box xMax] / double($scale)}]
-set y1 [expr {[$box yMax] / double($scale)}]
 
 # Rows and cells by bin
 proc overlap {a0 a1 b0 b1} {
@@ -88,7 +115,8 @@ set cell_area 0.0
 set members 0
 set member_area 0.0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    # Macros and fill cells are not placement density
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
         continue
     }
     set c [$inst getBBox]
@@ -101,7 +129,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $inside}]
         spread cells [expr {max($cx0, $x0)}] [expr {max($cy0, $y0)}] [expr {min($cx1, $x1)}] [expr {min($cy1, $y1)}]
     }
-    if {[$inst getRegion] eq $region} {
+    if {$region ne "NULL" && [$inst getRegion] eq $region} {
         incr members
         set member_area [expr {$member_area + ($cx1 - $cx0) * ($cy1 - $cy0)}]
     }
@@ -122,7 +150,11 @@ dict for {key rows} $bins {
 
 puts [format "Lattice region     (%.2f, %.2f) - (%.2f, %.2f) um" $x0 $y0 $x1 $y1]
 puts [format "Area               %.0f um2, rows %.0f um2" [expr {($x1 - $x0) * ($y1 - $y0)}] $row_area]
-puts [format "Members            %d cells, %.0f um2" $members $member_area]
+if {$region ne "NULL"} {
+    puts [format "Members            %d cells, %.0f um2" $members $member_area]
+} else {
+    puts "Members            not kept after the clock tree, box from the floorplan"
+}
 puts [format "Utilization        %.1f%% (all cells inside)" [expr {100 * $cell_area / $row_area}]]
 puts [format "Peak density       %.1f%% in a %.0f um bin at %s" [expr {100 * $peak}] $bin $peak_at]
 
