@@ -75,10 +75,15 @@ $(FLOW)/stamps/detail_route: $(FLOW)/8_global_route.odb flow/detail_route.tcl $(
 $(FLOW)/stamps/eco: $(FLOW)/9_detail_route.odb flow/eco.tcl $(FLOW_COMMON) $(SDC) \
 		$(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef FORCE
 	$(stamp)
-$(ECO_PARASITICS)/%.spef:
-	@echo "The ECO reads sign-off's parasitics of the routed layout: make final FINAL_STAGE=9_detail_route,"
-	@echo "then signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks,sdc,constrained,exceptions --out build/signoff/timing"
-	@exit 1
+
+# Sign-off's parasitics of the routed layout, as it is before the ECO. A
+# timing miss there is what the ECO mends, so only the files must be there.
+ECO_TIMING := $(patsubst %/,%,$(dir $(ECO_PARASITICS)))
+$(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef &: $(FLOW)/9_detail_route.odb
+	$(MAKE) --no-print-directory $(FLOW)/final.def FINAL_STAGE=9_detail_route
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks,sdc,constrained,exceptions --out $(ECO_TIMING) || \
+		echo "sign-off's timing fails before the ECO"
+	@test -f $(ECO_PARASITICS)/slow_1p08V_125C.spef && test -f $(ECO_PARASITICS)/fast_1p32V_m40C.spef
 
 $(FLOW)/1_floorplan.odb: $(FLOW)/stamps/floorplan
 $(FLOW)/2_scan_replace.odb: $(FLOW)/stamps/scan_replace
@@ -208,7 +213,7 @@ signoff-scan: $(FLOW)/final.def
 signoff-xcheck: xcheck
 
 signoff-clocks: $(FLOW)/final.def
-	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(FLOW)/final.odb
+	CLOCK_SPEF=$(FLOW)/final.spef $(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(FLOW)/final.odb
 
 signoff-region: $(FLOW)/final.def
 	$(MAKE) --no-print-directory region-report PLACED_DEF=$(FLOW)/final.def REGION_PARASITICS=REGION_SPEF=$(FLOW)/final.spef
