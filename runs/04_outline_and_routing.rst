@@ -123,14 +123,40 @@ the last two rows are sign-off's. The ECO left setup as it was and raised
 the least hold slack from +0.071 to +0.084 ns. The equivalence check proves the final netlist equal
 to the RTL with ``scan_en`` low (``make equivalence-final``).
 
+Sign-off
+--------
+
+The first whole run failed only ``record``, because ``runs/signoff.csv``
+had no row yet. A second whole run with ``--record`` wrote it and ended::
+
+    SIGNOFF PASS kirriemuir_ec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+======================== ================================================
+Figure                   Value
+======================== ================================================
+Setup slack              +0.337 ns (slow corner)
+Hold slack               +0.084 ns
+Clock skew, latency      0.17 ns, 1.35 ns
+Power at the workload    93.1 mW (typical corner)
+Static drop              0.14% (1.7 mV), limit 3%
+Router violations        0
+DRC, LVS                 pass, main rules only
+Die                      1874.40 x 1251.18 um, 64.5% utilization
+Wire                     4,287 mm, 588,352 vias
+======================== ================================================
+
+The drop is fed over the 22 VDD and 23 VSS TopMetal1 straps, which are
+the block's supply pins in the DEF.
+
 Rebuilding
 ----------
 
-The ECO reads sign-off's parasitics of the routed layout, so a rebuild
-from scratch runs in three steps::
+The ECO reads sign-off's parasitics of the routed layout as it stands
+before the ECO. When they are missing or older than the routed database,
+make writes the final files from ``9_detail_route`` first and runs
+sign-off's timing groups into ``build/signoff/timing``, and then goes on
+through the ECO, so one command rebuilds everything::
 
-    make final gds FINAL_STAGE=9_detail_route
-    signoff run signoff/kirriemuir_ec.toml --only slack,electrical,clocks,sdc,constrained,exceptions --out build/signoff/timing
     make final gds layout-picture
 
 Open
