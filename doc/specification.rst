@@ -759,3 +759,11 @@ besides an eight-entry write-back buffer. The lattice holds sixteen
 multipliers and squarers. The lane count is set to the value nearest
 33,000 cells, so ``LANES = 2`` (four lanes would be about 86,000). The
 filter then has 16 taps, and the block holds four SRAMs.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 348bcf9, after the first whole sign-off run of
+the routed layout passed. From then on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit, and the outline in
+the section Floorplan stays fixed.
