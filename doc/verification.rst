@@ -48,17 +48,30 @@ and the control unit are described in ``tests/unit/README.rst``.
 Results
 -------
 
-On the RTL of the commit that added the testbench, every run passes in
-both simulators, in about 1 s (two-state) and 9 s (four-state) for all ten.
-The sign-off command's function checks gave:
+On the frozen RTL every run passes in both simulators, in about 1 s
+(two-state) and 9 s (four-state) for all ten. The whole sign-off run of the
+routed layout (recorded in ``runs/04_outline_and_routing.rst``) gave:
 
 ======================= ====================================================
 Check                   Result
 ======================= ====================================================
-bench                   10 of 10 runs pass
+bench                   every run passes
 coverage                100% of lines, 99.8% of branches (479 of 480)
 mutants                 27 of 30 caught, 20 of 20 in control logic
+gatesim                 every run passes on the synthesized and the final
+                        netlist, from random starts and from all ones
+equiv, rtl              the final netlist equals the synthesized one and
+                        the RTL (555 of 20,886 points by random cycles)
 ======================= ====================================================
+
+Two checks of the project's own complete the picture. ``make scan-shift``
+shifts patterns through all nine chains of the final netlist (6,558 flops,
+each on exactly one chain, no chain mixing clocks) and asserts that
+``scan_en`` is stable around the shift clock, which is the reason for the
+multicycle exception on ``scan_en`` in the layout's constraints.
+``make xcheck`` runs the RTL four-state from unknown registers and checks
+that no control output is unknown after reset, over 762 cycles with samples
+and a ring frame. Both pass on the signed-off design.
 
 The missed branch is the clamp of the reciprocal's Newton step
 (``refined[15]``), which only an input of zero could reach, and the lattice
