@@ -22,7 +22,7 @@ FINAL_STAGE ?= 10_eco
 ECO_PARASITICS ?= build/signoff/timing/parasitics
 export FINAL_STAGE ECO_PARASITICS
 
-.PHONY: synth floorplan global-place place clock-tree global-route detail-route eco final gds layout-picture picture check-floorplan region-report clock-report ir-report equivalence equivalence-final ci $(CI_STEPS) signoff $(SIGNOFF_STEPS) clean-flow FORCE
+.PHONY: synth floorplan global-place place clock-tree global-route detail-route eco final gds layout-picture picture check-floorplan region-report clock-report ir-report equivalence equivalence-final unit ci $(CI_STEPS) signoff $(SIGNOFF_STEPS) clean-flow FORCE
 
 # Stages
 synth: $(FLOW)/synth/$(TOP).v
@@ -156,6 +156,34 @@ equivalence: $(PLACED)
 equivalence-final: $(FLOW)/final.def
 	$(call run_equivalence,$(FLOW)/final.v,equivalence_final)
 
+# Unit tests of the register file, reciprocal, lanes, ring node and control
+UNIT_BUILD := build/unit
+UNIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+UNIT_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
+
+unit:
+	@mkdir -p $(UNIT_BUILD)
+	$(UNIT_VERILATOR) --top-module rf_tb -Mdir $(UNIT_BUILD)/rf_tb -o rf_tb tb/cells/sg13g2_slgcp_1.v \
+		rtl/kirriemuir_ec_clock_gate.v rtl/kirriemuir_ec_rf.v tests/unit/rf_tb.sv > $(UNIT_BUILD)/rf_tb.log 2>&1
+	$(UNIT_VERILATOR) --top-module recip_tb -Mdir $(UNIT_BUILD)/recip_tb -o recip_tb \
+		rtl/kirriemuir_ec_recip.v tests/unit/recip_tb.sv > $(UNIT_BUILD)/recip_tb.log 2>&1
+	$(UNIT_VERILATOR) --top-module lane_tb -Mdir $(UNIT_BUILD)/lane_tb -o lane_tb \
+		$(UNIT_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(UNIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+		rtl/kirriemuir_ec_sram.v rtl/kirriemuir_ec_input.v rtl/kirriemuir_ec_lane.v rtl/kirriemuir_ec_combine.v \
+		tests/unit/lane_tb.sv > $(UNIT_BUILD)/lane_tb.log 2>&1
+	$(UNIT_VERILATOR) --top-module ring_tb -Mdir $(UNIT_BUILD)/ring_tb -o ring_tb tests/unit/ring_tb.sv \
+		rtl/kirriemuir_ec_sync.v rtl/kirriemuir_ec_reset_sync.v rtl/kirriemuir_ec_ring_node.v \
+		rtl/kirriemuir_ec_ring_core.v rtl/kirriemuir_ec_ring.v > $(UNIT_BUILD)/ring_tb.log 2>&1
+	$(UNIT_VERILATOR) --top-module ctrl_tb -Mdir $(UNIT_BUILD)/ctrl_tb -o ctrl_tb tests/unit/ctrl_tb.sv \
+		rtl/kirriemuir_ec_ctrl.v rtl/kirriemuir_ec_bist.v > $(UNIT_BUILD)/ctrl_tb.log 2>&1
+	@status=0; for test in rf_tb recip_tb lane_tb ring_tb ctrl_tb; do \
+		$(UNIT_BUILD)/$$test/$$test > $(UNIT_BUILD)/$$test.run.log 2>&1; \
+		result=$$(grep -E '^TEST PASS' $(UNIT_BUILD)/$$test.run.log | grep -v -E 'FAIL' | tail -n 1); \
+		! grep -q -E '^TEST FAIL|%Error|Assertion failed' $(UNIT_BUILD)/$$test.run.log || result=; \
+		printf '%-9s %s\n' $$test "$${result:-TEST FAIL}"; \
+		[ -n "$$result" ] || status=1; \
+	done; exit $$status
+
 # Continuous integration
 # The function checks of sign-off, the layout through detailed placement
 # (each stage fails on an unconstrained endpoint, a constraint that matches
@@ -164,7 +192,7 @@ equivalence-final: $(FLOW)/final.def
 # the floorplan and scan targets. Every step runs, and the summary line
 # counts them.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_STEPS := ci-function ci-layout ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-function ci-unit ci-layout ci-equivalence ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -178,6 +206,8 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+ci-unit: unit
 
 ci-layout: place
 
