@@ -185,7 +185,7 @@ unit:
 	done; exit $$status
 
 # Continuous integration
-# The function checks of sign-off, the layout through detailed placement
+# The function checks of sign-off, the unit tests, the layout through detailed placement
 # (each stage fails on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an unconnected supply), equivalence of the
 # placed netlist with the RTL, sign-off's early checks on the placed DEF and
