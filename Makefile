@@ -185,14 +185,15 @@ unit:
 	done; exit $$status
 
 # Continuous integration
-# The function checks of sign-off, the unit tests, the layout through detailed placement
+# The function checks of sign-off, the unit tests, the bench in four-state
+# simulation, the unknowns-after-reset check, the layout through detailed placement
 # (each stage fails on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an unconnected supply), equivalence of the
 # placed netlist with the RTL, sign-off's early checks on the placed DEF and
 # the floorplan and scan targets. Every step runs, and the summary line
 # counts them.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_STEPS := ci-function ci-unit ci-layout ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-function ci-unit ci-four-state ci-xcheck ci-layout ci-equivalence ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -208,6 +209,10 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-unit: unit
+
+ci-four-state: sim-four-state
+
+ci-xcheck: xcheck
 
 ci-layout: place
 
