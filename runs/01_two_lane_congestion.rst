@@ -16,10 +16,9 @@ those nets join.
 Causes
 ------
 
-The first two-lane placement overflowed on 8.2% of the die::
-
-    [WARNING GRT-9012] 8% of the die asks for more than detailed routing can fill,
-    up to 200% near (43.2, 835.2) um.
+The first two-lane placement overflowed on 8.2% of the die, up to 200%
+near (43.2, 835.2) um (the router's message is in the tools' log excerpts,
+tools/log_excerpts.rst).
 
 Four causes showed in the overflowing gcells.
 
@@ -74,11 +73,9 @@ East margin 100.8 um, keep-out 80 1.9%       118%        792        +0.43
 Stage 8_global_route              --         --          801        +0.55
 ================================= ========== =========== ========== =========
 
-Overflow counts tracks over the adjusted capacity. The router reports every
-one of the remaining edges as having free tracks::
-
-    [INFO GRT-9010] 627 gcell edges exceed the adjusted capacity by 801 tracks;
-    all have free tracks.
+Overflow counts tracks over the adjusted capacity. The router reported 627
+gcell edges over the adjusted capacity by 801 tracks, every one of them
+with free tracks left (tools/log_excerpts.rst).
 
 What is left lies at the west end of lane 1's SRAM, where the lattice's own
 north-south wires in its east part pass the SRAM. The lattice region has to

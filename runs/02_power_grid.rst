@@ -15,10 +15,9 @@ Metal5 runs horizontally, like the rails. Three placements were tried:
   whole row (``via1_2_1713120_220_1_4178``), which closes Metal2 to Metal4
   across the die at every strap.
 * Without a Metal1 to Metal5 connection, a strap over a rail or between two
-  rails stops the builder::
-
-      [WARNING PDN-0178] Remaining channel (60.4800, 116.9600) - (1773.6000, 132.5200) on Metal1 for nets: VSS
-      [ERROR PDN-0179] Unable to repair all channels.
+  rails stops the builder, which reports a Metal1 channel it can't repair
+  from (60.48, 116.96) to (1773.60, 132.52) um on VSS
+  (tools/log_excerpts.rst).
 
   Each channel lies round one Metal5 strap. The Metal5 landing of each
   rail's via stack to TopMetal1 comes too close to the strap, the builder

@@ -9,9 +9,9 @@ sinks like the flops. ring_clk has its own tree from its pin.
 Cause
 -----
 
-The first tree had over 1 ns of skew at the slow corner::
-
-    [INFO CTS-0901]  Latency 1318.0 - 2498.2 ps, skew 1180.3 ps, largest slew at a register 621.8 ps
+The first tree had over 1 ns of skew at the slow corner: latency from
+1,318 to 2,498 ps, skew 1,180 ps and a largest register clock slew of
+622 ps, as the tree builder reported it (tools/log_excerpts.rst).
 
 The late sinks were in the lattice, and their leaf buffers stood far from
 them (``clkbuf_leaf_352`` at (412.8, 945.0) for a flop at (359.5, 404.5)).

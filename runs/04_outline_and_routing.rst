@@ -51,9 +51,8 @@ route with the new outline.
   track.
 
 Neither reached zero, so detailed routing started from trial 2 as it
-stood. The router reports free tracks on every edge::
-
-    [INFO GRT-9010] 56 gcell edges exceed the adjusted capacity by 56 tracks; all have free tracks.
+stood. The router reported 56 edges over by one track each, all with free
+tracks (tools/log_excerpts.rst).
 
 The detailed route closed with no violation in 33 s on 8 threads, so the
 remaining overflow cost nothing there.
@@ -61,11 +60,9 @@ remaining overflow cost nothing there.
 Supply spacing
 --------------
 
-The first detailed route left 524 markers, all Metal5 spacing on VSS::
-
-    [WARNING DRT-9910] 524 violations are left after 7 rounds; this layout does not close.
-    violation type: Metal Spacing  srcs: net:VSS
-    bbox = (73.1150, 166.6300) - (75.0450, 166.8100) on Layer Metal5
+The first detailed route left 524 markers after seven rounds, all Metal5
+spacing on VSS, such as one from (73.115, 166.630) to (75.045, 166.810) um
+(tools/log_excerpts.rst).
 
 Each lay under a TopMetal1 strap, in a gap of 0.18 um between a Metal5
 core strap and the Metal5 landing of a rail's via stack. The grid builder's
