@@ -39,6 +39,8 @@ Records:
 * ``03_clock_tree.rst``: run 4, the clock tree.
 * ``04_outline_and_routing.rst``: runs 6 to 9, the die at 1.5:1, the last
   overflow, detailed routing, the ECO and sign-off.
+* ``05_clean_rebuild.rst``: ``make signoff`` from a clean checkout, with
+  SIGNOFF PASS and every project check passing.
 
 Area is that of all cells and SRAMs as the stage reports it. Hold has no
 value before the clock tree, which repairs it. The slacks of runs 8
