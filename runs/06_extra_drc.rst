@@ -1,0 +1,21 @@
+The kit's extra DRC rules
+=========================
+
+Whole sign-off runs leave out the kit's extra DRC rules
+(``[decks] extra_rules = false``), which sign-off allows over 10,000 cells,
+because they run on one core and add about half an hour. To see whether the
+layout also keeps them, the drc check was run once with them, from a copy
+of the configuration without that setting, on the signed-off GDS (the
+layout of commit 336eef7)::
+
+    signoff run <copy of signoff/kirriemuir_ec.toml without [decks]> --only drc
+
+It passed in 2,133 s::
+
+    PASS  drc          3 of 3 items passed, 2133 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Every marker database of the run (front end, back end, wells and the six
+parts of the extra rules) is empty. The density rules were not run, since
+the block has no metal fill of its own; the chip's fill covers them.
