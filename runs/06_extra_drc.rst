@@ -17,5 +17,6 @@ It passed in 2,133 s::
             note: density was not checked
 
 Every marker database of the run (front end, back end, wells and the six
-parts of the extra rules) is empty. The density rules were not run, since
-the block has no metal fill of its own; the chip's fill covers them.
+parts of the extra rules) is empty. The density rules were not run, and
+the block has no metal fill of its own, so they stay open for the chip's
+fill step.
