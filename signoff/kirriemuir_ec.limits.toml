@@ -1,7 +1,7 @@
 # Kirriemuir-EC, prewhitened adaptive echo canceller: limits of the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 66000                  # ceiling: twice the planned 33,000 cells at three lanes
+cells = 62000                  # planned size, set at first synthesis: two lanes, 61,914 cells
 
 [limits]
 ir_drop_pct = 3                # static drop on each supply rail
@@ -78,3 +78,8 @@ max = 28
 [[goal]]
 figure = "bench_latency_cycles"
 max = 36
+
+# Outline frozen at RTL freeze: die 1874.40 x 1251.18 um (aspect 1.5, 52% starting utilization of the core)
+[[goal]]
+figure = "die_area_um2"
+max = 2345220
