@@ -1,9 +1,10 @@
 Kirriemuir-EC interface
 =======================
 
-This page gives what can be seen at the ports of ``kirriemuir_ec`` and at
-its ring registers, fully enough to verify the block from. The function is
-in the specification (doc/specification.rst).
+``kirriemuir_ec`` is seen from outside through two input streams and one
+output stream on ``clk``, a configuration ring on ``ring_clk``, an SRAM BIST
+port and scan. This page describes them fully enough to verify the block
+from, and the function is in the specification.
 
 Ports
 -----
@@ -76,60 +77,236 @@ Byte  Contents
 ===== ===================================================================
 
 A node takes a frame whose header has bit 6 clear and bits 5:0 equal to
-``ring_node_id``. It forwards the header with bit 6 set. For a read it
-replaces bytes 2 and 3 with the register's value, and for a write it writes
-the register when byte 3 arrives. Bytes after byte 3 are forwarded unchanged
-and ignored. A frame that ends before byte 3 writes nothing, and a read
-frame cut short forwards what it has.
+``ring_node_id``. It forwards the header with bit 6 set, so a frame is
+taken by the first matching node only. For a read it replaces bytes 2 and 3
+with the register's value, and for a write it writes the register when
+byte 3 arrives. Bytes after byte 3 are forwarded unchanged and ignored. A
+frame that ends before byte 3 writes nothing, and a read frame cut short
+forwards what it has.
 
 After ring reset the node forwards nothing and takes nothing until it has
-seen a cycle with ``ring_in_valid`` low, so a burst whose header came before
-or during the reset is dropped whole, never forwarded in part.
+seen a cycle with ``ring_in_valid`` low. The rest of a burst that was under
+way at the reset is dropped, and so is a burst that starts in the first
+cycle after it.
+
+As an example, node 0x15 reads FLAGS with the frame ``0x15 0x03 0x00
+0x00``. The node forwards ``0x55 0x03`` followed by the two bytes of FLAGS,
+and the controller sees the reply when the frame comes round the ring.
+Writing 0x0100 to FLOOR takes ``0x95 0x02 0x01 0x00``, which comes back as
+``0xD5 0x02 0x01 0x00``.
 
 Registers
 ~~~~~~~~~
 
-All registers are 16 bits. Unused bits read zero and unknown addresses read
-zero and ignore writes.
+Every register is read as 16 bits, with its unused upper bits zero.
+Addresses 0x0A to 0xFF read zero. A write changes only STEP and FLOOR, and
+drops data bits above the register's width. A write to any other address
+is forwarded and has no effect.
 
-======== ============== ===== ========= ==========================================================
-Address  Name           Type  Reset     Fields
-======== ============== ===== ========= ==========================================================
-0x00     ID             RO    0x4B45    block identifier
-0x01     STEP           RW    0x04A5    [3:0] MU, [7:4] MU_K, [10:8] BETA
-0x02     FLOOR          RW    0x0004    [14:0] FLOOR
-0x03     FLAGS          RO    0x0000    [3:0] stale reference of carriers 3..0, [4] core holds a
-                                        configuration, [5] core ready, [6] SRAMs on the BIST ports
-0x04     RX_DROPS       RO    0x0000    dropped received beats, saturating at 0xFFFF
-0x05     REF_DROPS      RO    0x0000    dropped reference beats, saturating at 0xFFFF
-0x06     SAT_COUNT      RO    0x0000    cancelled beats with a clamped part, saturating at 0xFFFF
-0x07     ACTIVE_STEP    RO    0x0000    STEP as the core holds it
-0x08     ACTIVE_FLOOR   RO    0x0000    FLOOR as the core holds it
-0x09     PUBLISH        RO    0x0000    [0] publish in flight, [1] publish pending
-======== ============== ===== ========= ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 15 7 9 9 52
 
-Registers 0x03 to 0x08 are the ring side's copy of the core's status. The
-core refreshes the copy continuously, one handshake after another, so a
-read returns a value at most about 12 ring cycles old. The status counters
-and flags are cleared by core reset only.
+   * - Address
+     - Name
+     - Width
+     - Access
+     - Reset
+     - Effect
+   * - 0x00
+     - ID
+     - 16
+     - RO
+     - 0x4B45
+     - Block identifier, constant.
+   * - 0x01
+     - STEP
+     - 11
+     - RW
+     - 0x04A5
+     - [3:0] MU, the filter's step shift, [7:4] MU_K, the lattice's step
+       shift, [10:8] BETA, the power smoothing shift. A larger value gives
+       a smaller step or slower smoothing. A write starts a publish.
+   * - 0x02
+     - FLOOR
+     - 15
+     - RW
+     - 0x0004
+     - The least power that the reciprocals see (``max(P, FLOOR, 1)``). A
+       write starts a publish.
+   * - 0x03
+     - FLAGS
+     - 7
+     - RO, copy
+     - 0x0000
+     - [3:0] stale reference of carriers 3 to 0, sticky, [4] the core holds
+       a published configuration, [5] core ready, [6] SRAMs on the BIST
+       ports.
+   * - 0x04
+     - RX_DROPS
+     - 16
+     - RO, copy
+     - 0x0000
+     - Dropped received beats, saturating at 0xFFFF.
+   * - 0x05
+     - REF_DROPS
+     - 16
+     - RO, copy
+     - 0x0000
+     - Dropped reference beats, saturating at 0xFFFF.
+   * - 0x06
+     - SAT_COUNT
+     - 16
+     - RO, copy
+     - 0x0000
+     - Cancelled beats with a clamped part, saturating at 0xFFFF.
+   * - 0x07
+     - ACTIVE_STEP
+     - 11
+     - RO, copy
+     - 0x0000
+     - STEP as the core holds it, with the same fields.
+   * - 0x08
+     - ACTIVE_FLOOR
+     - 15
+     - RO, copy
+     - 0x0000
+     - FLOOR as the core holds it.
+   * - 0x09
+     - PUBLISH
+     - 2
+     - RO
+     - 0x0000
+     - [0] publish in flight, [1] publish pending.
+
+The Reset column is the value just after ring reset. ID, STEP, FLOOR and
+PUBLISH are held on the ring side and follow ring reset only. PUBLISH reads
+0x0001 from the first ring cycle after the reset, because the defaults are
+then published.
+
+Registers 0x03 to 0x08, marked copy, are the ring side's copy of the core's
+status. The core sends its status word across one handshake after another,
+so the copy is refreshed every few ring cycles and a read returns a value
+at most about 12 ring cycles old. Ring reset clears the copy, so it reads
+zero until the next status word arrives. The counters and the stale flags
+themselves are cleared by core reset only, and neither BIST nor ring reset
+changes them. No register is cleared by reading it.
+
+After a core reset the core holds STEP 0x04A5 and FLOOR 0x0004 and has no
+published configuration (FLAGS bit 4 low) until the ring side publishes its
+registers again. The core sends no status word until its SRAM clear has
+ended, so the copy reads the values from before the reset for at least 64
+core cycles after core reset ends.
 
 Publish
 ~~~~~~~
 
-The ring registers STEP and FLOOR reach the core through a publish register
-and a four-phase request and acknowledge. A publish starts
+The ring registers STEP and FLOOR reach the core through a publish
+register and a four-phase request and acknowledge. The publish register is
+loaded from STEP and FLOOR when a publish starts and held until the core
+has acknowledged, and ring reset does not clear it, so the core never
+captures changing data. A publish starts in the ring cycle after any of
+these, unless one is already in flight:
 
-* after every write to STEP or FLOOR,
-* when ring reset ends (the defaults are then published),
-* when the core asks for one at the end of core reset.
+* a write to STEP or FLOOR,
+* the end of ring reset (the defaults are then published),
+* the core showing no published configuration, from core reset until it
+  has captured one.
 
 A write made while a publish is in flight sets the pending flag, and one
-more publish follows when the current one completes. The publish register
-is loaded only when a publish starts, and ring reset does not clear it, so
-the core never captures changing or default data by accident.
+more publish follows when the current one completes. That publish carries
+the registers as they are when it starts, so several writes during one
+publish reach the core together.
+
+STEP and FLOOR are published as they stand, so two writes in separate
+frames normally reach the core as two changes, and samples admitted between
+them use the new STEP with the old FLOOR. Each sample still uses one
+configuration in every lattice stage (specification, section
+Configuration).
+
+PUBLISH bit 0 falls when the handshake has completed, which can be before
+the next status word has carried the new value into ACTIVE_STEP and
+ACTIVE_FLOOR. To know that the core holds a value, read ACTIVE_STEP or
+ACTIVE_FLOOR until it matches.
+
+Collisions on the ring
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the outcome wherever a ring write, a publish, a status copy
+and either reset meet. Reads take both data bytes from the value at byte 2,
+so a 16-bit value is never torn, and in every other case the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Write to STEP or FLOOR, no publish in flight
+     - The publish starts in the next ring cycle with the new value. A read
+       of the register returns the new value at once.
+   * - Write while a publish is in flight
+     - The publish in flight completes with its own data, then one more
+       publish carries the registers as they then stand.
+   * - Write in the ring cycle in which a publish starts
+     - The starting publish carries the values from before the write, and
+       the write sets the pending flag, so the new value follows.
+   * - Write to STEP, then to FLOOR in a later frame
+     - Normally two publishes. The core holds the new STEP with the old
+       FLOOR in between.
+   * - Write to a read-only or unused address
+     - Forwarded and ignored. No publish starts.
+   * - Publish captured while a status word is crossing
+     - The word in flight carries the old configuration. ACTIVE_STEP and
+       ACTIVE_FLOOR show the new one after the next status word, possibly
+       after PUBLISH bit 0 has fallen.
+   * - Two status registers read in separate frames
+     - They may come from different status words.
+   * - Core reset during a publish
+     - The core returns to the defaults with no published configuration.
+       The ring side completes the publish in flight with its data held
+       steady, publishes again if the core still holds no configuration,
+       and the core ends up with the ring registers.
+   * - Write during core reset
+     - Taken as usual. Its publish waits for the core, which captures the
+       older publish in flight first if there is one, then the newest.
+   * - Core reset during a status copy
+     - The core's status word and request stay unchanged until the SRAM
+       clear has ended and the old acknowledge has gone. The ring side
+       captures the pre-reset word whole, and the copy shows the core's
+       reset state from the first word after the clear.
+   * - Core reset alone
+     - All core state returns to reset. The ring registers keep their
+       values and are published again.
+   * - Ring reset during a publish
+     - The request falls. The core either captured the held data or not,
+       and keeps its configuration until the defaults are published after
+       the reset. Values written before the reset are lost.
+   * - Ring reset during a status copy
+     - The copy reads zero until the first status word after the reset. The
+       core's counters are unchanged.
+   * - Ring reset during a frame
+     - Forwarding stops at once, so the next node sees the frame cut short,
+       and a write whose byte 3 has not arrived writes nothing. The rest of
+       the burst is dropped.
+   * - Ring reset alone
+     - STEP and FLOOR return to their defaults, which are then published.
+       The core keeps its configuration until they arrive.
+   * - Frame starting in the first ring cycle after ring reset
+     - Dropped whole, since the node has not seen an idle cycle. The next
+       frame is taken.
+   * - Both resets together
+     - Both sides return to reset. When both have ended the defaults are
+       published, and the core is ready once its SRAM clear has ended too.
+   * - Core out of reset while the ring is still in reset
+     - The core stays not ready, with its beats dropped and counted, until
+       ring reset ends and the defaults are published.
 
 Collisions and ordering
 -----------------------
+
+The collisions on the configuration ring are in the section Configuration
+ring. On the streams, the register file and the BIST port they are these.
 
 .. list-table::
    :header-rows: 1
@@ -147,22 +324,14 @@ Collisions and ordering
      - Dropped and counted on its stream.
    * - Two register file writes to one entry in one cycle
      - The higher-numbered write port wins, in the bypass and in the array. The sequencer never does this.
-   * - Ring write during a publish
-     - The publish in flight completes with the old data, then the new value is published.
    * - Configuration published while samples are in the lattice
      - A sample uses the configuration held when the lattice admits it, in every stage.
    * - BIST access before the switch
      - Ignored.
    * - Beats while ``bist_en`` is high, or until the clear after BIST has finished
      - Dropped and counted.
-   * - Core reset alone
-     - All core state returns to reset. The ring registers keep their values and are published again.
-   * - Ring reset alone
-     - The ring registers return to their defaults. The core keeps its configuration until the defaults are published.
    * - First cycle after core reset
      - Beats are dropped and counted until the core is ready.
-   * - First ring cycle after ring reset
-     - A frame that starts there is dropped whole, since the node has not seen an idle cycle. The next frame is taken.
 
 Timing of readiness
 -------------------
