@@ -6,6 +6,12 @@ with the views below. This page gives what the top level needs to place,
 clock, supply and time it. The ports and registers are in the interface
 description.
 
+Every figure measured on a layout names its run in a column Run. A number
+is a row of the table in Layout runs, where run 9 is the signed-off layout,
+and "rebuild" is the record Sign-off from a clean checkout, which rebuilt
+that layout from the committed files. These figures are read again after
+every new layout run.
+
 Views
 -----
 
@@ -67,72 +73,223 @@ with the ports of the RTL top, pin for pin and by direction, and the
 abstract's size with the die. It then places the block in a wrapper with
 propagated clocks and requires the clock-to-output of the stream outputs
 (``out_*``) to fall from the slow to the typical to the fast view, for the
-latest and the earliest output alike. The figures below are from that
-check, at no output load.
+latest and the earliest output alike. Its figures below, at no output
+load, come from the views of commit 8fd55f2, which added the check. No run
+record holds them, so they are the first to read again on a new layout.
 
-===================== ============================================
-Figure                Value
-===================== ============================================
-Size                  1874.40 x 1251.18 um
-Signal pins           334 (253 on Metal2, 81 on Metal3)
-Supply pins           ``VDD``, ``VSS`` on TopMetal1
-===================== ============================================
-
-======== ================ ================== ===================
-Corner   ``clk`` latency  Clock-to-output,   Clock-to-output,
+======== ================ ================== =================== =======
+Corner   ``clk`` latency  Clock-to-output,   Clock-to-output,    Run
          (ns)             latest (ns)        earliest (ns)
-======== ================ ================== ===================
-slow     1.30             2.24               1.64
-typical  0.85             1.42               1.05
-fast     0.58             0.94               0.71
-======== ================ ================== ===================
+======== ================ ================== =================== =======
+slow     1.30             2.24               1.64                8fd55f2
+typical  0.85             1.42               1.05                8fd55f2
+fast     0.58             0.94               0.71                8fd55f2
+======== ================ ================== =================== =======
 
 The latency is the model's longest clock tree path from ``clk`` at an
 ideal input edge. The latest output is ``out_tuser[0]`` and the earliest
 ``out_tvalid`` at every corner.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-The received and reference streams enter on the west edge, the cancelled
-stream leaves on the east edge, the ring and BIST ports are on the north
-edge (west half), and clock, resets and scan are on the south edge. Place
-the block with its west edge towards the channelizer and its east edge
-towards the forward path.
+Coordinates are in microns from the die's south-west corner. The core sits
+inside the die with margins of 60.48 um on the west, 100.80 um on the east
+and 52.92 um north and south, which are routing channels round the outer
+ends of the SRAMs.
+
+=================== ======================================== ===========
+Figure              Value                                    Run
+=================== ======================================== ===========
+Die                 1874.40 x 1251.18 um                     9
+Core                (60.48, 52.92) to (1773.60, 1198.26)     9
+Signal pins         334                                      rebuild
+=================== ======================================== ===========
+
+The floorplan gives each group of ports a span on one edge, and pin
+placement spreads the pins within it. The exact positions are in the
+abstract.
+
+====== ================================================ ===== ======== ==========================
+Edge   Ports                                            Pins  Layer    Span (um)
+====== ================================================ ===== ======== ==========================
+west   ``rx_*``, ``ref_*``                              54    Metal3   y = 157.28 to 840.74
+east   ``out_*``                                        27    Metal3   y = 665.59 to 1093.90
+north  ``ring_*`` (``ring_node_id`` too), ``bist_*``    231   Metal2   x = 60.48 to 917.04
+south  ``clk``, ``rst_n``, ``test_mode``, ``scan_*``    22    Metal2   x = 884.96 to 1773.60
+====== ================================================ ===== ======== ==========================
+
+The west span is the gap between the two lattice SRAMs less their 40 um
+halos, next to the input stage. The east span lies in lane 0's band, from
+40 um above lane 1's band up to the halo below lane 0's SRAM, where the
+combine stage sits. The north span is the west half of the core, and the
+south span runs from the east end of lattice A's halo to the core's east
+edge.
+
+Place the block with its west edge towards the channelizer and its east
+edge towards the forward path.
 
 Supply
 ------
 
-The block's supply pins, ``VDD`` and ``VSS``, are TopMetal1 straps. The top
-level joins them from TopMetal2 by vias at every crossing. The block uses
-Metal1 to Metal5 for signals, so the top may route over it only on TopMetal2.
-The block's share of the static drop is its own 3% per rail. The chip's
-grid adds its own drop on top, so the top-level budget must allow for both.
+The block's supply pins, ``VDD`` and ``VSS``, are its TopMetal1 straps.
+They run north to south over the core's full height and are placed by the
+grid script: 2.2 um wide, 75.6 um apart on each net, the first VSS strap
+centred 13.6 um east of the core's west edge, and each VDD strap half a
+pitch (37.8 um) east of a VSS strap.
 
-Clocks and budgets
-------------------
+===== ====== ============================== ====== ================ =====
+Net   Straps Centre lines (x, um)           Width  Span (y, um)     Run
+===== ====== ============================== ====== ================ =====
+VSS   23     74.08 to 1737.28, every 75.6   2.2    52.9 to 1198.3   9
+VDD   22     111.88 to 1699.48, every 75.6  2.2    52.9 to 1198.3   9
+===== ====== ============================== ====== ================ =====
 
-``clk`` (140 MHz) reaches the block's registers and SRAM clock pins with an
-insertion delay of at most 2.7 ns, matching the channelizer and forward-path
-blocks that close the same streams. ``ring_clk`` (25 MHz) is asynchronous to
-it and is used only by the ring node. The port budgets the block was closed
-to are the specification's limits.
+The chip's grid lands on these straps from TopMetal2. Its straps run east
+to west across the block and are joined by vias to every VDD and VSS strap
+they cross. Every strap of the block must be crossed by the chip's grid of
+its own net, because the drop below assumes that every strap is fed. The
+block's Metal5 straps and the Metal5 grid over the
+SRAMs lie below TopMetal1 and are not pins.
 
-================== =========== ============
-Ports              Direction   Budget (ns)
-================== =========== ============
-``rx_*``           input       2.9
-``ref_*``          input       3.6
-``out_*``          output      3.2
-``ring_in_*``      input       16
-``ring_out_*``     output      16
-================== =========== ============
+The static drop was measured at the workload's power, 93.1 mW at the
+typical corner (1.20 V), with each rail fed along the whole length of its
+TopMetal1 straps. The current is the same on both rails. The 3% per rail
+is shared between the block and the chip, so the chip's grid may take the
+rest, and that includes the drop along the block's straps between two of
+the chip's crossings, which the block's figure leaves out.
 
-Test
+===== ================ ========================= ==================== ======
+Rail  Block's drop     Current                   Left to the chip     Run
+===== ================ ========================= ==================== ======
+VDD   0.14% (1.7 mV)   77.5 mA, 3.5 mA a strap   2.86% (34.3 mV)      9
+VSS   0.11% (1.3 mV)   77.5 mA, 3.4 mA a strap   2.89% (34.7 mV)      9
+===== ================ ========================= ==================== ======
+
+The current is the power divided by the supply. The run record gives the
+VDD drop, and the VSS drop is the one reported with the sign-off results
+in the README.
+
+Clocks
+------
+
+``clk`` (140 MHz) enters on the south edge and feeds one tree, from a root
+buffer at the core's centre to every register and both clock pins of each
+SRAM. ``ring_clk`` (25 MHz) is asynchronous to it and has a small tree of
+its own for the ring node. The top level must balance its clock tree
+against the insertion delays below. The limit is 2.7 ns of insertion and
+0.6 ns of skew for ``clk``, the same as for the channelizer and
+forward-path blocks that close the same streams.
+
+============ ======== ================ =========== ========
+Clock        Corner   Insertion (ns)   Skew (ns)   Run
+============ ======== ================ =========== ========
+``clk``      slow     1.43             0.28        rebuild
+``clk``      typical  0.93             0.19        rebuild
+``clk``      fast     0.64             0.14        rebuild
+``ring_clk`` slow     0.51             0.01        4
+============ ======== ================ =========== ========
+
+The ``clk`` figures are the latest arrival, derates included, over every
+register and SRAM clock pin, on the extracted wires of the final layout.
+The ``ring_clk`` figures are from the clock tree stage on placement
+parasitics and have not been measured on the final layout. Sign-off counts
+the clock in its own way and gives 1.35 ns of latency and 0.17 ns of skew
+for run 9.
+
+Port budgets
+------------
+
+A budget is the share of the clock period left to the outside. An input
+must reach its pin within its budget after the clock edge reaches the
+block's registers (at their mean arrival). An output is valid at its pin
+at least its budget before the next edge, and that budget is the time the
+top has to bring it to its register. The earliest
+arrival is 0 ns for every port, which the top must keep for hold. In shift
+mode every clock runs at 40 ns, and the BIST and scan budgets grow with it.
+
+============================================= ============ ====== ========== ==========
+Ports                                         Clock        Dir    Func (ns)  Shift (ns)
+============================================= ============ ====== ========== ==========
+``rx_*``                                      ``clk``      in     2.9        2.9
+``ref_*``                                     ``clk``      in     3.6        3.6
+``out_*``                                     ``clk``      out    3.2        3.2
+``bist_*``                                    ``clk``      both   2.857      16
+``scan_in``, ``scan_out`` 0 to 7, ``scan_en`` ``clk``      both   2.857      16
+``ring_in_*``                                 ``ring_clk`` in     16         16
+``ring_out_*``                                ``ring_clk`` out    16         16
+``scan_in[8]``, ``scan_out[8]``               ``ring_clk`` both   16         16
+============================================= ============ ====== ========== ==========
+
+The stream and ring budgets are the specification's limits, and the BIST
+and scan budgets are 40% of their clock's period. The block was timed with
+a ``sg13g2_buf_4`` driving every input and 10 fF on every output, and run 9
+meets every budget in both modes at all three corners.
+
+The resets and the node address strap are not timed against a clock. The
+path from ``rst_n`` is bounded to one ``clk`` period (7.142 ns), and the
+paths from ``ring_rst_n`` and ``ring_node_id`` to one ``ring_clk`` period
+(40 ns), with hold cut on all three.
+
+Resets and node address
+-----------------------
+
+``rst_n`` and ``ring_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer in the block,
+at the second rising edge of its own clock after the pin rises, so the top
+needs no synchronizer of its own. Either reset may be asserted alone or
+with the other, and the interface description gives the outcome of each
+case and the time until the core is ready. ``test_mode`` bypasses both
+synchronizers so that scan controls the resets, and it must be low in
+function.
+
+``ring_node_id`` sets the node's address on the ring. Every node on one
+ring needs its own value from 0 to 63, because a frame is taken by the
+first node whose address matches, and a node that shares its address with
+an earlier one is never reached. The strap is compared with every header
+and timed only as a 40 ns path, so tie it to a constant at the top, or
+change it only while ``ring_rst_n`` is low.
+
+BIST
 ----
 
-Scan has nine chains, 0 to 7 on ``clk`` and 8 on ``ring_clk``. Shift runs at
-25 MHz on both clocks with ``test_mode`` and ``scan_en`` high. ``test_mode``
-bypasses both reset synchronizers so that the resets are controlled from
-their pins in test. The four SRAMs are tested through the BIST ports
-described in the interface description.
+The chip's BIST controller drives the ``bist_*`` ports on ``clk``. The
+SRAMs reach the BIST ports exactly 192 cycles after the first rising edge
+of ``clk`` at which ``bist_en`` is seen high, and accesses before then are
+ignored, so the controller counts 192 cycles before its first access. The
+block stops taking samples as soon as it sees ``bist_en`` and lets the
+frames in flight finish within those cycles. FLAGS bit 6 shows the switch.
+After ``bist_en`` falls the block clears the SRAMs and is ready again
+within 80 cycles. The interface description, section BIST, gives the access
+and read-back timing.
+
+Scan
+----
+
+Scan has nine chains, each from ``scan_in[i]`` to ``scan_out[i]``. Shift
+runs at 25 MHz on both clocks with ``test_mode`` and ``scan_en`` high.
+``test_mode`` changes only while the clocks are stopped.
+
+======== ============ =================================== ========
+Chain    Clock        Flops                               Run
+======== ============ =================================== ========
+0 to 7   ``clk``      796 or 797 each, 6,371 in all       --
+8        ``ring_clk`` 187                                 --
+all                   6,558                               rebuild
+======== ============ =================================== ========
+
+Scan stitching cuts the flops of each clock into chains of equal length, so
+a full load takes 797 shift cycles, 31.9 us at 25 MHz. The total is from
+the scan shift check on the final netlist. The lengths of the single
+chains come from the stitching report of a later build from the same RTL
+and scripts, and no run record holds them.
+
+Fill and the upper layers
+-------------------------
+
+The layout has filler cells in its rows but no metal fill on any layer, and
+the density rules have not been run on it. The chip's fill step fills the
+block's area with the rest of the die, and the chip's density check covers
+it. The block uses Metal1 to Metal5 for signals and TopMetal1 for its
+supply, and its abstract blocks Metal1 to TopMetal1 over the whole block.
+TopMetal2 belongs to the chip, which may route across the block on it.
