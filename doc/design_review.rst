@@ -36,13 +36,15 @@ design and the test or run that covers it. Bench runs are named by their
        one entry; ``workload``.
    * - 3
      - At the lane boundary, tap 8 of S(100) needs u(92), which lane 0
-       kept and never passed on, so taps 8 and 16 were wrong in every
+       kept and never passed on, so the first tap of every lane after lane
+       0 (taps 8 and 16 in the plan's three lanes) was wrong in every
        sample.
      - medium-high
      - Lane L passes lane L+1 the u field of its word for local tap 7 with
        its oldest word.
-     - ``converge`` and ``workload`` with all 24 taps active, checking
-       every output bit-exactly; lane unit test.
+     - ``converge`` and ``workload`` with all 16 taps active, checking
+       every output bit-exactly; lane unit test, which builds three lanes
+       so that taps 8 and 16 are both checked.
    * - 4
      - A received sample 29 cycles after the last one started the
        lattice's fixed schedule at an odd offset, so two carriers collided
@@ -82,7 +84,7 @@ design and the test or run that covers it. Bench runs are named by their
      - ``floor``; reciprocal unit test at 0, 1 and full scale.
    * - 9
      - With the lane SRAMs staggered against the lattice rows, lanes 1 and
-       2 started at 73% utilization.
+       2 of the plan's three started at 73% utilization.
      - high
      - Lane SRAMs at the top of their own bands, pins down, and region
        sizes set by area so that none starts above 60%.
