@@ -750,7 +750,7 @@ Combine stage                      2,420        1,710
 Ring node and crossings            1,090        1,090
 BIST pipeline                      1,260        1,110
 Control and top                    320          250
-Total                              74,530       61,910
+Total                              74,630       61,910
 ================================== ============ ============
 
 The lanes are over the plan because the library has no full-adder cell, so
