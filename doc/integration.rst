@@ -145,12 +145,12 @@ VSS   23     74.08 to 1737.28, every 75.6   2.2    52.9 to 1198.3   9
 VDD   22     111.88 to 1699.48, every 75.6  2.2    52.9 to 1198.3   9
 ===== ====== ============================== ====== ================ =====
 
-The chip's grid lands on these straps from TopMetal2. Its straps run east
-to west across the block and are joined by vias to every VDD and VSS strap
-they cross. Every strap of the block must be crossed by the chip's grid of
-its own net, because the drop below assumes that every strap is fed. The
-block's Metal5 straps and the Metal5 grid over the
-SRAMs lie below TopMetal1 and are not pins.
+The chip's grid lands on these straps from TopMetal2, whose straps run
+east to west across the block and are joined by TopVia2 to every VDD and
+VSS strap they cross. Every strap of the block must be crossed by the
+chip's grid of its own net, because the drop below assumes that every
+strap is fed. The block's Metal5 straps and the Metal5 grid over the SRAMs
+lie below TopMetal1 and are not pins.
 
 The static drop was measured at the workload's power, 93.1 mW at the
 typical corner (1.20 V), with each rail fed along the whole length of its
@@ -204,9 +204,9 @@ A budget is the share of the clock period left to the outside. An input
 must reach its pin within its budget after the clock edge reaches the
 block's registers (at their mean arrival). An output is valid at its pin
 at least its budget before the next edge, and that budget is the time the
-top has to bring it to its register. The earliest
-arrival is 0 ns for every port, which the top must keep for hold. In shift
-mode every clock runs at 40 ns, and the BIST and scan budgets grow with it.
+top has to bring it to its register. The earliest arrival is 0 ns for
+every port, which the top must keep for hold. In shift mode every clock
+runs at 40 ns, and the BIST and scan budgets grow with it.
 
 ============================================= ============ ====== ========== ==========
 Ports                                         Clock        Dir    Func (ns)  Shift (ns)
