@@ -203,9 +203,9 @@ Publish
 
 The ring registers STEP and FLOOR reach the core through a publish
 register and a four-phase request and acknowledge. The publish register is
-loaded from STEP and FLOOR when a publish starts and held until the core
-has acknowledged, and ring reset does not clear it, so the core never
-captures changing data. A publish starts in the ring cycle after any of
+loaded from STEP and FLOOR when a publish starts and held until the next
+one starts, and ring reset does not clear it, so the core never captures
+changing data. A publish starts in the ring cycle after any of
 these, unless one is already in flight:
 
 * a write to STEP or FLOOR,
