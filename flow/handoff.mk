@@ -6,23 +6,27 @@ HANDOFF ?= build/handoff
 HANDOFF_STAGE ?= final
 HANDOFF_DEF = $(FLOW)/$(HANDOFF_STAGE).def
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
 HANDOFF_INPUTS := flow/handoff.tcl flow/settings.tcl
 
 HANDOFF_ABSTRACT := $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
-HANDOFF_TIMING := $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF)/$(TOP).sdc
+HANDOFF_PORTS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/check/$(TOP)_$(corner).ports)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 
 .PHONY: handoff handoff-views handoff-gds handoff-abstract handoff-check \
-	$(addprefix handoff-,$(HANDOFF_CORNERS))
+	$(addprefix handoff-,$(HANDOFF_CORNERS) $(HANDOFF_MODES))
 
-handoff: handoff-gds handoff-views handoff-check
-handoff-views: handoff-abstract $(addprefix handoff-,$(HANDOFF_CORNERS))
+# The check runs in a make of its own, so that it reads the views as they
+# stand and never sets off a rebuild of the layout.
+handoff: handoff-gds handoff-views
+	@$(MAKE) --no-print-directory handoff-check
+handoff-views: handoff-abstract $(addprefix handoff-,$(HANDOFF_CORNERS) $(HANDOFF_MODES))
 handoff-gds: $(HANDOFF)/$(TOP).gds
 handoff-abstract: $(HANDOFF_ABSTRACT)
-$(addprefix handoff-,$(HANDOFF_CORNERS)): handoff-%: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef
-handoff-slow: $(HANDOFF)/$(TOP).sdc
-handoff-check: $(HANDOFF)/check.log
+$(addprefix handoff-,$(HANDOFF_CORNERS)): handoff-%: $(HANDOFF)/$(TOP)_%.lib
+$(addprefix handoff-,$(HANDOFF_MODES)): handoff-%: $(HANDOFF)/$(TOP)_%.sdc
 
 $(HANDOFF)/$(TOP).gds: $(FLOW)/final.gds
 	@mkdir -p $(@D)
@@ -40,37 +44,43 @@ $(HANDOFF)/stamps/abstract: $(HANDOFF_DEF) $(HANDOFF_INPUTS) FORCE
 $(addprefix $(HANDOFF)/stamps/,$(HANDOFF_CORNERS)): $(HANDOFF)/stamps/%: $(HANDOFF_DEF) \
 		$(HANDOFF)/constraints.sdc $(HANDOFF_INPUTS) FORCE
 	$(stamp)
-$(HANDOFF)/stamps/check: $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBS) rtl/$(TOP).v $(HANDOFF_DEF) \
-		flow/handoff_check.tcl flow/settings.tcl FORCE
+$(addprefix $(HANDOFF)/stamps/,$(HANDOFF_MODES)): $(HANDOFF)/stamps/%: $(HANDOFF_DEF) \
+		$(HANDOFF)/$(TOP)_slow.spef $(SDC) $(HANDOFF_INPUTS) FORCE
 	$(stamp)
 
-# One session a view: $(1) is abstract or a corner. Each corner is loaded
+# One session a view: $(1) is abstract, a corner or a mode, $(2) the
+# constraints that it reads and $(3) their mode. Each corner is loaded
 # alone, because a session with several gives the fast model the slow
-# clock-to-output. The slow session also writes the functional constraints.
+# clock-to-output.
 define handoff_session
 	@mkdir -p $(HANDOFF)/logs
 	@echo "hand-off views, $(1)"
 	@start=$$(date +%s); HANDOFF_VIEW=$(1) HANDOFF_DIR=$(HANDOFF) \
-		HANDOFF_LAYOUT=$(FLOW)/$(HANDOFF_STAGE).odb HANDOFF_SDC=$(HANDOFF)/constraints.sdc \
-		SIGNOFF_MODE=func $(if $(filter slow,$(1)),HANDOFF_CONSTRAINTS=$(HANDOFF)/$(TOP).sdc) \
+		HANDOFF_LAYOUT=$(FLOW)/$(HANDOFF_STAGE).odb HANDOFF_SDC=$(2) SIGNOFF_MODE=$(3) \
 		$(call layout_report,flow/handoff.tcl) > $(HANDOFF)/logs/$(1).log 2>&1 || \
 		{ tail -20 $(HANDOFF)/logs/$(1).log; exit 1; }; \
 		echo "$(1) $$(( $$(date +%s) - start )) s" >> $(HANDOFF)/logs/runtimes.txt
 endef
 
-$(HANDOFF_ABSTRACT) $(HANDOFF_TIMING): private THREADS = 4
+$(HANDOFF_ABSTRACT) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_PORTS) $(HANDOFF_SDCS) handoff-check: \
+	private THREADS = 4
 
 $(HANDOFF_ABSTRACT) &: $(HANDOFF)/stamps/abstract
-	$(call handoff_session,abstract)
+	$(call handoff_session,abstract,,func)
 
-$(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP).sdc &: $(HANDOFF)/stamps/slow
-	$(call handoff_session,slow)
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/check/$(TOP)_%.ports: $(HANDOFF)/stamps/%
+	$(call handoff_session,$*,$(HANDOFF)/constraints.sdc,func)
 
-$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/stamps/%
-	$(call handoff_session,$*)
+# Each mode's constraints are written from the constraints file as signed
+# off, drivers included.
+$(HANDOFF_SDCS): $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF)/stamps/%
+	$(call handoff_session,$*,$(SDC),$*)
 
-$(HANDOFF)/check.log: $(HANDOFF)/stamps/check
-	@HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(HANDOFF_DEF) $(OPENROAD) flow/handoff_check.tcl > $@.new 2>&1 || \
-		{ grep -E '^(FAIL|Error)' $@.new; exit 1; }
-	@mv $@.new $@
-	@grep -E '^(Abstract|Timing view|Clock to output|PASS)' $@
+handoff-check:
+	@mkdir -p $(HANDOFF)
+	@HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(HANDOFF_DEF) $(call layout_report,flow/handoff_check.tcl) \
+		> $(HANDOFF)/check.log 2>&1; status=$$?; \
+		grep -E '^(RTL|Abstract|Netlist|Parasitics|Constraints|Timing view|Model|PASS|FAIL|Error)' \
+			$(HANDOFF)/check.log; \
+		grep -q '^PASS' $(HANDOFF)/check.log && exit $$status; \
+		echo "hand-off check failed, log $(HANDOFF)/check.log"; exit 1
