@@ -76,11 +76,17 @@ $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/check/$(TOP)_%.ports
 $(HANDOFF_SDCS): $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF)/stamps/%
 	$(call handoff_session,$*,$(SDC),$*)
 
+# The views' ports in one session, then each corner's model in a session of
+# its own
 handoff-check:
-	@mkdir -p $(HANDOFF)
-	@HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(HANDOFF_DEF) $(call layout_report,flow/handoff_check.tcl) \
-		> $(HANDOFF)/check.log 2>&1; status=$$?; \
-		grep -E '^(RTL|Abstract|Netlist|Parasitics|Constraints|Timing view|Model|PASS|FAIL|Error)' \
-			$(HANDOFF)/check.log; \
-		grep -q '^PASS' $(HANDOFF)/check.log && exit $$status; \
-		echo "hand-off check failed, log $(HANDOFF)/check.log"; exit 1
+	@mkdir -p $(HANDOFF)/logs
+	@status=0; for part in views $(HANDOFF_CORNERS); do \
+		script=flow/handoff_model_check.tcl; [ $$part = views ] && script=flow/handoff_check.tcl; \
+		log=$(HANDOFF)/logs/check_$$part.log; \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_CORNER=$$part \
+			$(call layout_report,$$script) > $$log 2>&1 || status=1; \
+		grep -q '^PASS' $$log || status=1; \
+		grep -E '^(RTL|Abstract|Netlist|Parasitics|Constraints|Timing view|Model|PASS|FAIL|Error)' $$log; \
+	done > $(HANDOFF)/check.log; \
+	awk '!/^RTL/ || !rtl++' $(HANDOFF)/check.log; \
+	[ $$status -eq 0 ] || { echo "hand-off check failed, logs $(HANDOFF)/logs/check_*.log"; exit 1; }
