@@ -158,6 +158,23 @@ if {$region ne "NULL"} {
 puts [format "Utilization        %.1f%% (all cells inside)" [expr {100 * $cell_area / $row_area}]]
 puts [format "Peak density       %.1f%% in a %.0f um bin at %s" [expr {100 * $peak}] $bin $peak_at]
 
+# Register file cells inside the box
+set rf_cells 0
+set outside {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match $register_file.* $name]} {
+        continue
+    }
+    incr rf_cells
+    set c [$inst getBBox]
+    if {[$c xMin] < round($x0 * $scale) || [$c yMin] < round($y0 * $scale)
+        || [$c xMax] > round($x1 * $scale) || [$c yMax] > round($y1 * $scale)} {
+        lappend outside [format "%s at (%.2f, %.2f)" $name [expr {[$c xMin] / double($scale)}] [expr {[$c yMin] / double($scale)}]]
+    }
+}
+puts [format "Register file      %d cells, %d outside the region" $rf_cells [llength $outside]]
+
 # Register file paths
 set registers [get_cells -quiet $register_file.*]
 if {![llength $registers]} {
@@ -182,3 +199,9 @@ puts [format "Register file      worst slack %.3f ns (paths %s %s)" \
     [expr {[lindex $worst 0] * 1e9}] [string trimleft [lindex $worst 1] -] $register_file]
 report_checks [lindex $worst 1] $registers -path_delay max -format full -digits 3 \
     -slack_max [expr {[lindex $worst 0] * 1e9 + 0.001}]
+
+if {!$rf_cells || [llength $outside]} {
+    puts "FAIL register file: [llength $outside] of $rf_cells cells outside the lattice region: [lrange $outside 0 4]"
+    exit 1
+}
+puts "PASS register file: $rf_cells cells inside the lattice region"
