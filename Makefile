@@ -158,7 +158,6 @@ equivalence-final: $(FLOW)/final.def
 
 # Unit tests of the register file, reciprocal, lanes, ring node and control
 UNIT_BUILD := build/unit
-UNIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 UNIT_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
 
 unit:
@@ -168,7 +167,7 @@ unit:
 	$(UNIT_VERILATOR) --top-module recip_tb -Mdir $(UNIT_BUILD)/recip_tb -o recip_tb \
 		rtl/kirriemuir_ec_recip.v tests/unit/recip_tb.sv > $(UNIT_BUILD)/recip_tb.log 2>&1
 	$(UNIT_VERILATOR) --top-module lane_tb -Mdir $(UNIT_BUILD)/lane_tb -o lane_tb \
-		$(UNIT_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(UNIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+		tb/cells/RM_IHPSG13_1P_64x64_c2_bm_bist.sv \
 		rtl/kirriemuir_ec_sram.v rtl/kirriemuir_ec_input.v rtl/kirriemuir_ec_lane.v rtl/kirriemuir_ec_combine.v \
 		tests/unit/lane_tb.sv > $(UNIT_BUILD)/lane_tb.log 2>&1
 	$(UNIT_VERILATOR) --top-module ring_tb -Mdir $(UNIT_BUILD)/ring_tb -o ring_tb tests/unit/ring_tb.sv \

@@ -110,8 +110,11 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# The bench's model of the SRAM gives read data a clock-to-output delay and
+# flags a read and a write in one functional cycle.
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/cells/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 
 # The kit's extra rules run on one core and would add about half an hour at
 # this size. The main rules run in full.

@@ -7,10 +7,7 @@ SIM_BUILD ?= build/verify
 SIM_TESTS ?= workload converge jitter core_reset ring_reset bist floor rules config stress
 SIM_PERIOD_NS ?= 7.142
 SIM_RTL ?= $(sort $(wildcard rtl/*.v))
-PDK_ROOT ?= /opt/pdk
-SIM_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-SIM_CELLS ?= tb/cells/sg13g2_slgcp_1.v $(SIM_SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-  $(SIM_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_CELLS ?= tb/cells/sg13g2_slgcp_1.v tb/cells/RM_IHPSG13_1P_64x64_c2_bm_bist.sv
 SIM_BENCH ?= tb/kirriemuir_ec_tb.sv
 SIM_TOP ?= kirriemuir_ec_tb
 SIM_JOBS ?= 4
