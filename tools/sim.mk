@@ -7,8 +7,8 @@ POPPY_BUILD ?= build/verify/poppy
 POPPY_SEED ?= 1
 POPPY_TESTS ?= $(SIM_TESTS)
 
-# The SRAM model's setup and hold checks flag every access with zero delays
-# and drive nothing, so they are turned off.
+# Timing checks are off, since neither the RTL nor the cell models carry
+# delays to check them against.
 
 .PHONY: sim-four-state
 
