@@ -6,8 +6,10 @@ set corner $::env(HANDOFF_CORNER)
 
 # Largest difference allowed between the model's figure and the block's own,
 # in ns. The model is made from the block's own paths, so only the
-# interpolation of its load tables parts the two, by a picosecond or so.
-# Any figure of the wrong corner misses by 35 ps or more.
+# interpolation of its load tables parts the two, by a picosecond or less.
+# Another corner's hold and clock-to-output differ by 80 ps or more at
+# every port. Its setup can come within a picosecond, because data and
+# clock paths scale together.
 set tolerance 0.010
 
 # The corner is read alone. With several loaded, an arc missing from one
