@@ -8,8 +8,9 @@ description.
 
 Every figure measured on a layout names its run in a column Run. A number
 is a row of the table in Layout runs, where run 9 is the signed-off layout,
-and "rebuild" is the record Sign-off from a clean checkout, which rebuilt
-that layout from the committed files. These figures are read again after
+"rebuild" is the record Sign-off from a clean checkout, which rebuilt
+that layout from the committed files, and "handoff" is the record Hand-off
+views and their check. These figures are read again after
 every new layout run.
 
 Views
@@ -47,8 +48,8 @@ constraints or the scripts that write it change.
      - ``kirriemuir_ec_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - the kit's nominal RC in all three
    * - Constraints
-     - ``kirriemuir_ec.sdc``
-     - functional mode, flat
+     - ``kirriemuir_ec_func.sdc``, ``kirriemuir_ec_shift.sdc``
+     - functional and shift mode, flat
    * - Ring register map
      - the interface description
      - section Registers
@@ -58,37 +59,61 @@ because with several corners loaded the fast view takes the slow
 clock-to-output and hides hold misses at the top. The views are written
 from the block's constraints in functional mode with propagated clocks,
 less the ``set_driving_cell`` line. The model writer would otherwise count
-that buffer into every arc, and the top brings its own drivers.
+that buffer into every arc, and the top brings its own drivers. The
+models' setup and hold include the block's 5% derates, and their
+clock-to-output does not, so the top must apply its own derates to the
+block's arcs. Clock uncertainty is left out of the models.
 
 The kit's extraction rules have a single process corner, so the three SPEF
 files carry the same wires and differ only in name. They are extracted
 from the same layout as the timing views and name their nets as the
-netlist does. The constraints file gives the input and output delays
-against a register clock pin inside the block (``-reference_pin``), so it
-reads only with the block's netlist, for example when the block is timed
+netlist does. The constraints of each mode are written in a session of
+their own on the slow corner's SPEF, from the block's constraints as
+signed off, drivers included. They give the input and output delays
+against a register clock pin inside the block (``-reference_pin``), so they
+read only with the block's netlist, for example when the block is timed
 flat with its netlist and SPEF.
 
-The check in ``make handoff`` compares the abstract and every timing view
-with the ports of the RTL top, pin for pin and by direction, and the
-abstract's size with the die. It then places the block in a wrapper with
-propagated clocks and requires the clock-to-output of the stream outputs
-(``out_*``) to fall from the slow to the typical to the fast view, for the
-latest and the earliest output alike. Its figures below, at no output
-load, come from the views of commit 8fd55f2, which added the check. No run
-record holds them, so they are the first to read again on a new layout.
+Check
+~~~~~
 
-======== ================ ================== =================== =======
-Corner   ``clk`` latency  Clock-to-output,   Clock-to-output,    Run
-         (ns)             latest (ns)        earliest (ns)
-======== ================ ================== =================== =======
-slow     1.30             2.24               1.64                8fd55f2
-typical  0.85             1.42               1.05                8fd55f2
-fast     0.58             0.94               0.71                8fd55f2
-======== ================ ================== =================== =======
+The check in ``make handoff`` (``make handoff-check`` on views already
+built) first reads every view against the ports of the RTL top. The
+abstract, the netlist, each timing view and each SPEF's port section must
+have exactly the RTL's 334 port bits, with the RTL's directions where the
+view gives them, and the abstract must be the size of the die. The
+constraints of each mode must name every port and no other, with input
+delays, drivers and clocks only on inputs and output delays and loads only
+on outputs.
 
-The latency is the model's longest clock tree path from ``clk`` at an
-ideal input edge. The latest output is ``out_tuser[0]`` and the earliest
-``out_tvalid`` at every corner.
+Each timing view is then read alone, in a session of its own, and placed in
+a wrapper as the top would place it: the clock's edge at ``clk``, the
+stream inputs arriving on that edge, and the 10 fF loads and the derates of
+the constraints that the models were written from. Its setup and hold at
+every stream input (``rx_*``, ``ref_*``) and its latest and earliest
+clock-to-output at every stream output (``out_*``) must lie within 10 ps of
+the block's own figures at that corner. Those come from the session that
+wrote the model, on the same SPEF, with the stream inputs arriving on the
+clock's edge at ``clk`` and without clock uncertainty. The model is made
+from the block's own paths, so the two differ only by the interpolation of
+the model's load tables, under a picosecond on this layout. Another
+corner's hold and clock-to-output differ by 80 ps or more at every port,
+so a view of the wrong corner fails, as does a view that lost an arc.
+
+======== ========== ========== =================== ============ =======
+Corner   Setup,     Hold,      Clock-to-output     Largest      Run
+         most (ns)  most (ns)  (ns)                difference
+                                                   (ps)
+======== ========== ========== =================== ============ =======
+slow     -0.078     0.774      1.592 to 2.398      0.6          handoff
+typical  -0.070     0.515      1.020 to 1.523      0.4          handoff
+fast     -0.052     0.362      0.690 to 1.011      0.4          handoff
+======== ========== ========== =================== ============ =======
+
+The setup and hold are the largest over the stream inputs, from ``clk``
+at an ideal edge. The clock-to-output runs from the earliest to the latest
+stream output at 10 fF, with the derates applied. The latest output is
+``out_tuser[0]`` and the earliest ``out_tvalid`` at every corner.
 
 Outline and pins
 ----------------

@@ -42,6 +42,8 @@ Records:
 * ``05_clean_rebuild.rst``: ``make signoff`` from a clean checkout, with
   SIGNOFF PASS and every project check passing.
 * ``06_extra_drc.rst``: the kit's extra DRC rules on the signed-off GDS.
+* ``07_handoff_views.rst``: the hand-off views of the final layout and
+  their check, on good views and on bad ones.
 
 Area is that of all cells and SRAMs as the stage reports it. Hold has no
 value before the clock tree, which repairs it. The slacks of runs 8
