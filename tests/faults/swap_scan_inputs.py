@@ -15,17 +15,17 @@ def chain_ends(report, chain):
     sys.exit(f"chain {chain} is not in {report}")
 
 
-def scan_pin(text, instance):
+def pin_span(text, instance, pin="SCD"):
     # Instance names in the netlist are escaped: \u_bist.addr_q[0]$_DFF_PP0_
     name = re.escape(instance if re.fullmatch(r"\w+", instance) else "\\" + instance)
     header = re.search(rf"^\s*\w+\s+{name}\s+\(", text, re.M)
     if not header:
         sys.exit(f"no instance {instance}")
     end = text.index(");", header.end())
-    pin = re.compile(r"\.SCD\(([^()]*)\)").search(text, header.end(), end)
-    if not pin:
-        sys.exit(f"{instance} has no scan input")
-    return pin.start(1), pin.end(1)
+    connection = re.compile(rf"\.{pin}\(([^()]*)\)").search(text, header.end(), end)
+    if not connection:
+        sys.exit(f"{instance} has no pin {pin}")
+    return connection.start(1), connection.end(1)
 
 
 def main():
@@ -37,8 +37,7 @@ def main():
 
     text = Path(args.netlist).read_text()
     first, last = chain_ends(args.report, args.chain)
-    spans = sorted([scan_pin(text, first), scan_pin(text, last)])
-    (a0, a1), (b0, b1) = spans
+    (a0, a1), (b0, b1) = sorted([pin_span(text, first), pin_span(text, last)])
     text = text[:a0] + text[b0:b1] + text[a1:b0] + text[a0:a1] + text[b1:]
     Path(args.netlist).write_text(text)
     print(f"chain {args.chain}: scan inputs of {first} and {last} swapped")
