@@ -617,7 +617,15 @@ STRESS_CONFIGS = (ec.Config(0x0000, 0x0000), ec.Config(0x07FF, 0x7FFF))
 
 
 def case_stress():
-    rng = random.Random(1010)
+    return stress_case("stress", 1010)
+
+
+def case_stress_2():
+    return stress_case("stress_2", 2020)
+
+
+def stress_case(name, seed):
+    rng = random.Random(seed)
     clamps = {}
     plain_sat = ec.sat
 
@@ -640,7 +648,7 @@ def case_stress():
     finally:
         ec.sat = plain_sat
     assert clamps.get(16, 0) > 100 and clamps.get(24, 0) > 100 and clamps.get(12, 0) > 100, clamps
-    case = CaseFile("stress")
+    case = CaseFile(name)
     case.param(PARAM_WATCHDOG, 28 * 600 + 8000)
     case.param(PARAM_STEP, STRESS_CONFIGS[0].step)
     case.param(PARAM_FLOOR, STRESS_CONFIGS[0].floor)
@@ -662,6 +670,7 @@ CASES = {
     "rules": case_rules,
     "config": case_config,
     "stress": case_stress,
+    "stress_2": case_stress_2,
 }
 
 

@@ -1013,7 +1013,7 @@ module kirriemuir_ec_tb;
       "ring_reset": run_ring_reset();
       "core_reset": run_core_reset();
       "bist": run_bist();
-      "stress": run_stress();
+      "stress", "stress_2": run_stress();
       default: fail({"unknown test ", test_name});
     endcase
 
