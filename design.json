@@ -33,7 +33,7 @@
             "plusargs": ["+test=workload", "+test=converge", "+test=jitter",
                          "+test=core_reset", "+test=ring_reset", "+test=bist",
                          "+test=floor", "+test=rules", "+test=config",
-                         "+test=stress", "+test=stress_2"]},
+                         "+test=stress", "+test=stress_2", "+test=counters"]},
   "spec": "doc/specification.rst",
   "model": "model/kirriemuir_ec.py",
   "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist"],

@@ -36,6 +36,7 @@ PARAM_VALUE_B = 7
 PARAM_VALUE_C = 8
 PARAM_DEPTH_FROM = 9
 PARAM_DEPTH_MIN = 10
+PARAM_NODE_ID = 11
 
 LATENCY_BOUND = 36
 
@@ -659,6 +660,58 @@ def stress_case(name, seed):
     return case, {"clamps": clamps, "sat_count": model.sat_count}
 
 
+# Beats on each stream for the three floods of the counters run: to one
+# below the top, onto it, and on past it
+FLOODS = (0xFFFE, 1, 300)
+SECOND_NODE_ID = 0x12
+
+
+def case_counters():
+    """Drop counters driven to 0xFFFF while BIST holds the core, at the second node address."""
+    rng = random.Random(1111)
+    echoes = make_echoes(rng, [500, 800, 350, 650], gain=0.3)
+    model = ec.Model()
+    first = steady_traffic(echoes, 48, start=40)
+    first_outputs = run_model(model, first)
+    assert model.rx_drops == 0 and model.ref_drops == 0
+    first_checks = counter_checks(model)
+
+    # Every beat of a flood is dropped, since the core is not ready
+    model.ready = False
+    readings = []
+    cycle = 0
+    for beats in FLOODS:
+        for _ in range(beats):
+            cycle += 1
+            model.beat(cycle, "ref", cycle % ec.CARRIERS, 0)
+            model.beat(cycle, "rx", cycle % ec.CARRIERS, 0)
+        assert model.rx_drops == model.ref_drops
+        readings.append(model.rx_drops)
+    assert readings == [0xFFFE, 0xFFFF, 0xFFFF], readings
+
+    # After BIST, traffic with beats too close to the last accepted ones
+    model.clear_datapath()
+    model.ready = True
+    model.start_segment()
+    second = steady_traffic(echoes, 64, start=40)
+    second += [(40 + 28 * n + 14, stream, (n + 1) % ec.CARRIERS, ec.pack((n, -n)))
+               for n in range(8, 64, 8) for stream in ("rx", "ref")]
+    second_outputs = run_model(model, second)
+    assert model.rx_drops == 0xFFFF and model.ref_drops == 0xFFFF
+
+    case = CaseFile("counters")
+    case.param(PARAM_WATCHDOG, sum(FLOODS) + 28 * 112 + 20000)
+    case.param(PARAM_STEP, ec.DEFAULT_STEP)
+    case.param(PARAM_FLOOR, ec.DEFAULT_FLOOR)
+    case.param(PARAM_NODE_ID, SECOND_NODE_ID)
+    for number, (beats, reading) in enumerate(zip(FLOODS, readings)):
+        case.param(PARAM_EVENT_A + number, beats)
+        case.param(PARAM_VALUE_A + number, reading)
+    case.segment(0, first, [required(first_outputs)], first_checks)
+    case.segment(1, second, [required(second_outputs)], counter_checks(model))
+    return case, {"readings": ["%04x" % value for value in readings]}
+
+
 CASES = {
     "workload": case_workload,
     "converge": case_converge,
@@ -671,6 +724,7 @@ CASES = {
     "config": case_config,
     "stress": case_stress,
     "stress_2": case_stress_2,
+    "counters": case_counters,
 }
 
 

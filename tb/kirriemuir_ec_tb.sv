@@ -25,6 +25,7 @@ module kirriemuir_ec_tb;
   localparam int PARAM_VALUE_C = 8;
   localparam int PARAM_DEPTH_FROM = 9;
   localparam int PARAM_DEPTH_MIN = 10;
+  localparam int PARAM_NODE_ID = 11;
 
   localparam int MAX_SEGMENTS = 4;
   localparam int MAX_CANDIDATES = 96;
@@ -50,8 +51,7 @@ module kirriemuir_ec_tb;
   localparam logic [15:0] FLAG_BIST = 16'h0040;
 
   localparam int LANES = 2;
-  localparam logic [5:0] NODE_ID = 6'h2D;
-  localparam logic [5:0] OTHER_ID = 6'h15;
+  localparam logic [5:0] DEFAULT_NODE_ID = 6'h2D;
   localparam int LATENCY_BOUND = 36;
   localparam int READY_BOUND = 200;
   localparam int BIST_READY_BOUND = 80;
@@ -106,6 +106,7 @@ module kirriemuir_ec_tb;
   wire  [63:0] bist_dout;
   logic        test_mode = 1'b0;
   wire  [8:0]  scan_out;
+  logic [5:0]  node_id = DEFAULT_NODE_ID;
 
   kirriemuir_ec dut (
     .clk            (clk),
@@ -125,7 +126,7 @@ module kirriemuir_ec_tb;
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
-    .ring_node_id   (NODE_ID),
+    .ring_node_id   (node_id),
     .bist_en        (bist_en),
     .bist_sel       (bist_sel),
     .bist_men       (bist_men),
@@ -167,6 +168,7 @@ module kirriemuir_ec_tb;
   string case_dir = "tests/cases";
   logic [63:0] case_mem [0:CASE_WORDS-1];
   int params [0:15];
+  logic [15:0] param_given;
   int segments = 0;
   int segment_first [0:MAX_SEGMENTS-1];
   int segment_beats [0:MAX_SEGMENTS-1];
@@ -187,6 +189,7 @@ module kirriemuir_ec_tb;
       case_mem[i] = '0;
     for (int i = 0; i < 16; i++)
       params[i] = 0;
+    param_given = '0;
     for (int s = 0; s < MAX_SEGMENTS; s++) begin
       segment_first[s] = 0;
       segment_beats[s] = 0;
@@ -206,7 +209,10 @@ module kirriemuir_ec_tb;
     while (index < CASE_WORDS && case_mem[index][63:56] != TAG_END) begin
       word = case_mem[index];
       case (word[63:56])
-        TAG_PARAM: params[word[51:48]] = int'(word[31:0]);
+        TAG_PARAM: begin
+          params[word[51:48]] = int'(word[31:0]);
+          param_given[word[51:48]] = 1'b1;
+        end
         TAG_SEGMENT: begin
           segment = int'(word[7:0]);
           segments = segment + 1;
@@ -495,15 +501,15 @@ module kirriemuir_ec_tb;
   task automatic ring_read(input logic [7:0] address, output logic [15:0] value);
     logic [63:0] seen;
     int count;
-    ring_frame(4, {32'h0, 16'h0000, address, 2'b00, NODE_ID}, seen, count);
-    if (count != 4 || seen[15:0] !== {address, 2'b01, NODE_ID})
+    ring_frame(4, {32'h0, 16'h0000, address, 2'b00, node_id}, seen, count);
+    if (count != 4 || seen[15:0] !== {address, 2'b01, node_id})
       fail($sformatf("read of register %02h forwarded %0d bytes %h", address, count, seen[31:0]));
     value = {seen[23:16], seen[31:24]};
   endtask
 
   task automatic ring_write(input logic [7:0] address, input logic [15:0] value);
-    ring_expect_forward(4, {32'h0, value[7:0], value[15:8], address, 2'b10, NODE_ID},
-                        {32'h0, value[7:0], value[15:8], address, 2'b11, NODE_ID},
+    ring_expect_forward(4, {32'h0, value[7:0], value[15:8], address, 2'b10, node_id},
+                        {32'h0, value[7:0], value[15:8], address, 2'b11, node_id},
                         $sformatf("write of register %02h", address));
   endtask
 
@@ -603,7 +609,7 @@ module kirriemuir_ec_tb;
     logic [63:0] bytes;
     int first;
     int count;
-    bytes = {8'h22, 8'h11, 8'h5A, 8'hA5, 16'h0000, REG_ID, 2'b00, NODE_ID};
+    bytes = {8'h22, 8'h11, 8'h5A, 8'hA5, 16'h0000, REG_ID, 2'b00, node_id};
     @(negedge ring_clk);
     first = ring_seen_count;
     for (int i = 0; i < 8; i++) begin
@@ -620,7 +626,7 @@ module kirriemuir_ec_tb;
     @(negedge ring_clk);
     count = ring_seen_count - first;
     ring_claimed += count;
-    if (count != 2 || ring_seen_bytes(first, 2) !== {48'h0, REG_ID, 2'b01, NODE_ID})
+    if (count != 2 || ring_seen_bytes(first, 2) !== {48'h0, REG_ID, 2'b01, node_id})
       fail($sformatf("frame cut by ring reset forwarded %0d bytes %h", count,
                      ring_seen_bytes(first, count)));
   endtask
@@ -631,7 +637,7 @@ module kirriemuir_ec_tb;
     logic [63:0] bytes;
     int first;
     int count;
-    bytes = {32'h0, 16'h5501, REG_FLOOR, 2'b10, NODE_ID};
+    bytes = {32'h0, 16'h5501, REG_FLOOR, 2'b10, node_id};
     @(negedge ring_clk);
     ring_rst_n <= 1'b0;
     repeat (3) @(negedge ring_clk);
@@ -951,26 +957,29 @@ module kirriemuir_ec_tb;
     poll_register(REG_ACTIVE_FLOOR, 16'hFFFF, 16'h7FFF);
 
     // Frames that this node must pass on untouched
-    ring_expect_forward(4, {32'h0, 16'h3412, REG_FLOOR, 2'b10, OTHER_ID},
-                        {32'h0, 16'h3412, REG_FLOOR, 2'b10, OTHER_ID}, "write to another node");
-    ring_expect_forward(4, {32'h0, 16'hCDAB, REG_ID, 2'b00, OTHER_ID},
-                        {32'h0, 16'hCDAB, REG_ID, 2'b00, OTHER_ID}, "read of another node");
-    ring_expect_forward(4, {32'h0, 16'h0900, REG_FLOOR, 2'b11, NODE_ID},
-                        {32'h0, 16'h0900, REG_FLOOR, 2'b11, NODE_ID}, "write already taken");
-    ring_expect_forward(4, {32'h0, 16'h0000, REG_ID, 2'b01, NODE_ID},
-                        {32'h0, 16'h0000, REG_ID, 2'b01, NODE_ID}, "read already taken");
+    ring_expect_forward(4, {32'h0, 16'h3412, REG_FLOOR, 2'b10, node_id ^ 6'h38},
+                        {32'h0, 16'h3412, REG_FLOOR, 2'b10, node_id ^ 6'h38}, "write to another node");
+    ring_expect_forward(4, {32'h0, 16'hCDAB, REG_ID, 2'b00, node_id ^ 6'h38},
+                        {32'h0, 16'hCDAB, REG_ID, 2'b00, node_id ^ 6'h38}, "read of another node");
+    ring_expect_forward(4, {32'h0, 16'h6502, REG_STEP, 2'b10, node_id ^ 6'h07},
+                        {32'h0, 16'h6502, REG_STEP, 2'b10, node_id ^ 6'h07}, "write to a node with other low bits");
+    ring_expect_forward(4, {32'h0, 16'h0900, REG_FLOOR, 2'b11, node_id},
+                        {32'h0, 16'h0900, REG_FLOOR, 2'b11, node_id}, "write already taken");
+    ring_expect_forward(4, {32'h0, 16'h0000, REG_ID, 2'b01, node_id},
+                        {32'h0, 16'h0000, REG_ID, 2'b01, node_id}, "read already taken");
     expect_register(REG_FLOOR, 16'h7FFF);
+    expect_register(REG_STEP, 16'h07FF);
 
     // Long and short frames
-    ring_expect_forward(6, {16'h0, 16'hA55A, 16'h0000, REG_ID, 2'b00, NODE_ID},
-                        {16'h0, 16'hA55A, BLOCK_ID[7:0], BLOCK_ID[15:8], REG_ID, 2'b01, NODE_ID},
+    ring_expect_forward(6, {16'h0, 16'hA55A, 16'h0000, REG_ID, 2'b00, node_id},
+                        {16'h0, 16'hA55A, BLOCK_ID[7:0], BLOCK_ID[15:8], REG_ID, 2'b01, node_id},
                         "six-byte read");
-    ring_expect_forward(5, {24'h0, 8'h77, 16'h2100, REG_FLOOR, 2'b10, NODE_ID},
-                        {24'h0, 8'h77, 16'h2100, REG_FLOOR, 2'b11, NODE_ID}, "five-byte write");
+    ring_expect_forward(5, {24'h0, 8'h77, 16'h2100, REG_FLOOR, 2'b10, node_id},
+                        {24'h0, 8'h77, 16'h2100, REG_FLOOR, 2'b11, node_id}, "five-byte write");
     expect_register(REG_FLOOR, 16'h0021);
-    ring_expect_forward(3, {40'h0, 8'h00, REG_FLOOR, 2'b10, NODE_ID},
-                        {40'h0, 8'h00, REG_FLOOR, 2'b11, NODE_ID}, "three-byte write");
-    ring_expect_forward(1, {56'h0, 2'b10, NODE_ID}, {56'h0, 2'b11, NODE_ID}, "header alone");
+    ring_expect_forward(3, {40'h0, 8'h00, REG_FLOOR, 2'b10, node_id},
+                        {40'h0, 8'h00, REG_FLOOR, 2'b11, node_id}, "three-byte write");
+    ring_expect_forward(1, {56'h0, 2'b10, node_id}, {56'h0, 2'b11, node_id}, "header alone");
     expect_register(REG_FLOOR, 16'h0021);
 
     ring_write(REG_STEP, DEFAULT_STEP);
@@ -991,6 +1000,43 @@ module kirriemuir_ec_tb;
     check_registers(1);
   endtask
 
+  // Both streams carry a beat in every cycle while bist_en holds the core
+  // not ready, so every beat is dropped and counted
+  task automatic flood(input int beats, input logic [15:0] expected);
+    repeat (beats) begin
+      @(negedge clk);
+      rx_tvalid <= 1'b1;
+      ref_tvalid <= 1'b1;
+      rx_tdata <= next_junk();
+      rx_tuser <= junk[1:0];
+      ref_tdata <= junk[49:26];
+      ref_tuser <= junk[63:62];
+    end
+    @(negedge clk);
+    rx_tvalid <= 1'b0;
+    ref_tvalid <= 1'b0;
+    repeat (STATUS_SETTLE) @(negedge clk);
+    expect_register(REG_RX_DROPS, expected);
+    expect_register(REG_REF_DROPS, expected);
+  endtask
+
+  // Drop counters up to 0xFFFF and held there, at the case's node address
+  task automatic run_counters();
+    run_register_map();
+    run_plain();
+    @(negedge clk);
+    bist_en <= 1'b1;
+    flood(params[PARAM_EVENT_A], 16'(params[PARAM_VALUE_A]));
+    flood(params[PARAM_EVENT_B], 16'(params[PARAM_VALUE_B]));
+    flood(params[PARAM_EVENT_C], 16'(params[PARAM_VALUE_C]));
+    bist_en <= 1'b0;
+    wait_ready(BIST_READY_BOUND);
+    begin_segment(1);
+    drive_beats(1);
+    finish_segment();
+    check_registers(1);
+  endtask
+
   task automatic run_rules();
     run_plain();
     run_register_map();
@@ -1003,6 +1049,9 @@ module kirriemuir_ec_tb;
       test_name = "workload";
     $display("test %s", test_name);
     load_case();
+    if (param_given[PARAM_NODE_ID])
+      node_id = 6'(params[PARAM_NODE_ID]);
+    $display("node %02h", node_id);
     watchdog_cycles = params[PARAM_WATCHDOG] + BRING_UP_CYCLES;
     bring_up();
     configure(16'(params[PARAM_STEP]), 16'(params[PARAM_FLOOR]));
@@ -1014,6 +1063,7 @@ module kirriemuir_ec_tb;
       "core_reset": run_core_reset();
       "bist": run_bist();
       "stress", "stress_2": run_stress();
+      "counters": run_counters();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -4,7 +4,7 @@
 SIM_PREVIOUS_GOAL := $(.DEFAULT_GOAL)
 
 SIM_BUILD ?= build/verify
-SIM_TESTS ?= workload converge jitter core_reset ring_reset bist floor rules config stress stress_2
+SIM_TESTS ?= workload converge jitter core_reset ring_reset bist floor rules config stress stress_2 counters
 SIM_PERIOD_NS ?= 7.142
 SIM_RTL ?= $(sort $(wildcard rtl/*.v))
 SIM_CELLS ?= tb/cells/sg13g2_slgcp_1.v tb/cells/RM_IHPSG13_1P_64x64_c2_bm_bist.sv
