@@ -156,7 +156,8 @@ equivalence: $(PLACED)
 equivalence-final: $(FLOW)/final.def
 	$(call run_equivalence,$(FLOW)/final.v,equivalence_final)
 
-# Unit tests of the register file, reciprocal, lanes, ring node and control
+# Unit tests of the register file, reciprocal, lanes, combine stage, ring
+# node and control
 UNIT_BUILD := build/unit
 UNIT_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
 
@@ -170,16 +171,18 @@ unit:
 		tb/cells/RM_IHPSG13_1P_64x64_c2_bm_bist.sv \
 		rtl/kirriemuir_ec_sram.v rtl/kirriemuir_ec_input.v rtl/kirriemuir_ec_lane.v rtl/kirriemuir_ec_combine.v \
 		tests/unit/lane_tb.sv > $(UNIT_BUILD)/lane_tb.log 2>&1
+	$(UNIT_VERILATOR) --top-module combine_tb -Mdir $(UNIT_BUILD)/combine_tb -o combine_tb \
+		rtl/kirriemuir_ec_combine.v tests/unit/combine_tb.sv > $(UNIT_BUILD)/combine_tb.log 2>&1
 	$(UNIT_VERILATOR) --top-module ring_tb -Mdir $(UNIT_BUILD)/ring_tb -o ring_tb tests/unit/ring_tb.sv \
 		rtl/kirriemuir_ec_sync.v rtl/kirriemuir_ec_reset_sync.v rtl/kirriemuir_ec_ring_node.v \
 		rtl/kirriemuir_ec_ring_core.v rtl/kirriemuir_ec_ring.v > $(UNIT_BUILD)/ring_tb.log 2>&1
 	$(UNIT_VERILATOR) --top-module ctrl_tb -Mdir $(UNIT_BUILD)/ctrl_tb -o ctrl_tb tests/unit/ctrl_tb.sv \
 		rtl/kirriemuir_ec_ctrl.v rtl/kirriemuir_ec_bist.v > $(UNIT_BUILD)/ctrl_tb.log 2>&1
-	@status=0; for test in rf_tb recip_tb lane_tb ring_tb ctrl_tb; do \
+	@status=0; for test in rf_tb recip_tb lane_tb combine_tb ring_tb ctrl_tb; do \
 		$(UNIT_BUILD)/$$test/$$test > $(UNIT_BUILD)/$$test.run.log 2>&1; \
 		result=$$(grep -E '^TEST PASS' $(UNIT_BUILD)/$$test.run.log | grep -v -E 'FAIL' | tail -n 1); \
 		! grep -q -E '^TEST FAIL|%Error|Assertion failed' $(UNIT_BUILD)/$$test.run.log || result=; \
-		printf '%-9s %s\n' $$test "$${result:-TEST FAIL}"; \
+		printf '%-10s %s\n' $$test "$${result:-TEST FAIL}"; \
 		[ -n "$$result" ] || status=1; \
 	done; exit $$status
 
