@@ -1,7 +1,7 @@
 # Tool command lines: synthesis (gatesyn), place and route (laypnr) and
 # equivalence (eqcheck). The top Makefile names only these variables.
 
-THREADS ?= 8
+THREADS ?= 4
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIB := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB := $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
