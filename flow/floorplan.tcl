@@ -63,8 +63,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # SRAMs
 # Lattice SRAMs are flush with the west edge, A on the south edge with its
-# pins up and B near three quarters of the height with its pins down. Lane
-# SRAMs are flush with the east edge at the top of their bands, pins down.
+# pins up and B high in the core with its pins down. Lane SRAMs are flush
+# with the east edge. The top lane's SRAM sits at the top of its band, pins
+# down, and each lower lane's at the bottom of its band, pins up, so that no
+# SRAM lies between a lane and the combine stage above it.
 set srams [find_srams]
 set sram_width [microns [[[dict get $srams lattice_a] getMaster] getWidth]]
 set sram_height [microns [[[dict get $srams lattice_a] getMaster] getHeight]]
@@ -84,11 +86,12 @@ set sram_places [dict create \
     lattice_a [list $core_x0 $core_y0 MX] \
     lattice_b [list $core_x0 [on_rows [expr {$core_y0 + $lattice_b_height * $core_height - $sram_height / 2}]] R0]]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-    set y [expr {[band_top $lane] - $sram_height}]
-    if {$lane > 0} {
-        set y [on_rows $y]
+    if {$lane == 0} {
+        set place [list [expr {[band_top 0] - $sram_height}] R0]
+    } else {
+        set place [list [on_rows [band_top [expr {$lane + 1}]]] MX]
     }
-    dict set sram_places lane$lane [list [expr {$core_x1 - $sram_width}] $y R0]
+    dict set sram_places lane$lane [list [expr {$core_x1 - $sram_width}] {*}$place]
 }
 puts "SRAMs: $lanes lanes"
 
@@ -129,8 +132,8 @@ foreach inst [dict values $srams] {
 }
 
 # SRAM legality
-# Every SRAM must lie inside the core, on the manufacturing grid, apart from
-# the others, and never in a row that a SRAM of the other kind uses.
+# Every SRAM must lie inside the core, on the manufacturing grid and apart
+# from the others. Two that share rows leave rows between their halos.
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set core_box [$block getCoreArea]
 foreach role [dict keys $srams] {
@@ -152,8 +155,9 @@ foreach role [dict keys $srams] {
         if {!$apart_x && !$apart_y} {
             error "SRAMs $role and $other overlap"
         }
-        if {[string match lattice* $role] != [string match lattice* $other] && !$apart_y} {
-            error "SRAMs $role and $other share rows"
+        set gap [microns [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]]
+        if {!$apart_y && $gap <= 2 * $macro_halo} {
+            error [format "SRAMs %s and %s share rows %.2f um apart" $role $other $gap]
         }
     }
 }
@@ -162,10 +166,10 @@ foreach role [dict keys $srams] {
 # The lattice region lies between the lattice SRAMs, from the west edge to a
 # boundary that is set by area. The input stage shares it, next to the
 # stream pins. Each lane below the top one is held to its band, east of the
-# boundary and under its own SRAM, because a lane placed above its SRAM
-# reaches the pins only round the SRAM's ends. The top lane shares the rest
-# of the core (its band and the north-west) with the ring, the BIST pipeline
-# and the combine stage.
+# boundary and on the pin side of its own SRAM, because a lane on the far
+# side reaches the pins only round the SRAM's ends. The top lane shares the
+# rest of the core (its band and the north-west) with the ring, the BIST
+# pipeline and the combine stage.
 # Areas are kept twice: as synthesized, which the utilization limit is
 # read against, and with each flop counted as its scan twin, which replaces
 # it in the next stage and sets the boundary.
@@ -262,8 +266,20 @@ proc fullest {loads column} {
     tcl::mathfunc::max {*}[lmap load [dict values $loads] {expr {[lindex $load $column] / [lindex $load 2]}}]
 }
 
+# The boundary stays west of the halo of any lane SRAM beside the lattice
+# region. A lattice that reaches past the SRAM's west end sends its
+# north-south wires through the channel at that end, where the global route
+# overflowed.
+set boundary_limit [expr {$core_x1 - $core_width / 4}]
+foreach role [dict keys $srams] {
+    set box [[dict get $srams $role] getBBox]
+    if {[string match lane* $role] && [microns [$box yMin]] < $lattice_y1 && [microns [$box yMax]] > $lattice_y0} {
+        set boundary_limit [expr {min($boundary_limit, [microns [$box xMin]] - $macro_halo)}]
+    }
+}
+
 set best {}
-for {set boundary [expr {$core_x0 + $core_width / 4}]} {$boundary < $core_x1 - $core_width / 4} \
+for {set boundary [expr {$core_x0 + $core_width / 4}]} {$boundary <= $boundary_limit} \
     {set boundary [expr {$boundary + 8 * $site_width}]} {
     set fill [fullest [region_loads [region_boxes $boundary]] 1]
     if {$best eq {} || $fill < [lindex $best 1]} {
@@ -309,36 +325,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Lattice beside a lane SRAM
-# Where a lane SRAM reaches into the lattice region, the lattice's north-south
-# wires on either side of it all pass its west end, and the lattice cells
-# beside that channel were placed at 80 to 100% density. A partial blockage
-# there holds them to the core's placement density, which leaves the
-# channel's approaches to the wires.
-foreach role [dict keys $srams] {
-    if {![string match lane* $role]} {
-        continue
-    }
-    set box [[dict get $srams $role] getBBox]
-    set west [expr {[microns [$box xMin]] - $macro_halo - $channel_keepout}]
-    if {[microns [$box xMin]] >= $boundary || $west <= $core_x0
-        || [microns [$box yMin]] >= $lattice_y1 || [microns [$box yMax]] <= $lattice_y0} {
-        continue
-    }
-    set y0 [expr {max($lattice_y0, [microns [$box yMin]] - $macro_halo - $channel_approach)}]
-    set y1 [expr {min($lattice_y1, [microns [$box yMax]] + $macro_halo + $channel_approach)}]
-    set x0 [expr {max($core_x0, $west - $channel_approach)}]
-    create_blockage -region [list $x0 $y0 $west $y1] -max_density [expr {round(100 * $place_density)}]
-    puts [format "Channel approach of %s: (%.2f, %.2f) - (%.2f, %.2f) at %.0f%%" \
-        $role $x0 $y0 $west $y1 [expr {100 * $place_density}]]
-}
-
 # Pins
 # Streams enter on the west edge between the lattice SRAMs and leave on the
 # east edge in the middle lane's band (the top band with two lanes), where
 # the combine stage sits.
-# Ring and BIST ports use the west half of the north edge, and clocks,
-# resets and test ports the south edge east of lattice A.
+# Ring and BIST ports use the west half of the north edge. Clocks, resets
+# and test ports use the south edge east of lattice A, up to the next SRAM
+# on that edge, which leaves the clock's root near the middle of the core.
 proc ports_like {patterns} {
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -353,18 +346,22 @@ proc ports_like {patterns} {
 }
 set out_lane [expr {($lanes - 1) / 2}]
 set out_y0 [band_top [expr {$out_lane + 1}]]
-if {$out_lane + 1 < $lanes} {
-    set out_y0 [expr {$out_y0 + $macro_halo}]
-}
 set out_y1 [expr {[microns [[[dict get $srams lane$out_lane] getBBox] yMin]] - $macro_halo}]
 set lattice_a_box [[dict get $srams lattice_a] getBBox]
+set south_x1 $core_x1
+foreach inst [dict values $srams] {
+    set box [$inst getBBox]
+    if {[$box yMin] == [$core_box yMin] && [$box xMin] > [$lattice_a_box xMax]} {
+        set south_x1 [expr {min($south_x1, [microns [$box xMin]] - $macro_halo)}]
+    }
+}
 set_io_pin_constraint -pin_names [ports_like {rx_* ref_*}] \
     -region left:[expr {$lattice_y0 + $macro_halo}]-[expr {$lattice_y1 - $macro_halo}]
 set_io_pin_constraint -pin_names [ports_like {out_*}] -region right:$out_y0-$out_y1
 set_io_pin_constraint -pin_names [ports_like {ring_* bist_*}] \
     -region top:$core_x0-[expr {$core_x0 + $core_width / 2}]
 set_io_pin_constraint -pin_names [ports_like {clk rst_n scan_* test_mode}] \
-    -region bottom:[expr {[microns [$lattice_a_box xMax]] + $macro_halo}]-$core_x1
+    -region bottom:[expr {[microns [$lattice_a_box xMax]] + $macro_halo}]-$south_x1
 place_pins -hor_layers $hor_pin_layer -ver_layers $ver_pin_layer
 
 report_design_area

@@ -49,9 +49,12 @@ set core_margin_east 100.8
 set core_margin_y 52.92
 set macro_halo 40.0
 set channel_keepout 80.0
-set channel_approach 120.0
 set region_utilization_limit 0.60
-set lattice_b_height 0.75
+# Lattice B sits at 0.85 of the core's height. The lattice region between
+# the lattice SRAMs then holds the lattice at the same density as the lane
+# and the rest of the core (52%), where at 0.75 it was 58% and the global
+# route overflowed inside it.
+set lattice_b_height 0.85
 set lattice_units {u_lattice u_input}
 set hor_pin_layer Metal3
 set ver_pin_layer Metal2

@@ -118,11 +118,15 @@ dict for {role inst} $srams {
             set ok [expr {$orient eq "R0" && [near $x0 $core_x0] && abs($share - $lattice_b_height) <= 0.05}]
             set want [format "R0, flush with the west edge, centre at %.2f of the height (%.3f)" $lattice_b_height $share]
         }
+        lane0 {
+            set ok [expr {$orient eq "R0" && [near $x1 $core_x1] && [near $y1 $core_y1]}]
+            set want "R0, flush with the east and north edges"
+        }
         lane* {
             set lane [string range $role 4 end]
-            set top [expr {$core_y1 - double($lane) / $lanes * ($core_y1 - $core_y0)}]
-            set ok [expr {$orient eq "R0" && [near $x1 $core_x1] && [near $y1 $top]}]
-            set want [format "R0, flush with the east edge, top at %.1f um" $top]
+            set bottom [expr {$core_y1 - double($lane + 1) / $lanes * ($core_y1 - $core_y0)}]
+            set ok [expr {$orient eq "MX" && [near $x1 $core_x1] && [near $y0 $bottom]}]
+            set want [format "MX, flush with the east edge, bottom at %.1f um" $bottom]
         }
     }
     verdict "place $role" [expr {$ok && $fixed}] [format "%s at (%.2f, %.2f), %s" $orient $x0 $y0 $want]
@@ -153,20 +157,21 @@ dict for {role inst} $srams {
         [format "%s um keep-out, %d cells inside" $macro_halo $intruders]
 }
 
-# Lattice and lane SRAMs never share a row.
+# SRAMs that share rows leave rows between their halos.
 set shared {}
 dict for {role inst} $srams {
     dict for {other other_inst} $srams {
-        if {[string match lattice* $role] && [string match lane* $other]} {
+        if {$role < $other} {
             set a [$inst getBBox]
             set b [$other_inst getBBox]
-            if {[$a yMax] > [$b yMin] && [$b yMax] > [$a yMin]} {
-                lappend shared "$role/$other"
+            set gap [microns $block [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]]
+            if {[$a yMax] > [$b yMin] && [$b yMax] > [$a yMin] && $gap <= 2 * $macro_halo} {
+                lappend shared [format "%s/%s %.2f um" $role $other $gap]
             }
         }
     }
 }
-verdict "sram rows" [expr {![llength $shared]}] [expr {[llength $shared] ? "shared by $shared" : "no lattice and lane SRAM share a row"}]
+verdict "sram rows" [expr {![llength $shared]}] [expr {[llength $shared] ? "too close: $shared" : "SRAMs in shared rows leave rows between their halos"}]
 
 # Pins on their sides
 set lattice_y0 [microns $block [[[dict get $srams lattice_a] getBBox] yMax]]
