@@ -22,7 +22,7 @@ FINAL_STAGE ?= 10_eco
 ECO_PARASITICS ?= build/signoff/timing/parasitics
 export FINAL_STAGE ECO_PARASITICS
 
-.PHONY: synth floorplan global-place place clock-tree global-route detail-route eco final gds layout-picture picture check-floorplan region-report clock-report ir-report equivalence equivalence-final unit ci $(CI_STEPS) signoff $(SIGNOFF_STEPS) clean-flow FORCE
+.PHONY: synth floorplan global-place place clock-tree global-route detail-route eco final gds layout-picture picture check-floorplan antenna-strict region-report clock-report ir-report equivalence equivalence-final unit ci $(CI_STEPS) signoff $(SIGNOFF_STEPS) clean-flow FORCE
 
 # Stages
 synth: $(FLOW)/synth/$(TOP).v
@@ -145,6 +145,11 @@ clock-report: $(CLOCK_LAYOUT)
 ir-report: $(FLOW)/8_global_route.odb
 	IR_STAGE=8_global_route $(call layout_report,scripts/ir_report.tcl) > $(FLOW)/logs/ir_report.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL)' $(FLOW)/logs/ir_report.log; exit $$status
+
+# The kit's antenna rules read strictly on the final GDS (scripts/strict_antenna.py)
+ANTENNA_GDS ?= $(FLOW)/final.gds
+antenna-strict: $(ANTENNA_GDS)
+	$(PYTHON_EXE) scripts/strict_antenna.py --gds $(ANTENNA_GDS) --top $(TOP) --out build/checks/antenna --threads 4
 
 region-report: $(PLACED)
 	FLOW_BUILD=$(FLOW) PLACED_DEF=$(PLACED_DEF) FLOOR_DEF=$(FLOW)/1_floorplan.def $(REGION_PARASITICS) \
