@@ -14,6 +14,7 @@ The top-level testbench (``tb/kirriemuir_ec_tb.sv``) drives the ports only.
 Every run compares each cancelled beat bit-exactly with the model and checks
 its latency against the 36-cycle bound. ``make sim`` runs all of them in
 two-state simulation, and ``make sim-four-state`` in four-state simulation.
+The node address strap is 0x2D unless the run's case gives another.
 
 ================ ==========================================================
 Run              What it checks
@@ -40,29 +41,70 @@ Run              What it checks
 ``config``       STEP and FLOOR written in mid-traffic, accepted only as a
                  switch at one sample boundary
 ``stress``       saturation in the lattice, the coefficients and the output
+``stress_2``     the same traffic drawn from a second seed
+``counters``     RX_DROPS and REF_DROPS driven to 0xFFFF and held there,
+                 at node address 0x12, with the register map and frames
+                 for other nodes at that address
 ================ ==========================================================
 
-Unit tests for the register file, the reciprocal, the lanes, the ring node
-and the control unit are described in ``tests/unit/README.rst``.
+In the ``counters`` run ``bist_en`` holds the core not ready while both
+streams carry a beat in every cycle, so that every beat is dropped. Floods
+of 65,534, 1 and 300 beats must read 0xFFFE, 0xFFFF and 0xFFFF on both
+counters, and traffic with overruns after the session must leave them at
+0xFFFF. Node address 0x12 is the inverse of 0x2D in every bit.
+
+The SRAMs are simulated with a model of our own
+(``tb/cells/RM_IHPSG13_1P_64x64_c2_bm_bist.sv``), written from the macro's
+data sheet and its Liberty. Read data appears 1.85 ns after the rising edge,
+the smallest clock-to-output of the fast corner, and ``A_DOUT`` holds the
+previous word until then. The model reports an error when a functional
+access reads and writes in one cycle, because the SRAM schedules of the
+specification give each cycle a read or a write, never both. Sign-off's
+function checks, both benches and the lane unit test use it.
+
+Unit tests for the register file, the reciprocal, the lanes, the combine
+stage, the ring node and the control unit are described in the unit tests'
+own page (Unit tests). The combine stage's test drives SAT_COUNT past
+0xFFFF, which the testbench cannot reach in its time budget (about 1.8
+million cycles).
 
 Results
 -------
 
-On the frozen RTL every run passes in both simulators, in about 1 s
-(two-state) and 9 s (four-state) for all ten. The whole sign-off run of the
-routed layout (recorded in ``runs/04_outline_and_routing.rst``) gave:
+On the frozen RTL every run passes in both simulators. The twelve runs take
+1.8 s in two-state simulation (``make sim``, 38 s with its build) and 6.1 s
+in four-state simulation (``make sim-four-state``). ``make unit`` passes, the combine stage's test with
+81,402 outputs of which 65,835 clamped.
+
+The function checks of sign-off (``--only design,bench,coverage,mutants``),
+run on commit 13419b8, gave:
 
 ======================= ====================================================
 Check                   Result
 ======================= ====================================================
-bench                   every run passes
+bench                   every run passes, 1.7 s of simulation for all twelve
+                        against a budget of 40 s
 coverage                100% of lines, 99.8% of branches (479 of 480)
-mutants                 27 of 30 caught, 20 of 20 in control logic
+mutants                 28 of 30 caught, 20 of 20 in control logic
+======================= ====================================================
+
+The whole sign-off run of the routed layout, on the ten runs and the kit's
+SRAM model (recorded in ``runs/04_outline_and_routing.rst``), gave these
+results for the checks that this run did not repeat:
+
+======================= ====================================================
+Check                   Result
+======================= ====================================================
 gatesim                 every run passes on the synthesized and the final
                         netlist, from random starts and from all ones
 equiv, rtl              the final netlist equals the synthesized one and
                         the RTL (555 of 20,886 points by random cycles)
 ======================= ====================================================
+
+Gate-level simulation with the new SRAM model has not been run by sign-off.
+As a check that the model suits it, the four-state simulator ran
+``workload``, ``bist``, ``core_reset`` and ``stress`` on the synthesized
+netlist with the kit's cell models and our SRAM model, and all four passed.
 
 Two checks of the project's own complete the picture. ``make scan-shift``
 shifts patterns through all nine chains of the final netlist (6,558 flops,
@@ -71,26 +113,60 @@ each on exactly one chain, no chain mixing clocks) and asserts that
 multicycle exception on ``scan_en`` in the layout's constraints.
 ``make xcheck`` runs the RTL four-state from unknown registers and checks
 that no control output is unknown after reset, over 762 cycles with samples
-and a ring frame. Both pass on the signed-off design.
+and a ring frame. Both pass on the signed-off design, and neither was run
+again for this change.
 
 The missed branch is the clamp of the reciprocal's Newton step
 (``refined[15]``), which only an input of zero could reach, and the lattice
 floors every power at 1 first.
 
-Three mutants survive, and each was traced to a change that no port can
-see in zero-delay simulation:
+Mutants
+-------
 
-* The lattice SRAM A clock inverted. Every input of that SRAM comes from
-  rising-edge registers and its output is captured only after a read, so
-  sampling half a cycle early stores and returns the same words. In silicon
-  this is a timing fault, which timing sign-off covers.
-* The reset of the lattice's per-carrier ``hi16(w0)`` register removed. Each
-  sample's own hand-back writes it before the lattice reads it.
-* The read enable of lane 1's SRAM stuck high during the writes. The words
-  read back then are never used before the next slot replaces them.
+The mutant of lane 1's read enable stuck high (``read_cycle`` stuck at 1 in
+``sram_ren``) survived the kit's SRAM model, because the write-through words
+it reads are never used. The new model's check of a read and a write in one
+cycle catches it in the first write of every slot.
 
-Known limits of the testbench: each run uses one fixed seed and fixed
-traffic, the drop and saturation counters are never driven to 0xFFFF, only
-one node address is tried, and the register file's two-writes priority
-cannot be reached from the ports (the register file's own assertion and
-unit test cover it).
+Two mutants survive. Each was also written into a copy of the RTL and run
+through the bench with both SRAM models, before ``stress_2`` and
+``counters`` were added, and sign-off's mutant run then found each passing
+all twelve runs.
+
+* Lattice SRAM A's ``A_CLK`` inverted (mutant 12). Every input of the SRAM
+  comes from rising-edge registers, so the SRAM takes the same access half
+  a cycle early. Its reads are never in adjacent cycles (specification,
+  section Modulo table), and the word of a read presented at edge ``k`` is
+  taken into ``sram_a_q`` at edge ``k+2``, so the same words arrive for any
+  clock-to-output below one and a half periods. The copy passed all ten
+  runs with both models. The same change on the lane SRAMs, whose reads are
+  back to back, fails every run, so a wrong edge is seen where the schedule
+  allows it. In silicon the fault halves the time for the SRAM's inputs,
+  which timing sign-off checks.
+* The reset of the lattice's per-carrier ``hi16(w0)`` register removed
+  (mutant 20). The register of carrier ``c`` is loaded by the hand-back of a
+  sample of ``c`` in cycle 22 of its slot and read in cycle 28 after the
+  frame start that admits the same sample, which is never earlier than the
+  slot start. A core reset or the datapath clear after BIST in between also
+  removes the admitted sample, so the value that reset would leave is never
+  read. The copy passed all ten runs from zero starts and five of them from
+  all-ones and random starts.
+
+Known limits
+------------
+
+* The testbench cannot reach 65,535 saturated outputs in its time budget,
+  so SAT_COUNT's top is checked only by the combine stage's unit test.
+* Only two node addresses (0x2D and 0x12) are tried.
+* Each run still draws from fixed seeds. The stress traffic has two, the
+  other runs one each.
+* The register file's two-writes priority cannot be reached from the ports
+  (the register file's own assertion and unit test cover it).
+* The SRAM data sheet allows no access at the edge before and the edge
+  after ``A_BIST_EN`` changes. The frozen RTL makes one at each. The first
+  BIST access, presented exactly 192 cycles after ``bist_en``, reaches the
+  SRAM at the first edge with ``A_BIST_EN`` high, and the lane SRAMs' clear
+  after BIST writes at the first edge with it low. A trial check in the SRAM
+  model showed both in the ``bist`` run. The model does not keep this check,
+  because the bench would then fail on the frozen RTL, and the fix needs an
+  RTL change.
