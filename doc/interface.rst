@@ -357,4 +357,11 @@ presented at the port at edge ``k`` reaches the selected SRAM at edge
 ``k+2``, and the data of a read presented at edge ``k`` is on ``bist_dout``
 after edge ``k+4``, until the next read's data replaces it. When
 ``bist_en`` is seen low the SRAMs return to functional mode two cycles
-later, the SRAM clear starts, and the core is ready again within 80 cycles.
+later, the SRAM clear starts one cycle after that, and the core is ready
+again within 80 cycles.
+
+The SRAMs allow no access at the edge before and the edge after their
+``A_BIST_EN`` changes (the macro's datasheet, section on the BIST port). The
+SRAMs' ``A_BIST_EN`` therefore rises at the switch, one edge before the
+first BIST access can reach them, and the clear waits one edge after it
+falls. The bench's SRAM model fails a run on any such access.

@@ -631,7 +631,10 @@ frames in flight finish. The SRAMs are switched to the BIST ports exactly
 192 cycles after ``bist_en`` is first seen high, and accesses before then
 are ignored. When ``bist_en`` falls, the SRAMs return to functional mode,
 every per-carrier register of the datapath is cleared as at core reset
-(configuration and status are kept), and the SRAM clear starts. The
+(configuration and status are kept), and the SRAM clear starts one cycle
+later (``clear_hold``), so that no access meets the edge after the SRAMs'
+``A_BIST_EN`` falls. For the same reason the SRAMs' ``A_BIST_EN`` rises on
+the switch (``bist_switch``), an edge before the first BIST access. The
 interface description gives the BIST timing.
 
 Clocks

@@ -163,10 +163,12 @@ Known limits
 * The register file's two-writes priority cannot be reached from the ports
   (the register file's own assertion and unit test cover it).
 * The SRAM data sheet allows no access at the edge before and the edge
-  after ``A_BIST_EN`` changes. The frozen RTL makes one at each. The first
-  BIST access, presented exactly 192 cycles after ``bist_en``, reaches the
-  SRAM at the first edge with ``A_BIST_EN`` high, and the lane SRAMs' clear
-  after BIST writes at the first edge with it low. A trial check in the SRAM
-  model showed both in the ``bist`` run. The model does not keep this check,
-  because the bench would then fail on the frozen RTL, and the fix needs an
-  RTL change.
+  after ``A_BIST_EN`` changes. The RTL as frozen made one at each: the
+  first BIST access, presented exactly 192 cycles after ``bist_en``,
+  reached the SRAM at the first edge with ``A_BIST_EN`` high, and the lane
+  SRAMs' clear after BIST wrote at the first edge with it low. The bench's
+  SRAM model now checks the rule, and on that RTL the ``bist`` and
+  ``counters`` runs fail with ``access next to the A_BIST_EN change``. The
+  RTL was changed for it (``A_BIST_EN`` rises on the switch, and the clear
+  waits one cycle), and every run passes. The control unit test checks the
+  new edges.

@@ -65,6 +65,7 @@ module kirriemuir_ec #(
   wire [5:0]  clear_addr;
   wire        datapath_clear;
   wire        bist_mode;
+  wire        bist_switch;
   wire        core_ready;
   wire        bist_active;
   wire        clear_busy;
@@ -265,6 +266,7 @@ module kirriemuir_ec #(
     .clear_addr     (clear_addr),
     .datapath_clear (datapath_clear),
     .bist_mode      (bist_mode),
+    .bist_switch    (bist_switch),
     .core_ready     (core_ready),
     .bist_active    (bist_active),
     .clear_busy     (clear_busy)
@@ -311,6 +313,7 @@ module kirriemuir_ec #(
     .bist_bm        (bist_bm),
     .bist_dout      (bist_dout),
     .bist_mode      (bist_mode),
+    .bist_switch    (bist_switch),
     .bist_en_q      (bist_en_q),
     .sram_bist_en   (sram_bist_en),
     .sram_bist_men  (sram_bist_men),

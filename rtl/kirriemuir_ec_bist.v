@@ -22,6 +22,7 @@ module kirriemuir_ec_bist #(
 
   output reg          bist_en_q,
   input  wire         bist_mode,
+  input  wire         bist_switch,
 
   output wire [5:0]   sram_bist_en,
   output wire [5:0]   sram_bist_men,
@@ -75,8 +76,10 @@ module kirriemuir_ec_bist #(
 
   // The macros leave BIST mode one cycle after bist_mode would send them,
   // because the owners keep loading sram_q while bist_mode is high and the
-  // last read of a session still has to land there.
-  wire sram_mode = bist_mode & bist_en_d;
+  // last read of a session still has to land there. They enter it one cycle
+  // before the first access can reach them, on the switch itself, because
+  // the SRAMs forbid an access in the cycle after A_BIST_EN changes.
+  wire sram_mode = (bist_mode | bist_switch) & bist_en_d;
 
   // per-SRAM pipeline
   genvar i;

@@ -16,6 +16,7 @@ module kirriemuir_ec_ctrl (
   output reg  [5:0] clear_addr,
   output reg        datapath_clear,
   output reg        bist_mode,
+  output wire       bist_switch,
   output wire       core_ready,
   output wire       bist_active,
   output wire       clear_busy
@@ -29,6 +30,7 @@ module kirriemuir_ec_ctrl (
   reg       session;
   reg [7:0] bist_count;
   reg       ready_q;
+  reg       clear_hold;
 
   wire count_done = (bist_count == SWITCH_COUNT + 8'd1);
   wire switch_now = bist_en_q & (bist_count == SWITCH_COUNT);
@@ -73,13 +75,20 @@ module kirriemuir_ec_ctrl (
   end
 
   // SRAM clear
+  // The SRAMs forbid any access in the cycle before and the cycle after
+  // A_BIST_EN changes. The macros see it fall at the edge after leave, so
+  // the clear waits one cycle in clear_hold before its first write.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      clear_hold   <= 1'b0;
       clear_active <= 1'b1;
       clear_addr   <= 6'd0;
     end else if (leave) begin
-      clear_active <= 1'b1;
+      clear_hold   <= 1'b1;
       clear_addr   <= 6'd0;
+    end else if (clear_hold) begin
+      clear_hold   <= 1'b0;
+      clear_active <= 1'b1;
     end else if (clear_active) begin
       clear_addr <= clear_addr + 6'd1;
       if (clear_addr == 6'd63) begin
@@ -93,7 +102,7 @@ module kirriemuir_ec_ctrl (
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= cfg_valid & ~clear_active & ~session & ~bist_en_q;
+      ready_q <= cfg_valid & ~clear_hold & ~clear_active & ~session & ~bist_en_q;
     end
   end
 
@@ -101,6 +110,7 @@ module kirriemuir_ec_ctrl (
   // drops the beat that arrives with the first high bist_en.
   assign core_ready  = ready_q & ~bist_en_q;
   assign bist_active = bist_mode;
+  assign bist_switch = switch_now;
   assign clear_busy  = clear_active;
 
   // drain check

@@ -61,4 +61,21 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
       access(A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM);
   end
 
+  // Mode change
+  // The datasheet allows no read or write at the edge before and the edge
+  // after A_BIST_EN changes.
+  logic last_mode = 1'bx;
+  logic last_operation = 1'b0;
+  logic operation;
+
+  always @(posedge A_CLK) begin
+    operation = A_BIST_EN ? (A_BIST_MEN & (A_BIST_WEN | A_BIST_REN)) : (A_MEN & (A_WEN | A_REN));
+    if ((last_mode === 1'b0 || last_mode === 1'b1) && (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1)
+        && last_mode != A_BIST_EN && (operation === 1'b1 || last_operation === 1'b1))
+      $error("%m: access next to the A_BIST_EN change to %b at word %0d", A_BIST_EN,
+             A_BIST_EN ? A_BIST_ADDR : A_ADDR);
+    last_mode = A_BIST_EN;
+    last_operation = operation;
+  end
+
 endmodule

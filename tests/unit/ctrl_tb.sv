@@ -28,6 +28,7 @@ module ctrl_tb;
 
   wire        bist_en_q;
   wire        bist_mode;
+  wire        bist_switch;
   wire        clear_active;
   wire [5:0]  clear_addr;
   wire        datapath_clear;
@@ -55,6 +56,7 @@ module ctrl_tb;
     .clear_addr     (clear_addr),
     .datapath_clear (datapath_clear),
     .bist_mode      (bist_mode),
+    .bist_switch    (bist_switch),
     .core_ready     (core_ready),
     .bist_active    (bist_active),
     .clear_busy     (clear_busy)
@@ -74,6 +76,7 @@ module ctrl_tb;
     .bist_dout      (bist_dout),
     .bist_en_q      (bist_en_q),
     .bist_mode      (bist_mode),
+    .bist_switch    (bist_switch),
     .sram_bist_en   (sram_bist_en),
     .sram_bist_men  (sram_bist_men),
     .sram_bist_wen  (sram_bist_wen),
@@ -340,7 +343,7 @@ module ctrl_tb;
     end
     quiet;
     check(mode_edge == start + 192, "bist_mode rises exactly 192 edges after bist_en");
-    check(pin_edge == start + 193, "BIST pins switch one edge later");
+    check(pin_edge == start + 192, "BIST pins switch with bist_mode, an edge before the first access");
     for (index = 0; index < 24; index = index + 1) begin
       read_word(3'd0, index[5:0], landed[index] ? pattern(0, index) : 64'd0);
     end
@@ -388,7 +391,7 @@ module ctrl_tb;
     wait_cycle(leave_edge + 4);
     check(pin_off_edge == leave_edge + 2, "SRAM pins functional two edges after bist_en low");
     check(pulse_edge == leave_edge + 2 && clear_pulses == 1, "one datapath_clear pulse");
-    check(first_clear == leave_edge + 2, "SRAM clear starts as the pins return");
+    check(first_clear == leave_edge + 3, "SRAM clear starts an edge after the pins return");
     check(!bist_mode && !bist_active, "bist_mode low after exit");
     wait_cycle(leave_edge + 80);
     check(core_ready && ready_edge <= leave_edge + 80, "ready within 80 cycles of exit");
