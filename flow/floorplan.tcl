@@ -329,9 +329,11 @@ foreach inst [$block getInsts] {
 # Streams enter on the west edge between the lattice SRAMs and leave on the
 # east edge in the middle lane's band (the top band with two lanes), where
 # the combine stage sits.
-# Ring and BIST ports use the west half of the north edge. Clocks, resets
-# and test ports use the south edge east of lattice A, up to the next SRAM
-# on that edge, which leaves the clock's root near the middle of the core.
+# Ring and BIST ports use the north edge between lattice B and lane 0's
+# SRAM. Placed over lattice B, the BIST bus turned round B's north-east
+# corner on its way south and overflowed there. Clocks, resets and test
+# ports use the south edge east of lattice A, up to the next SRAM on that
+# edge, which leaves the clock's root near the middle of the core.
 proc ports_like {patterns} {
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -358,8 +360,9 @@ foreach inst [dict values $srams] {
 set_io_pin_constraint -pin_names [ports_like {rx_* ref_*}] \
     -region left:[expr {$lattice_y0 + $macro_halo}]-[expr {$lattice_y1 - $macro_halo}]
 set_io_pin_constraint -pin_names [ports_like {out_*}] -region right:$out_y0-$out_y1
-set_io_pin_constraint -pin_names [ports_like {ring_* bist_*}] \
-    -region top:$core_x0-[expr {$core_x0 + $core_width / 2}]
+set north_x0 [microns [[[dict get $srams lattice_b] getBBox] xMax]]
+set north_x1 [microns [[[dict get $srams lane0] getBBox] xMin]]
+set_io_pin_constraint -pin_names [ports_like {ring_* bist_*}] -region top:$north_x0-$north_x1
 set_io_pin_constraint -pin_names [ports_like {clk rst_n scan_* test_mode}] \
     -region bottom:[expr {[microns [$lattice_a_box xMax]] + $macro_halo}]-$south_x1
 place_pins -hor_layers $hor_pin_layer -ver_layers $ver_pin_layer

@@ -50,14 +50,18 @@ set core_margin_y 52.92
 set macro_halo 40.0
 set channel_keepout 80.0
 set region_utilization_limit 0.60
-# Lattice B sits at 0.85 of the core's height. The lattice region between
-# the lattice SRAMs then holds the lattice at the same density as the lane
+# Lattice B sits at 0.86 of the core's height. The lattice region between
+# the lattice SRAMs then holds the lattice at about the density of the lane
 # and the rest of the core (52%), where at 0.75 it was 58% and the global
-# route overflowed inside it.
-set lattice_b_height 0.85
+# route overflowed inside it. Lower, the strip above B grows tall enough
+# for the ring and BIST port logic, whose wires then crowd the pin gap
+# beside it (runs, record 8).
+set lattice_b_height 0.86
 set lattice_units {u_lattice u_input}
 set hor_pin_layer Metal3
-set ver_pin_layer Metal2
+# Pins on the north and south edges take Metal2 and Metal4, because the 231
+# ring and BIST pins share the 144 um between lattice B and lane 0's SRAM.
+set ver_pin_layer {Metal2 Metal4}
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set track_pitch_x 0.48

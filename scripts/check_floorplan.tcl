@@ -177,6 +177,8 @@ verdict "sram rows" [expr {![llength $shared]}] [expr {[llength $shared] ? "too 
 set lattice_y0 [microns $block [[[dict get $srams lattice_a] getBBox] yMax]]
 set lattice_y1 [microns $block [[[dict get $srams lattice_b] getBBox] yMin]]
 set die_x1 [microns $block [$die xMax]]
+set north_x0 [microns $block [[[dict get $srams lattice_b] getBBox] xMax]]
+set north_x1 [microns $block [[[dict get $srams lane0] getBBox] xMin]]
 set die_y1 [microns $block [$die yMax]]
 set misplaced {}
 set counted 0
@@ -198,7 +200,7 @@ foreach bterm [$block getBTerms] {
             set ok [expr {$side eq "east"}]
         }
         ring_* - bist_* {
-            set ok [expr {$side eq "north" && $x < $die_x1 / 2}]
+            set ok [expr {$side eq "north" && $x >= $north_x0 && $x <= $north_x1}]
         }
         clk - rst_n - scan_* - test_mode {
             set ok [expr {$side eq "south"}]
