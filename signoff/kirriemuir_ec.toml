@@ -1,4 +1,4 @@
-include = "signoff/kirriemuir_ec.limits.toml"
+include = ["signoff/kirriemuir_ec.limits.toml", "signoff/faults.toml"]
 design = "design.json"
 
 # The tools' time limits are doubled for a flat block of 62,000 cells.
