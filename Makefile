@@ -114,19 +114,21 @@ $(FLOW)/final.gds: $(FLOW)/final.def flow/stream_gds.py
 	$(PYTHON_EXE) flow/stream_gds.py $< $@ $(TOP) > $(FLOW)/logs/stream_gds.log 2>&1 || { tail -20 $(FLOW)/logs/stream_gds.log; exit 1; }
 	@tail -1 $(FLOW)/logs/stream_gds.log
 
-layout-picture: runs/$(TOP)_layout.png
-runs/$(TOP)_layout.png: $(FLOW)/final.def flow/picture.tcl $(FLOW_COMMON)
-	FLOW_BUILD=$(FLOW) FLOW_DEF=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) flow/picture.tcl > $(FLOW)/logs/layout_picture.log 2>&1 || { tail -20 $(FLOW)/logs/layout_picture.log; exit 1; }
+# The README's picture of the final layout. Another DEF and picture can be
+# given for a look at a trial layout.
+LAYOUT_DEF ?= $(FLOW)/final.def
+LAYOUT_PICTURE ?= runs/$(TOP)_layout.png
+layout-picture: $(LAYOUT_PICTURE)
+$(LAYOUT_PICTURE): $(LAYOUT_DEF) scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@
 
 # Picture and checks of the placed layout, read from its DEF
 PLACED := $(FLOW)/6_detail_place.odb
 PLACED_DEF := $(FLOW)/6_detail_place.def
 
 picture: $(FLOW)/$(TOP)_placed.png
-$(FLOW)/$(TOP)_placed.png: $(PLACED) flow/picture.tcl $(FLOW_COMMON)
-	FLOW_BUILD=$(FLOW) FLOW_DEF=$(PLACED_DEF) FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1 || { tail -20 $(FLOW)/logs/picture.log; exit 1; }
+$(FLOW)/$(TOP)_placed.png: $(PLACED) scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(PLACED_DEF) $@
 
 check-floorplan: $(PLACED)
 	FLOW_BUILD=$(FLOW) FLOOR_DEF=$(FLOW)/1_floorplan.def PLACED_DEF=$(PLACED_DEF) \
