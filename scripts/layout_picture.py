@@ -139,7 +139,8 @@ def main(def_file, png):
     view.show_layout(picture, False)
     view.clear_layers()
     # Other cells go underneath, so that they hide none of the units.
-    styles = [(layers[key], colour, 0) for key, colour, _ in sorted(GROUPS, key=lambda group: group[0] != "other")]
+    order = sorted(GROUPS, key=lambda group: group[0] != "other")
+    styles = [(layers[key], colour, 0) for key, colour, _ in order]
     styles += [(die_layer, "#000000", 1), (core_layer, "#808080", 1), (text_layer, "#000000", 1)]
     for layer, colour, dither in styles:
         props = lay.LayerPropertiesNode()
