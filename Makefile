@@ -233,10 +233,12 @@ ci-early: $(PLACED)
 ci-floorplan: check-floorplan
 
 # Sign-off: every stage from a clean build to the GDS, the ECO included,
-# then the sign-off command and the project's own checks on the final
+# the hand-off views (one of sign-off's planted faults damages a copy of
+# them), then the sign-off command and the project's own checks on the final
 # layout. Every step runs, and the summary line counts them.
-SIGNOFF_STEPS := signoff-run signoff-scan signoff-xcheck signoff-clocks signoff-region \
-	signoff-floorplan signoff-equivalence signoff-handoff
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := signoff-handoff signoff-run signoff-scan signoff-xcheck signoff-clocks signoff-region \
+	signoff-floorplan signoff-equivalence
 
 signoff:
 	@passed=0; failed=0; \
@@ -249,7 +251,7 @@ signoff:
 	[ $$failed -eq 0 ]
 
 signoff-run: $(FLOW)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 
 signoff-scan: $(FLOW)/final.def
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW)/final.v

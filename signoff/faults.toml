@@ -40,3 +40,10 @@ build = "python3 tests/faults/move_cell.py build/flow/6_detail_place.def 'u_latt
 command = "make region-report PLACED=build/flow/6_detail_place.def"
 says = "cells outside the lattice region"
 needs = ["build/flow/6_detail_place.def"]
+
+[[fault]]
+name = "handoff_dropped_arc"
+build = "python3 tests/faults/drop_lib_arc.py build/handoff/kirriemuir_ec_typical.lib rx_tvalid"
+command = "make handoff-check"
+says = "typical view has no setup arc at rx_tvalid"
+needs = ["build/handoff/kirriemuir_ec.lef", "build/handoff/kirriemuir_ec.v", "build/handoff/kirriemuir_ec_slow.lib", "build/handoff/kirriemuir_ec_typical.lib", "build/handoff/kirriemuir_ec_fast.lib", "build/handoff/kirriemuir_ec_slow.spef", "build/handoff/kirriemuir_ec_typical.spef", "build/handoff/kirriemuir_ec_fast.spef", "build/handoff/kirriemuir_ec_func.sdc", "build/handoff/kirriemuir_ec_shift.sdc", "build/handoff/constraints.sdc", "build/handoff/check/kirriemuir_ec_slow.ports", "build/handoff/check/kirriemuir_ec_typical.ports", "build/handoff/check/kirriemuir_ec_fast.ports", "build/flow/final.def"]
