@@ -152,6 +152,52 @@ all twelve runs.
   read. The copy passed all ten runs from zero starts and five of them from
   all-ones and random starts.
 
+Own checks
+----------
+
+Besides the scan shift and the unknowns-after-reset checks above, three of
+the project's own checks read the layout. ``make check-floorplan`` compares the placed layout with the floorplan
+settings (outline, SRAM places and halos, pin sides, layers and scan
+chains), ``make clock-report`` measures the insertion delay and skew of
+each clock at the three corners, and ``make region-report`` gives the
+density of the lattice region and fails when a register file cell lies
+outside it.
+
+Every check is shown to fail by a fault that sign-off plants in a copy of
+the project and its build folder (``signoff/faults.toml``). The check must
+pass on the copy as it is and fail with the fault, printing the message in
+the table. The scripts and the patch that make the bad inputs are in
+``tests/faults/``. The faults name their layout files through ``NETLIST``,
+``PLACED`` and ``CLOCK_LAYOUT``, and only files that no layout stage rule
+makes, because make would otherwise try to rebuild the stages in the copy.
+
+======================== ================================ ==================================
+Check                    Bad input                        Message
+======================== ================================ ==================================
+``make scan-shift``      scan inputs of the first and     ``795 of 6559 flops are on no
+                         last flop of chain 0 swapped in  chain``
+                         the final netlist
+``make scan-shift``      scan enable of the last flop of  ``shift run failed``, 796 errors
+                         chain 0 tied low in the final    on chain 0
+                         netlist
+``make xcheck``          reset taken off ``bist_dout`` in ``bist_dout is xxxxxxxxxxxxxxxx``,
+                         a patched copy of the RTL        762 unknown outputs
+``make check-floorplan`` ``out_tvalid`` moved to the west ``misplaced: {out_tvalid (west)}``
+                         edge of the placed DEF
+``make clock-report``    four delay cells in front of the ``FAIL slow clk skew 2.617 ns over
+                         clock pin of one register file   0.600 ns``, and the skew fails at
+                         flop in the final database       the other corners too
+``make region-report``   one register file flop moved     ``FAIL register file: 1 of 1109
+                         into lane 1's band in the placed cells outside the lattice region``
+                         DEF
+======================== ================================ ==================================
+
+The swapped scan inputs are caught when the chains are traced, before any
+simulation. A tied scan enable leaves the chains whole, so only the
+simulated shift sees it. The messages above come from the run of the
+faults alone (``signoff run ... --only faults``) at commit ea6bb78, on the
+routed layout then in the build folder. That run took 295 s.
+
 Known limits
 ------------
 
