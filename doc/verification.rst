@@ -156,12 +156,12 @@ Own checks
 ----------
 
 Besides the scan shift and the unknowns-after-reset checks above, three of
-the project's own checks read the layout. ``make check-floorplan`` compares the placed layout with the floorplan
-settings (outline, SRAM places and halos, pin sides, layers and scan
-chains), ``make clock-report`` measures the insertion delay and skew of
-each clock at the three corners, and ``make region-report`` gives the
-density of the lattice region and fails when a register file cell lies
-outside it.
+the project's own checks read the layout. ``make check-floorplan`` compares
+the placed layout with the floorplan settings (outline, SRAM places and
+halos, pin sides, layers and scan chains), ``make clock-report`` measures
+the insertion delay and skew of each clock at the three corners, and
+``make region-report`` gives the density of the lattice region and fails
+when a register file cell lies outside it.
 
 Every check is shown to fail by a fault that sign-off plants in a copy of
 the project and its build folder (``signoff/faults.toml``). The check must
