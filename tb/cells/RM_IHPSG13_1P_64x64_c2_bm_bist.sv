@@ -30,6 +30,17 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
 
   reg [63:0] memory [0:63];
 
+  // The access rules below are judged from the first edge at which the
+  // macro is idle in functional mode, as it is under reset. Before that a
+  // netlist started from random or all-ones registers shows values that
+  // reset has not yet cleared.
+  logic armed = 1'b0;
+
+  always @(posedge A_CLK) begin
+    if (A_BIST_EN === 1'b0 && A_MEN === 1'b0)
+      armed <= 1'b1;
+  end
+
   task automatic access(input logic enable, input logic write, input logic read,
                         input logic [5:0] address, input logic [63:0] data, input logic [63:0] mask);
     logic [63:0] word;
@@ -50,7 +61,7 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
 
       // The block reads or writes an SRAM in a cycle, never both (the
       // specification's SRAM schedules), so a write-through here is an error.
-      if (A_MEN && A_WEN && A_REN)
+      if (armed && A_MEN && A_WEN && A_REN)
         $error("%m: write-through at word %0d in functional mode", A_ADDR);
     end
   end
@@ -70,7 +81,7 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
 
   always @(posedge A_CLK) begin
     operation = A_BIST_EN ? (A_BIST_MEN & (A_BIST_WEN | A_BIST_REN)) : (A_MEN & (A_WEN | A_REN));
-    if ((last_mode === 1'b0 || last_mode === 1'b1) && (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1)
+    if (armed && (last_mode === 1'b0 || last_mode === 1'b1) && (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1)
         && last_mode != A_BIST_EN && (operation === 1'b1 || last_operation === 1'b1))
       $error("%m: access next to the A_BIST_EN change to %b at word %0d", A_BIST_EN,
              A_BIST_EN ? A_BIST_ADDR : A_ADDR);
