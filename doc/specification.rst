@@ -670,27 +670,36 @@ pins facing the logic that uses them.
 
 ::
 
-     north: ring_*, bist_* (west half)
+                         north: ring_*, bist_* (between the SRAMs)
     +------------------------------------+-----------------------------------+
-    | ring, configuration, BIST pipeline | [LANE 0 SRAM, pins down]          |
-    | [LAT B SRAM, pins down] (3/4 H)    | lane 0 logic, combine -> out_*    |
-    |                                    | [LANE 1 SRAM, pins down] (1/2 H)  |
+    | ring, BIST port, configuration     | [LANE 0 SRAM, pins down]          |
+    | [LAT B SRAM, pins down] (0.86 H)   | lane 0 logic, combine -> out_*    |
+    |                                    |                                   |
     | lattice region: register file,     |          lane 1 region            |
     | multipliers, scaler, reciprocal,   |                                   |
     | input stage                        |                                   |
-    | [LAT A SRAM, pins up] (south edge) |                                   |
+    | [LAT A SRAM, pins up] (south edge) | [LANE 1 SRAM, pins up]            |
     +------------------------------------+-----------------------------------+
-     west: rx_*, ref_* between the lattice SRAM rows   south: clk, rst_n, scan
+     west: rx_*, ref_* between the lattice SRAM rows
+     south: clk, rst_n, scan_*, test_mode (between the SRAMs)
 
 The lattice SRAMs are flush with the core's west edge, lattice A on the
-south edge and lattice B at three quarters of the height. The lane SRAMs
-are flush with the east edge, each at the top of its lane's band, with
-40 um halos. A lattice SRAM and a lane SRAM never share a row. The lattice,
-register file, multipliers, scaler, power accumulator, reciprocal and input
-stage form one region between the lattice SRAMs, and lane 1 is held in its
-band below its own SRAM, because its SRAM's pins face south. The boundary
-between the lattice region and the lane bands is set by area with every
-flop counted as its scan twin.
+south edge and lattice B centred at 0.86 of the height. The lane SRAMs are
+flush with the east edge, lane 0's in the north-east corner with its pins
+down and lane 1's on the south edge with its pins up, so that no SRAM lies
+between lane 1 and the combine stage. Every SRAM has a 40 um halo, and two
+SRAMs in the same rows (lattice A and lane 1) leave rows between their
+halos. The lattice, register file, multipliers, scaler, power accumulator,
+reciprocal and input stage form one region between the lattice SRAMs, and
+lane 1 is held in its band above its own SRAM. The boundary between the
+lattice region and the lane bands is set by area with every flop counted
+as its scan twin, and never reaches past a lane SRAM's west end.
+
+The ring and BIST pins (231) use the 144 um of the north edge between
+lattice B and lane 0's SRAM, on Metal2 and Metal4, so that the BIST bus
+runs straight down the channel between them. The clock, reset and test
+pins use the south edge between lattice A and lane 1's SRAM, which puts
+the clock's root near the middle of the core.
 
 Outline
 ~~~~~~~
@@ -712,18 +721,18 @@ die                                 1,874.40 x 1,251.18 um (1.498:1)
 
 The SRAMs block Metal1 to Metal4 and sit flush with the core's edges, so
 the margins outside the core are routing channels round their outer ends.
-The east one is wider because lane 1's partial sums pass there on their way
-to the combine stage. An 80 um soft blockage lies beside each SRAM's inner
-end.
+The east margin was sized wider when lane 1's partial sums passed there on
+their way to the combine stage, and stays so with the frozen outline. An
+80 um soft blockage lies beside each SRAM's inner end.
 
 ================== ===================== ============ ============
 Region             Box (um)              Synthesized  Scan flops
 ================== ===================== ============ ============
-lattice            60 to 1211 x 117 to   58.1%        64.7%
-                   881
-lane 1             1211 to 1774 x 53 to  58.4%        64.8%
+lattice            60 to 1107 x 117 to   52.3%        58.3%
+                   1005
+lane 1             1107 to 1774 x 53 to  49.1%        54.5%
                    626
-rest of the core                         41.9%        47.2%
+rest of the core                         51.6%        58.2%
 ================== ===================== ============ ============
 
 Supply grid

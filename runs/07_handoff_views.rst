@@ -105,3 +105,21 @@ ports' arcs are set against the block. Because the model and the block's
 figures come from the same session, a fault in that session's setup, such
 as a driver left in the constraints, would reach both alike, so the check
 looks for ``set_driving_cell`` in those constraints by text.
+
+Run 13
+------
+
+``make handoff`` rebuilt the views from the run 13 layout into
+``build/handoff`` and the check passed again, with 334 ports in every view
+and each model within a picosecond or two of the block::
+
+    Model slow: setup up to -0.030 ns, hold up to 0.706 ns, clock to output 1.601 to 2.397 ns
+    PASS slow view, within 0.010 ns of the block
+    Model typical: setup up to -0.045 ns, hold up to 0.465 ns, clock to output 1.020 to 1.523 ns
+    PASS typical view, within 0.010 ns of the block
+    Model fast: setup up to -0.043 ns, hold up to 0.327 ns, clock to output 0.687 to 1.015 ns
+    PASS fast view, within 0.010 ns of the block
+
+The largest differences were 1.8 ps (earliest clock-to-output, slow),
+0.9 ps (typical) and 0.5 ps (fast). The dropped-arc fault now runs in every
+whole sign-off run (``signoff/faults.toml``), on a copy of these views.
