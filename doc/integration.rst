@@ -7,11 +7,11 @@ clock, supply and time it. The ports and registers are in the interface
 description.
 
 Every figure measured on a layout names its run in a column Run. A number
-is a row of the table in Layout runs, where run 9 is the signed-off layout,
-"rebuild" is the record Sign-off from a clean checkout, which rebuilt
-that layout from the committed files, and "handoff" is the record Hand-off
-views and their check. These figures are read again after
-every new layout run.
+is a row of the table in Layout runs, and run 13 is the layout now being
+signed off. "13, own checks" marks a figure from the project's own checks
+on that layout (scan shift, clock report and floorplan check), and
+"13, hand-off" one from the check of the hand-off views built from it.
+These figures are read again after every new layout run.
 
 Views
 -----
@@ -96,24 +96,26 @@ the block's own figures at that corner. Those come from the session that
 wrote the model, on the same SPEF, with the stream inputs arriving on the
 clock's edge at ``clk`` and without clock uncertainty. The model is made
 from the block's own paths, so the two differ only by the interpolation of
-the model's load tables, under a picosecond on this layout. Another
+the model's load tables, under 2 ps on this layout. Another
 corner's hold and clock-to-output differ by 80 ps or more at every port,
 so a view of the wrong corner fails, as does a view that lost an arc.
 
-======== ========== ========== =================== ============ =======
+======== ========== ========== =================== ============ ============
 Corner   Setup,     Hold,      Clock-to-output     Largest      Run
          most (ns)  most (ns)  (ns)                difference
                                                    (ps)
-======== ========== ========== =================== ============ =======
-slow     -0.078     0.774      1.592 to 2.398      0.6          handoff
-typical  -0.070     0.515      1.020 to 1.523      0.4          handoff
-fast     -0.052     0.362      0.690 to 1.011      0.4          handoff
-======== ========== ========== =================== ============ =======
+======== ========== ========== =================== ============ ============
+slow     -0.030     0.706      1.601 to 2.397      1.8          13, hand-off
+typical  -0.045     0.465      1.020 to 1.523      0.9          13, hand-off
+fast     -0.043     0.327      0.687 to 1.015      0.5          13, hand-off
+======== ========== ========== =================== ============ ============
 
 The setup and hold are the largest over the stream inputs, from ``clk``
 at an ideal edge. The clock-to-output runs from the earliest to the latest
-stream output at 10 fF, with the derates applied. The latest output is
-``out_tuser[0]`` and the earliest ``out_tvalid`` at every corner.
+stream output at 10 fF, with the derates applied. The earliest output is
+``out_tdata[12]`` at every corner. The latest is ``out_tdata[23]`` at the
+slow corner and ``out_tuser[0]`` at the other two, and the two lie within
+6 ps of each other at every corner.
 
 Outline and pins
 ----------------
