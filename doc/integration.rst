@@ -128,30 +128,33 @@ ends of the SRAMs.
 =================== ======================================== ===========
 Figure              Value                                    Run
 =================== ======================================== ===========
-Die                 1874.40 x 1251.18 um                     9
-Core                (60.48, 52.92) to (1773.60, 1198.26)     9
-Signal pins         334                                      rebuild
+Die                 1874.40 x 1251.18 um                     13
+Core                (60.48, 52.92) to (1773.60, 1198.26)     13
+Signal pins         334                                      13
 =================== ======================================== ===========
 
 The floorplan gives each group of ports a span on one edge, and pin
 placement spreads the pins within it. The exact positions are in the
 abstract.
 
-====== ================================================ ===== ======== ==========================
-Edge   Ports                                            Pins  Layer    Span (um)
-====== ================================================ ===== ======== ==========================
-west   ``rx_*``, ``ref_*``                              54    Metal3   y = 157.28 to 840.74
-east   ``out_*``                                        27    Metal3   y = 665.59 to 1093.90
-north  ``ring_*`` (``ring_node_id`` too), ``bist_*``    231   Metal2   x = 60.48 to 917.04
-south  ``clk``, ``rst_n``, ``test_mode``, ``scan_*``    22    Metal2   x = 884.96 to 1773.60
-====== ================================================ ===== ======== ==========================
+====== ================================================ ===== ================ ===================== =====
+Edge   Ports                                            Pins  Layers           Span (um)             Run
+====== ================================================ ===== ================ ===================== =====
+west   ``rx_*``, ``ref_*``                              54    Metal3           y = 157.28 to 965.48  13
+east   ``out_*``                                        27    Metal3           y = 625.59 to 1093.90 13
+north  ``ring_*`` (``ring_node_id`` too), ``bist_*``    231   Metal2, Metal4   x = 844.96 to 989.12  13
+south  ``clk``, ``rst_n``, ``test_mode``, ``scan_*``    22    Metal2, Metal4   x = 884.96 to 949.12  13
+====== ================================================ ===== ================ ===================== =====
 
 The west span is the gap between the two lattice SRAMs less their 40 um
 halos, next to the input stage. The east span lies in lane 0's band, from
-40 um above lane 1's band up to the halo below lane 0's SRAM, where the
-combine stage sits. The north span is the west half of the core, and the
-south span runs from the east end of lattice A's halo to the core's east
-edge.
+the top of lane 1's band up to the halo below lane 0's SRAM, where the
+combine stage sits. The north span is the 144 um of the north edge between
+lattice B and lane 0's SRAM, so the BIST bus runs straight down the
+channel between the two. With two 0.48 um tracks between pins one layer
+holds about 150 pins in that span, so the 231 pins take Metal2 and Metal4. The south span lies between the halos of lattice A
+and lane 1's SRAM, both on the south edge, which puts the clock's root
+near the middle of the core.
 
 Place the block with its west edge towards the channelizer and its east
 edge towards the forward path.
