@@ -171,8 +171,8 @@ pitch (37.8 um) east of a VSS strap.
 ===== ====== ============================== ====== ================ =====
 Net   Straps Centre lines (x, um)           Width  Span (y, um)     Run
 ===== ====== ============================== ====== ================ =====
-VSS   23     74.08 to 1737.28, every 75.6   2.2    52.9 to 1198.3   9
-VDD   22     111.88 to 1699.48, every 75.6  2.2    52.9 to 1198.3   9
+VSS   23     74.08 to 1737.28, every 75.6   2.2    52.3 to 1198.5   13
+VDD   22     111.88 to 1699.48, every 75.6  2.2    52.7 to 1198.9   13
 ===== ====== ============================== ====== ================ =====
 
 The chip's grid lands on these straps from TopMetal2, whose straps run
@@ -211,19 +211,21 @@ against the insertion delays below. The limit is 2.7 ns of insertion and
 0.6 ns of skew for ``clk``, the same as for the channelizer and
 forward-path blocks that close the same streams.
 
-============ ======== ================ =========== ========
+============ ======== ================ =========== ================
 Clock        Corner   Insertion (ns)   Skew (ns)   Run
-============ ======== ================ =========== ========
-``clk``      slow     1.43             0.28        rebuild
-``clk``      typical  0.93             0.19        rebuild
-``clk``      fast     0.64             0.14        rebuild
-``ring_clk`` slow     0.51             0.01        4
-============ ======== ================ =========== ========
+============ ======== ================ =========== ================
+``clk``      slow     1.395            0.290       13, own checks
+``clk``      typical  0.904            0.188       13, own checks
+``clk``      fast     0.614            0.122       13, own checks
+``ring_clk`` slow     0.568            0.007       13, own checks
+``ring_clk`` typical  0.366            0.005       13, own checks
+``ring_clk`` fast     0.248            0.005       13, own checks
+============ ======== ================ =========== ================
 
-The ``clk`` figures are the latest arrival, derates included, over every
-register and SRAM clock pin, on the extracted wires of the final layout.
-The ``ring_clk`` figures are from the clock tree stage on placement
-parasitics and have not been measured on the final layout. Sign-off counts
+The figures are the latest arrival, derates included, over every register
+and SRAM clock pin of the clock, on the extracted wires of the final
+layout. ``clk`` reaches 6,380 pins, eight of them on the SRAMs, and
+``ring_clk`` 187. Sign-off counts
 the clock in its own way and gives 1.35 ns of latency and 0.17 ns of skew
 for run 9.
 
@@ -289,8 +291,10 @@ of ``clk`` at which ``bist_en`` is seen high, and accesses before then are
 ignored, so the controller counts 192 cycles before its first access. The
 block stops taking samples as soon as it sees ``bist_en`` and lets the
 frames in flight finish within those cycles. FLAGS bit 6 shows the switch.
-After ``bist_en`` falls the block clears the SRAMs and is ready again
-within 80 cycles. The interface description, section BIST, gives the access
+When ``bist_en`` is seen low the SRAMs return to functional mode two
+cycles later, and the block starts to clear them one cycle after that,
+because the SRAMs allow no access at the edge after their BIST enable
+falls. The block is ready again within 80 cycles of ``bist_en`` falling. The interface description, section BIST, gives the access
 and read-back timing.
 
 Scan
@@ -300,19 +304,19 @@ Scan has nine chains, each from ``scan_in[i]`` to ``scan_out[i]``. Shift
 runs at 25 MHz on both clocks with ``test_mode`` and ``scan_en`` high.
 ``test_mode`` changes only while the clocks are stopped.
 
-======== ============ =================================== ========
+======== ============ =================================== ================
 Chain    Clock        Flops                               Run
-======== ============ =================================== ========
-0 to 7   ``clk``      796 or 797 each, 6,371 in all       --
-8        ``ring_clk`` 187                                 --
-all                   6,558                               rebuild
-======== ============ =================================== ========
+======== ============ =================================== ================
+0 to 7   ``clk``      796 or 797 each, 6,372 in all       13, own checks
+8        ``ring_clk`` 187                                 13, own checks
+all                   6,559                               13, own checks
+======== ============ =================================== ================
 
 Scan stitching cuts the flops of each clock into chains of equal length, so
-a full load takes 797 shift cycles, 31.9 us at 25 MHz. The total is from
-the scan shift check on the final netlist. The lengths of the single
-chains come from the stitching report of a later build from the same RTL
-and scripts, and no run record holds them.
+a full load takes 797 shift cycles, 31.9 us at 25 MHz. The lengths are
+those that the scan shift check traced and shifted without an error on the
+final netlist, and the floorplan check finds the same chains in the placed
+layout.
 
 Fill and the upper layers
 -------------------------
