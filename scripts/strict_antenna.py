@@ -67,6 +67,9 @@ def main():
     args = parser.parse_args()
 
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
+    # KLayout resolves a relative report path against the layout's folder.
+    args.out = os.path.abspath(args.out)
+    args.gds = os.path.abspath(args.gds)
     os.makedirs(args.out, exist_ok=True)
     deck = os.path.join(args.out, "antenna_strict.drc")
     report = os.path.join(args.out, "antenna_strict.lyrdb")
