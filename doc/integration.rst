@@ -7,8 +7,8 @@ clock, supply and time it. The ports and registers are in the interface
 description.
 
 Every figure measured on a layout names its run in a column Run. A number
-is a row of the table in Layout runs, and run 13 is the layout now being
-signed off. "13, own checks" marks a figure from the project's own checks
+is a row of the table in Layout runs, and run 13 is the signed-off
+layout. "13, own checks" marks a figure from the project's own checks
 on that layout (scan shift, clock report and floorplan check), and
 "13, hand-off" one from the check of the hand-off views built from it.
 These figures are read again after every new layout run.
@@ -182,7 +182,7 @@ chip's grid of its own net, because the drop below assumes that every
 strap is fed. The block's Metal5 straps and the Metal5 grid over the SRAMs
 lie below TopMetal1 and are not pins.
 
-The static drop was measured at the workload's power, 93.1 mW at the
+The static drop was measured at the workload's power, 88.2 mW at the
 typical corner (1.20 V), with each rail fed along the whole length of its
 TopMetal1 straps. The current is the same on both rails. The 3% per rail
 is shared between the block and the chip, so the chip's grid may take the
@@ -192,13 +192,13 @@ the chip's crossings, which the block's figure leaves out.
 ===== ================ ========================= ==================== ======
 Rail  Block's drop     Current                   Left to the chip     Run
 ===== ================ ========================= ==================== ======
-VDD   0.14% (1.7 mV)   77.5 mA, 3.5 mA a strap   2.86% (34.3 mV)      9
-VSS   0.11% (1.3 mV)   77.5 mA, 3.4 mA a strap   2.89% (34.7 mV)      9
+VDD   0.12% (1.4 mV)   73.5 mA, 3.3 mA a strap   2.88% (34.6 mV)      13
+VSS   0.08% (1.0 mV)   73.5 mA, 3.2 mA a strap   2.92% (35.0 mV)      13
 ===== ================ ========================= ==================== ======
 
-The current is the power divided by the supply. The run record gives the
-VDD drop, and the VSS drop is the one reported with the sign-off results
-in the README.
+The current is the power divided by the supply. The power and both drops
+are from the whole sign-off run of run 13, whose static analysis feeds
+each rail at all its TopMetal1 pin shapes.
 
 Clocks
 ------
@@ -225,9 +225,8 @@ Clock        Corner   Insertion (ns)   Skew (ns)   Run
 The figures are the latest arrival, derates included, over every register
 and SRAM clock pin of the clock, on the extracted wires of the final
 layout. ``clk`` reaches 6,380 pins, eight of them on the SRAMs, and
-``ring_clk`` 187. Sign-off counts
-the clock in its own way and gives 1.35 ns of latency and 0.17 ns of skew
-for run 9.
+``ring_clk`` 187. Sign-off counts the clock in its own way and gives
+1.34 ns of latency at the slow corner and 0.15 ns of skew for run 13.
 
 Port budgets
 ------------
@@ -255,8 +254,28 @@ Ports                                         Clock        Dir    Func (ns)  Shi
 
 The stream and ring budgets are the specification's limits, and the BIST
 and scan budgets are 40% of their clock's period. The block was timed with
-a ``sg13g2_buf_4`` driving every input and 10 fF on every output, and run 9
-meets every budget in both modes at all three corners.
+a ``sg13g2_buf_4`` driving every input and 10 fF on every output, and run 13
+meets every budget in both modes at all three corners. The table gives
+sign-off's worst slacks, over every path for setup and hold and over the
+paths to output ports for the output columns.
+
+====== ======== ========== ========== =========== =========== =====
+Mode   Corner   Setup      Hold       Output      Output      Run
+                (ns)       (ns)       setup (ns)  hold (ns)
+====== ======== ========== ========== =========== =========== =====
+func   slow     0.539      0.226      2.089       0.444       13
+func   typical  2.599      0.140      2.901       0.260       13
+func   fast     2.880      0.088      3.305       0.156       13
+shift  slow     20.070     0.226      21.804      0.444       13
+shift  typical  21.583     0.140      22.616      0.260       13
+shift  fast     22.429     0.088      23.076      0.156       13
+====== ======== ========== ========== =========== =========== =====
+
+The worst setup in function at the typical and fast corners is a
+``ref_tdata`` input, and the worst output setup is ``scan_out[7]``, except
+at the fast corner in function, where it is ``out_tuser[0]``. The port
+registers of ``clk`` see their clock within 0.063 ns of the mean arrival
+that the budgets count from.
 
 The resets and the node address strap are not timed against a clock. The
 path from ``rst_n`` is bounded to one ``clk`` period (7.142 ns), and the
