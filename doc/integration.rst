@@ -152,9 +152,10 @@ the top of lane 1's band up to the halo below lane 0's SRAM, where the
 combine stage sits. The north span is the 144 um of the north edge between
 lattice B and lane 0's SRAM, so the BIST bus runs straight down the
 channel between the two. With two 0.48 um tracks between pins one layer
-holds about 150 pins in that span, so the 231 pins take Metal2 and Metal4. The south span lies between the halos of lattice A
-and lane 1's SRAM, both on the south edge, which puts the clock's root
-near the middle of the core.
+holds about 150 pins in that span, so the 231 pins take Metal2 and
+Metal4. The south span lies between the halos of lattice A and lane 1's
+SRAM, both on the south edge, which puts the clock's root near the middle
+of the core.
 
 Place the block with its west edge towards the channelizer and its east
 edge towards the forward path.
