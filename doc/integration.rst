@@ -311,11 +311,13 @@ of ``clk`` at which ``bist_en`` is seen high, and accesses before then are
 ignored, so the controller counts 192 cycles before its first access. The
 block stops taking samples as soon as it sees ``bist_en`` and lets the
 frames in flight finish within those cycles. FLAGS bit 6 shows the switch.
+
 When ``bist_en`` is seen low the SRAMs return to functional mode two
 cycles later, and the block starts to clear them one cycle after that,
 because the SRAMs allow no access at the edge after their BIST enable
-falls. The block is ready again within 80 cycles of ``bist_en`` falling. The interface description, section BIST, gives the access
-and read-back timing.
+falls. The block is ready again within 80 cycles of ``bist_en`` falling.
+The interface description, section BIST, gives the access and read-back
+timing.
 
 Scan
 ----
