@@ -29,6 +29,21 @@ Run Layout                   Stage         WNS (ns)  TNS (ns) Hold     Overflow 
     in their rows            route
 9   ECO on sign-off's        ECO           +0.337    0.00     +0.084   --         0     1,264,881
     parasitics
+10  Run 9 rebuilt at commit  global route  +0.25     0.00     +0.10    56         --    1,264,516
+    fc720fa
+11  Lane 1's SRAM on the     global route  +0.59     0.00     +0.10    1          --    1,254,176
+    south edge, lattice B at
+    0.85
+12  Same, RTL of commit      global route  +0.40     0.00     +0.10    11         --    1,241,702
+    8741640
+13  Ring and BIST pins       global route  +0.32     0.00     +0.10    0          --    1,245,458
+    between lattice B and
+    lane 0, lattice B at
+    0.86
+13  Same                     detailed      +0.539    0.00     +0.053   --         0     --
+                             route
+13  Same, ECO on sign-off's  ECO           +0.539    0.00     +0.088   --         0     1,246,365
+    parasitics
 === ======================== ============= ========= ======== ======== ========== ===== ============
 
 Records:
@@ -44,8 +59,16 @@ Records:
 * ``06_extra_drc.rst``: the kit's extra DRC rules on the signed-off GDS.
 * ``07_handoff_views.rst``: the hand-off views of the final layout and
   their check, on good views and on bad ones.
+* ``08_global_route_overflow.rst``: runs 10 to 13, the causes of the
+  global-route overflow and four attempts on them.
+* ``09_sram_antennas.rst``: the SRAM's antenna gate areas and the kit's
+  antenna deck read strictly, on runs 10 and 13.
+* ``10_signoff_run13.rst``: the whole sign-off run of run 13 and the
+  project's own checks on it.
 
 Area is that of all cells and SRAMs as the stage reports it. Hold has no
 value before the clock tree, which repairs it. The slacks of runs 8
-and 9 are sign-off's, and run 8's overflow is that of its global route.
-DRC counts the router's markers.
+and 9 and of run 13 after global route are sign-off's, and run 8's
+overflow is that of its global route. Runs 10 to 13 were made on four
+threads, and overflow there is what is left after the repairs and their
+incremental route. DRC counts the router's markers.

@@ -2,16 +2,16 @@ name,figure,value
 kirriemuir_ec,bench_cancellation_depth_db,31.2
 kirriemuir_ec,bench_latency_cycles,27
 kirriemuir_ec,bench_sample_interval_cycles,28
-kirriemuir_ec,cell_area_um2,1.06292e+06
+kirriemuir_ec,cell_area_um2,1.04441e+06
 kirriemuir_ec,core_area_um2,1.9621e+06
 kirriemuir_ec,die_area_um2,2.34521e+06
-kirriemuir_ec,excepted_endpoints,13370
+kirriemuir_ec,excepted_endpoints,13372
 kirriemuir_ec,exceptions,14
-kirriemuir_ec,hold_slack_ns,0.083936
+kirriemuir_ec,hold_slack_ns,0.087791
 kirriemuir_ec,max_delays_ns,47.142
 kirriemuir_ec,period_ns,7.142
-kirriemuir_ec,power_mw,93.056
-kirriemuir_ec,setup_slack_ns,0.336554
-kirriemuir_ec,synth_cells,61712
-kirriemuir_ec,timed_endpoints,41014
-kirriemuir_ec,wire_length_um,4.28742e+06
+kirriemuir_ec,power_mw,88.2404
+kirriemuir_ec,setup_slack_ns,0.539183
+kirriemuir_ec,synth_cells,61620
+kirriemuir_ec,timed_endpoints,41020
+kirriemuir_ec,wire_length_um,3.92126e+06
