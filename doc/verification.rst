@@ -71,50 +71,36 @@ million cycles).
 Results
 -------
 
-On the frozen RTL every run passes in both simulators. The twelve runs take
-1.8 s in two-state simulation (``make sim``, 38 s with its build) and 6.1 s
-in four-state simulation (``make sim-four-state``). ``make unit`` passes, the combine stage's test with
-81,402 outputs of which 65,835 clamped.
+Every run passes in both simulators. The twelve runs take 1.8 s in
+two-state simulation (``make sim``, 38 s with its build) and 5.7 s in
+four-state simulation (``make sim-four-state``). ``make unit`` passes, the
+combine stage's test with 81,402 outputs of which 65,835 clamped.
 
-The function checks of sign-off (``--only design,bench,coverage,mutants``),
-run on commit 13419b8, gave:
+The whole sign-off run of run 13 (Layout runs, record 10) gave:
 
 ======================= ====================================================
 Check                   Result
 ======================= ====================================================
-bench                   every run passes, 1.7 s of simulation for all twelve
+bench                   every run passes, 1.9 s of simulation for all twelve
                         against a budget of 40 s
-coverage                100% of lines, 99.8% of branches (479 of 480)
+coverage                100% of lines (1,186), 99.8% of branches (479 of
+                        480)
 mutants                 28 of 30 caught, 20 of 20 in control logic
-======================= ====================================================
-
-The whole sign-off run of the routed layout, on the ten runs and the kit's
-SRAM model (recorded in ``runs/04_outline_and_routing.rst``), gave these
-results for the checks that this run did not repeat:
-
-======================= ====================================================
-Check                   Result
-======================= ====================================================
 gatesim                 every run passes on the synthesized and the final
-                        netlist, from random starts and from all ones
+                        netlist, from three random starts and from all ones
 equiv, rtl              the final netlist equals the synthesized one and
-                        the RTL (555 of 20,886 points by random cycles)
+                        the RTL
+faults                  7 of 7 planted faults caught
 ======================= ====================================================
-
-Gate-level simulation with the new SRAM model has not been run by sign-off.
-As a check that the model suits it, the four-state simulator ran
-``workload``, ``bist``, ``core_reset`` and ``stress`` on the synthesized
-netlist with the kit's cell models and our SRAM model, and all four passed.
 
 Two checks of the project's own complete the picture. ``make scan-shift``
-shifts patterns through all nine chains of the final netlist (6,558 flops,
+shifts patterns through all nine chains of the final netlist (6,559 flops,
 each on exactly one chain, no chain mixing clocks) and asserts that
 ``scan_en`` is stable around the shift clock, which is the reason for the
 multicycle exception on ``scan_en`` in the layout's constraints.
 ``make xcheck`` runs the RTL four-state from unknown registers and checks
 that no control output is unknown after reset, over 762 cycles with samples
-and a ring frame. Both pass on the signed-off design, and neither was run
-again for this change.
+and a ring frame. Both pass on run 13.
 
 The missed branch is the clamp of the reciprocal's Newton step
 (``refined[15]``), which only an input of zero could reach, and the lattice
@@ -198,6 +184,25 @@ simulated shift sees it. The messages above come from the run of the
 faults alone (``signoff run ... --only faults``) at commit ea6bb78, on the
 routed layout then in the build folder. That run took 295 s.
 
+SRAM access rules
+-----------------
+
+The SRAM data sheet allows no access at the edge before and the edge after
+``A_BIST_EN`` changes. The RTL as first frozen made one at each: the first
+BIST access, presented exactly 192 cycles after ``bist_en``, reached the
+SRAM at the first edge with ``A_BIST_EN`` high, and the lane SRAMs' clear
+after BIST wrote at the first edge with it low. The bench's SRAM model
+checks the rule, and on that RTL the ``bist`` and ``counters`` runs fail
+with ``access next to the A_BIST_EN change``. The RTL was changed for it
+(commit 8741640: ``A_BIST_EN`` rises on the switch, and the clear waits one
+cycle), and every run passes. The control unit test checks the new edges.
+
+The model judges its rules from the first edge at which the macro is idle
+in functional mode, as it is under reset. Sign-off's gate simulation
+starts the netlists from random and all-ones registers, and before reset
+has acted those show an ``A_BIST_EN`` that falls beside a random access,
+which failed all 24 gate-level runs until the model waited for that edge.
+
 Known limits
 ------------
 
@@ -208,13 +213,3 @@ Known limits
   other runs one each.
 * The register file's two-writes priority cannot be reached from the ports
   (the register file's own assertion and unit test cover it).
-* The SRAM data sheet allows no access at the edge before and the edge
-  after ``A_BIST_EN`` changes. The RTL as frozen made one at each: the
-  first BIST access, presented exactly 192 cycles after ``bist_en``,
-  reached the SRAM at the first edge with ``A_BIST_EN`` high, and the lane
-  SRAMs' clear after BIST wrote at the first edge with it low. The bench's
-  SRAM model now checks the rule, and on that RTL the ``bist`` and
-  ``counters`` runs fail with ``access next to the A_BIST_EN change``. The
-  RTL was changed for it (``A_BIST_EN`` rises on the switch, and the clear
-  waits one cycle), and every run passes. The control unit test checks the
-  new edges.
