@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan added cases
-11 to 14. Each row gives the failing case, its severity, the fix in the
-design and the test or run that covers it. Bench runs are named by their
-``+test=`` argument.
+11 to 14. Case 15 came from a run record after sign-off, when the
+floorplan changed, and was worked through the same way. Each row gives the
+failing case, its severity, the fix in the design and the test or run that
+covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -86,8 +87,9 @@ design and the test or run that covers it. Bench runs are named by their
      - With the lane SRAMs staggered against the lattice rows, lanes 1 and
        2 of the plan's three started at 73% utilization.
      - high
-     - Lane SRAMs at the top of their own bands, pins down, and region
-       sizes set by area so that none starts above 60%.
+     - Lane SRAMs in their own bands facing their lanes, and region sizes
+       set by area so that none starts above 60%. Lane 1's SRAM later
+       moved to the bottom of its band (case 15).
      - Floorplan script's region report; peak density after global
        placement.
    * - 10
@@ -131,3 +133,14 @@ design and the test or run that covers it. Bench runs are named by their
      - The lattice latches the configuration when it admits a sample and
        carries it through every stage.
      - ``config``, which accepts only a switch at one sample boundary.
+   * - 15
+     - With lane 1's SRAM at half the height, pins down, every wire between
+       lane 1 and the combine stage and lane 0 passed the SRAM's west end,
+       beside a lattice region placed at 65% with scan flops, and the
+       global route of the signed-off layout ended 56 tracks over.
+     - medium
+     - Lane 1's SRAM on the south edge with its pins up, lattice B at 0.86
+       of the height so that every region starts near 52%, and the ring and
+       BIST pins between lattice B and lane 0's SRAM.
+     - Layout runs, records 8 and 10: no overflow after the repairs,
+       ``make check-floorplan``.

@@ -65,6 +65,8 @@ Records:
   antenna deck read strictly, on runs 10 and 13.
 * ``10_signoff_run13.rst``: the whole sign-off run of run 13 and the
   project's own checks on it.
+* ``11_release_1_0.rst``: ``make signoff`` with the release bars from a
+  clean checkout, which rebuilt run 13 exactly.
 
 Area is that of all cells and SRAMs as the stage reports it. Hold has no
 value before the clock tree, which repairs it. The slacks of runs 8
