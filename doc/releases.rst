@@ -57,8 +57,8 @@ Known limits
   0.84 of the height instead of 0.86 the same pins left 341 tracks, and a
   change to the netlist can move it again (Layout runs, record 8).
 * Whole sign-off runs leave out the kit's extra DRC rules, as a release of
-  this size does. They last passed on the run 9 GDS (record 6), not on this
-  one.
+  this size does. A drc-only run with them passed on the run 13 GDS
+  (record 6).
 * The block carries no metal fill, and the kit's density rules were not
   run. Density and TopMetal2 are the chip's (integration notes).
 * The SRAMs' timing is that of the kit's Liberty, whose fast view is at

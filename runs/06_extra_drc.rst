@@ -20,3 +20,18 @@ Every marker database of the run (front end, back end, wells and the six
 parts of the extra rules) is empty. The density rules were not run, and
 the block has no metal fill of its own, so they stay open for the chip's
 fill step.
+
+Run 13
+------
+
+The same drc-only run, from a copy of the configuration without the
+``[decks]`` table, on the GDS of run 13 (the layout that commit 02e550d
+builds), passed in 2,889 s::
+
+    PASS  drc          3 of 3 items passed, 2889 s
+            pass deck: ran 862 KLayout rules; markers in .../drc
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Every marker database (front end, back end, wells and the six parts of the
+extra rules) is empty.
