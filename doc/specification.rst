@@ -650,7 +650,8 @@ Clock tree
 ~~~~~~~~~~
 
 The ``clk`` tree starts at the core centre and reaches every flop and the
-four SRAM clock pins within 2.7 ns at every corner, with at most 0.6 ns of
+eight SRAM clock pins (``A_CLK`` and ``A_BIST_CLK`` of each SRAM) within
+2.7 ns at every corner, with at most 0.6 ns of
 skew. The SRAM clock pins sit on the same tree level as the flops, with no
 planned offset, because the tree's own skew already takes about half of the
 skew limit. The SRAM read path sets the clock: clock-to-output is 5.15 to
@@ -718,6 +719,9 @@ core margins                        60.48 um west, 100.80 um east,
                                     52.92 um north and south
 die                                 1,874.40 x 1,251.18 um (1.498:1)
 =================================== ====================================
+
+After the BIST change of commit 8741640 synthesis gives 813,002 um2 of
+standard cells, and the frozen outline holds them at 51.7%.
 
 The SRAMs block Metal1 to Metal4 and sit flush with the core's edges, so
 the margins outside the core are routing channels round their outer ends.
