@@ -12,6 +12,7 @@ include tools/sim.mk
 include tb/sim.mk
 include flow/handoff.mk
 include tools/checks.mk
+include eco/freeze/freeze.mk
 
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
