@@ -55,3 +55,8 @@ run_equivalence = dir=$(realpath $(FLOW))/$(2) && rm -rf $$dir && mkdir -p $$dir
 		$(1) > $$dir/in/netlist.v && \
 	echo "$$eqcheck_job" > $$dir/job.yaml && \
 	cd $$dir && eqcheck --config job.yaml
+
+# A layout script run in another build folder (a later release's ECO): $(1)
+# is the folder, $(2) the script
+layout_script = FLOW_BUILD=$(1) FLOW_NETLIST=$(1)/synth/$(TOP).v $(PNR) $(2) \
+	> $(1)/logs/$(basename $(notdir $(2))).log 2>&1 || { tail -20 $(1)/logs/$(basename $(notdir $(2))).log; exit 1; }
