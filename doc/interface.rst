@@ -93,15 +93,16 @@ As an example, node 0x15 reads FLAGS with the frame ``0x15 0x03 0x00
 0x00``. The node forwards ``0x55 0x03`` followed by the two bytes of FLAGS,
 and the controller sees the reply when the frame comes round the ring.
 Writing 0x0100 to FLOOR takes ``0x95 0x02 0x01 0x00``, which comes back as
-``0xD5 0x02 0x01 0x00``.
+``0xD5 0x02 0x01 0x00``. Freezing carriers 0 and 2 takes ``0x95 0x0A 0x00
+0x05`` (section Freezing a carrier).
 
 Registers
 ~~~~~~~~~
 
 Every register is read as 16 bits, with its unused upper bits zero.
-Addresses 0x0A to 0xFF read zero. A write changes only STEP and FLOOR, and
-drops data bits above the register's width. A write to any other address
-is forwarded and has no effect.
+Addresses 0x0C to 0xFF read zero. A write changes only STEP, FLOOR and
+FREEZE, and drops data bits above the register's width. A write to any
+other address is forwarded and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -178,37 +179,65 @@ is forwarded and has no effect.
      - RO
      - 0x0000
      - [0] publish in flight, [1] publish pending.
+   * - 0x0A
+     - FREEZE
+     - 4
+     - RW
+     - 0x0000
+     - [n] freezes the filter coefficients of carrier n (specification,
+       section Configuration). A write starts a publish.
+   * - 0x0B
+     - ACTIVE_FREEZE
+     - 4
+     - RO, copy
+     - 0x0000
+     - FREEZE as the core holds it.
 
-The Reset column is the value just after ring reset. ID, STEP, FLOOR and
-PUBLISH are held on the ring side and follow ring reset only. PUBLISH reads
-0x0001 from the first ring cycle after the reset, because the defaults are
-then published.
+FREEZE and ACTIVE_FREEZE are new in release 1.1. Release 1.0 has neither.
+It reads 0x0A and 0x0B as zero, and a write to 0x0A is forwarded and
+ignored like any write to an unused address.
 
-Registers 0x03 to 0x08, marked copy, are the ring side's copy of the core's
-status. The core sends its status word across one handshake after another,
-so the copy is refreshed every few ring cycles and a read returns a value
-at most about 12 ring cycles old. Ring reset clears the copy, so it reads
-zero until the next status word arrives. The counters and the stale flags
-themselves are cleared by core reset only, and neither BIST nor ring reset
-changes them. No register is cleared by reading it.
+The Reset column is the value just after ring reset. ID, STEP, FLOOR,
+FREEZE and PUBLISH are held on the ring side and follow ring reset only.
+PUBLISH reads 0x0001 from the first ring cycle after the reset, because
+the defaults are then published.
 
-After a core reset the core holds STEP 0x04A5 and FLOOR 0x0004 and has no
-published configuration (FLAGS bit 4 low) until the ring side publishes its
-registers again. The core sends no status word until its SRAM clear has
-ended, so the copy reads the values from before the reset for at least 64
-core cycles after core reset ends.
+Registers 0x03 to 0x08 and 0x0B, marked copy, are the ring side's copy of
+the core's status. The core sends its status word across one handshake
+after another, so the copy is refreshed every few ring cycles and a read
+returns a value at most about 12 ring cycles old. Ring reset clears the
+copy, so it reads zero until the next status word arrives. The counters
+and the stale flags themselves are cleared by core reset only, and neither
+BIST nor ring reset changes them. No register is cleared by reading it.
+
+After a core reset the core holds STEP 0x04A5, FLOOR 0x0004 and FREEZE 0
+and has no published configuration (FLAGS bit 4 low) until the ring side
+publishes its registers again. The core is not ready until that publish
+has landed, so no sample is taken with the reset FREEZE, and the ring's
+FREEZE is back in force for the first sample after the reset. The core
+sends no status word until its SRAM clear has ended, so the copy reads the
+values from before the reset for at least 64 core cycles after core reset
+ends. ACTIVE_FREEZE then shows the core's FREEZE, which can briefly be 0
+if a status word leaves before the publish has landed.
+
+Ring reset alone sets FREEZE to 0 and publishes the defaults. The core
+keeps its FREEZE, and a frozen carrier stays frozen, until that publish
+lands, and then every carrier adapts. ACTIVE_FREEZE reads 0 from the
+reset until the next status word, then the core's old value until the
+publish has landed, and then 0.
 
 Publish
 ~~~~~~~
 
-The ring registers STEP and FLOOR reach the core through a publish
-register and a four-phase request and acknowledge. The publish register is
-loaded from STEP and FLOOR when a publish starts and held until the next
-one starts, and ring reset does not clear it, so the core never captures
-changing data. A publish starts in the ring cycle after any of
+The ring registers STEP, FLOOR and FREEZE reach the core through a publish
+register and a four-phase request and acknowledge. The publish register
+holds all three (FREEZE in bits 29:26, FLOOR in 25:11, STEP in 10:0). It
+is loaded from the ring registers when a publish starts and held until the
+next one starts, and ring reset does not clear it, so the core never
+captures changing data. A publish starts in the ring cycle after any of
 these, unless one is already in flight:
 
-* a write to STEP or FLOOR,
+* a write to STEP, FLOOR or FREEZE,
 * the end of ring reset (the defaults are then published),
 * the core showing no published configuration, from core reset until it
   has captured one.
@@ -218,23 +247,53 @@ more publish follows when the current one completes. That publish carries
 the registers as they are when it starts, so several writes during one
 publish reach the core together.
 
-STEP and FLOOR are published as they stand, so two writes in separate
-frames normally reach the core as two changes, and samples admitted between
-them use the new STEP with the old FLOOR. Each sample still uses one
-configuration in every lattice stage (specification, section
-Configuration).
+Every publish carries all three registers as they stand, so two writes in
+separate frames normally reach the core as two changes, and samples
+admitted between them use the new STEP with the old FLOOR, or the new
+FREEZE with the old STEP. Each sample still uses one configuration in
+every lattice stage and one FREEZE value in both lanes (specification,
+section Configuration).
 
 PUBLISH bit 0 falls when the handshake has completed, which can be before
-the next status word has carried the new value into ACTIVE_STEP and
-ACTIVE_FLOOR. To know that the core holds a value, read ACTIVE_STEP or
-ACTIVE_FLOOR until it matches.
+the next status word has carried the new value into ACTIVE_STEP,
+ACTIVE_FLOOR and ACTIVE_FREEZE. To know that the core holds a value, read
+the matching ACTIVE register until it matches.
+
+Freezing a carrier
+~~~~~~~~~~~~~~~~~~
+
+Software freezes carrier n by setting bit n of FREEZE. The register is
+written whole, so the bits of the other carriers are written as they
+should stay. As an example, node 0x15 freezes carriers 0 and 2 and leaves
+1 and 3 adapting with the frame ``0x95 0x0A 0x00 0x05``, which comes back
+as ``0xD5 0x0A 0x00 0x05``. The publish that follows carries STEP and FLOOR
+unchanged. A read of FREEZE returns the ring's value at once, and says
+nothing about the core.
+
+The freeze takes effect when the core takes the publish. To see it, read
+ACTIVE_FREEZE with ``0x15 0x0B 0x00 0x00`` until the reply is ``0x55 0x0B
+0x00 0x05``. From then on, as long as no later write, publish or reset
+intervenes, every received beat of carrier 0 or 2 that reaches the port
+after the node has answered that read is frozen. An earlier beat may have
+been frozen too, because the core can take the publish up to about 12
+ring cycles before the copy shows it. The held coefficients are therefore
+those of the carrier's last unfrozen sample, which can lie shortly before
+the read. Clearing a bit works the same way, and adaptation resumes with
+the first beat after the read that shows the bit clear.
+
+Core reset and the end of a BIST session clear the coefficients of every
+carrier (the SRAM clear), but neither clears the ring's FREEZE, which is
+published again after core reset and kept in the core through BIST. A
+carrier that is frozen across either therefore stays frozen with zero
+coefficients and cancels nothing until its bit is cleared.
 
 Collisions on the ring
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the outcome wherever a ring write, a publish, a status copy
-and either reset meet. Reads take both data bytes from the value at byte 2,
-so a 16-bit value is never torn, and in every other case the order is free.
+The table gives the outcome wherever a ring write, a publish, a status
+copy, either reset and BIST meet. Reads take both data bytes from the
+value at byte 2, so a 16-bit value is never torn, and in every other case
+the order is free.
 
 .. list-table::
    :header-rows: 1
@@ -256,10 +315,23 @@ so a 16-bit value is never torn, and in every other case the order is free.
        FLOOR in between.
    * - Write to a read-only or unused address
      - Forwarded and ignored. No publish starts.
+   * - Write to FREEZE while a publish is in flight
+     - The publish in flight completes with the old FREEZE. One more
+       publish follows and carries FREEZE, STEP and FLOOR as they then
+       stand.
+   * - Write to FREEZE while a publish is pending
+     - The write joins the pending publish, which carries it together with
+       the earlier writes. No further publish follows.
+   * - Write to FREEZE in the ring cycle in which a publish starts
+     - The starting publish carries the old FREEZE, and the write sets the
+       pending flag, so the new value follows.
+   * - Write to FREEZE, then to STEP or FLOOR in a later frame
+     - Normally two publishes. The core holds the new FREEZE with the old
+       STEP or FLOOR in between.
    * - Publish captured while a status word is crossing
-     - The word in flight carries the old configuration. ACTIVE_STEP and
-       ACTIVE_FLOOR show the new one after the next status word, possibly
-       after PUBLISH bit 0 has fallen.
+     - The word in flight carries the old configuration. ACTIVE_STEP,
+       ACTIVE_FLOOR and ACTIVE_FREEZE show the new one after the next
+       status word, possibly after PUBLISH bit 0 has fallen.
    * - Two status registers read in separate frames
      - They may come from different status words.
    * - Core reset during a publish
@@ -278,6 +350,15 @@ so a 16-bit value is never torn, and in every other case the order is free.
    * - Core reset alone
      - All core state returns to reset. The ring registers keep their
        values and are published again.
+   * - Write to FREEZE during core reset
+     - Taken as usual. The core holds FREEZE 0 but is not ready, so no
+       sample uses it. The core captures the older publish in flight first
+       if there is one, then the one that carries the write.
+   * - Core reset with a carrier frozen
+     - The core's FREEZE returns to 0 and the SRAM clear sets the
+       coefficients to zero. The publish at the end of the reset brings
+       the ring's FREEZE back before the core is ready, so the carrier
+       stays frozen with zero coefficients until its bit is cleared.
    * - Ring reset during a publish
      - The request falls. The core either captured the held data or not,
        and keeps its configuration until the defaults are published after
@@ -290,17 +371,42 @@ so a 16-bit value is never torn, and in every other case the order is free.
        and a write whose byte 3 has not arrived writes nothing. The rest of
        the burst is dropped.
    * - Ring reset alone
-     - STEP and FLOOR return to their defaults, which are then published.
-       The core keeps its configuration until they arrive.
+     - STEP, FLOOR and FREEZE return to their defaults, which are then
+       published. The core keeps its configuration until they arrive.
+   * - Ring reset between a write to FREEZE and the core's capture
+     - The request falls. The core keeps the new FREEZE if it captured it
+       and its old one otherwise, until the defaults arrive. Either way it
+       then holds FREEZE 0 and every carrier adapts.
+   * - Ring reset before byte 3 of a write to FREEZE
+     - The write writes nothing and starts no publish. FREEZE is 0 after
+       the reset.
+   * - Ring reset alone with a carrier frozen
+     - The carrier stays frozen until the published defaults reach the
+       core, then adapts from its held coefficients. ACTIVE_FREEZE reads
+       0, may then show the core's old value, and reads 0 once the
+       defaults have landed.
    * - Frame starting in the first ring cycle after ring reset
      - Dropped whole, since the node has not seen an idle cycle. The next
        frame is taken.
+   * - Write to FREEZE in a frame starting in the first ring cycle after
+       ring reset
+     - Dropped whole with the frame. FREEZE stays 0 and the write starts
+       no publish.
    * - Both resets together
      - Both sides return to reset. When both have ended the defaults are
        published, and the core is ready once its SRAM clear has ended too.
    * - Core out of reset while the ring is still in reset
      - The core stays not ready, with its beats dropped and counted, until
        ring reset ends and the defaults are published.
+   * - Write to FREEZE while ``bist_en`` is high or the clear after BIST
+       is running
+     - Taken and published as usual, since BIST does not hold the
+       configuration crossing. The core takes the new FREEZE, and it
+       applies from the first sample accepted after BIST.
+   * - BIST entry or exit with a carrier frozen
+     - The core's FREEZE is kept. The SRAM clear after BIST sets every
+       coefficient to zero, so the carrier stays frozen with zero
+       coefficients until its bit is cleared.
 
 Collisions and ordering
 -----------------------
@@ -325,7 +431,15 @@ ring. On the streams, the register file and the BIST port they are these.
    * - Two register file writes to one entry in one cycle
      - The higher-numbered write port wins, in the bypass and in the array. The sequencer never does this.
    * - Configuration published while samples are in the lattice
-     - A sample uses the configuration held when the lattice admits it, in every stage.
+     - A sample uses the configuration held when the lattice admits it, in every stage. FREEZE is the exception below.
+   * - FREEZE reaching the core while a sample of that carrier is between slot issue and admission
+     - The sample uses the old FREEZE with the new STEP and FLOOR, because FREEZE is taken when the slot issues and the rest at admission.
+   * - FREEZE reaching the core at the edge that issues a slot of that carrier
+     - The slot takes the old FREEZE. The new value applies from the carrier's next accepted sample.
+   * - Write to FREEZE while a sample of that carrier is in the lanes or the lattice
+     - The order is free. Each sample uses the FREEZE that the core held just before its slot issued, and keeps it to the end.
+   * - FREEZE bit cleared for a frozen carrier
+     - The carrier's next accepted sample applies the step that the lattice formed for the previous sample from the held coefficients, so adaptation resumes at once.
    * - BIST access before the switch
      - Ignored.
    * - Beats while ``bist_en`` is high, or until the clear after BIST has finished

@@ -32,10 +32,9 @@ same cycle. The pair then starts two engines.
 
 * The lanes (``u_lane[0..LANES-1]``, eight taps each) start in the cycle
   after the sample arrives. They update the ``T = 8 x LANES`` coefficients
-  with the step of
-  the carrier's previous sample, form the cancelled output and the whitened
-  partial sum ``S(n)``, and pass ``S(n)`` and ``hi16(w_0(n))`` to the
-  lattice.
+  with the step of the carrier's previous sample (a zero step while the
+  carrier is frozen), form the cancelled output and the whitened partial
+  sum ``S(n)``, and pass ``S(n)`` and ``hi16(w_0(n))`` to the lattice.
 * The lattice (``u_lattice``) admits the sample at its next frame start. It
   whitens ``x(n)`` and ``d(n)``, adapts its reflection coefficients, forms
   the whitened error and the step, and hands ``u(n)`` and ``step(n)`` back
@@ -179,6 +178,11 @@ Tap ``k`` (0 to ``T-1``) belongs to lane ``k / 8``. For sample ``n`` of carrier
 Samples before reset count as zero. Sums are exact (``Y`` needs 35 bits a
 part and ``Sacc`` 39).
 
+While the carrier is frozen (section Configuration), ``step(n-1)`` is
+replaced by zero in the update. The product and its shift are then zero
+and ``sat`` has nothing to clamp, so ``w_k(n) = w_k(n-1)`` in every tap.
+``Y(n)`` and ``S(n)`` are formed from these held coefficients as usual.
+
 Output
 ~~~~~~
 
@@ -210,6 +214,38 @@ lattice latches them when it admits a sample, and the sample uses those
 values in every stage, for its own power and for its step. A configuration
 published while a sample is in the lattice applies first to the sample
 admitted at a later frame start.
+
+``FREEZE`` (release 1.1) has one bit per carrier and comes from the ring in
+the same publish. While bit ``c`` is set in the core, every sample of
+carrier ``c`` is issued to the lanes with a zero step, so its coefficients
+stay as they are in every lane (the lane update above). Everything else runs
+as before. The lanes still read and write the coefficient and history
+words, the output and ``S(n)`` come from the held coefficients, and the
+lattice still adapts its reflection coefficients and powers, writes its
+backward errors and forms ``e_w(n)`` and ``step(n)``. The carrier's
+cancelled output is therefore the held filter applied to ``x(n)``, and
+the other carriers are not affected.
+
+The input stage takes the bit when it issues the slot, at edge ``t+1`` for
+a received beat seen at edge ``t`` (section Lane schedule), and holds it
+with the slot, so a sample uses one ``FREEZE`` value in both lanes. Note
+that this is earlier than for the other fields. The lattice latches
+``MU`` to ``FLOOR`` at the end of its admitting frame start cycle, which is
+edge ``t+2`` at the earliest and ``t+29`` at the latest. A publish that
+the core takes at edge ``t+1`` or later, but before the admitting edge,
+gives the sample the old ``FREEZE`` with the new ``STEP`` and ``FLOOR``.
+
+When the bit clears, the carrier's next issued sample applies
+``step(n-1)``, which the lattice formed from the held coefficients for the
+previous sample, so adaptation resumes at once from where it stopped. A
+frozen sample changes no schedule, so the latency stays 27 cycles and the
+sample interval 28 cycles.
+
+Core reset sets the core's ``FREEZE`` to zero, and the publish that the
+core asks for at the end of the reset brings the ring's value back before
+the core is ready. BIST entry and exit leave it as it is. The register map
+is in the interface description, section Registers, and how software sees
+a freeze take effect in its section Freezing a carrier.
 
 Lanes
 -----
@@ -631,11 +667,11 @@ frames in flight finish. The SRAMs are switched to the BIST ports exactly
 192 cycles after ``bist_en`` is first seen high, and accesses before then
 are ignored. When ``bist_en`` falls, the SRAMs return to functional mode,
 every per-carrier register of the datapath is cleared as at core reset
-(configuration and status are kept), and the SRAM clear starts one cycle
-later (``clear_hold``), so that no access meets the edge after the SRAMs'
-``A_BIST_EN`` falls. For the same reason the SRAMs' ``A_BIST_EN`` rises on
-the switch (``bist_switch``), an edge before the first BIST access. The
-interface description gives the BIST timing.
+(configuration, ``FREEZE`` included, and status are kept), and the SRAM
+clear starts one cycle later (``clear_hold``), so that no access meets the
+edge after the SRAMs' ``A_BIST_EN`` falls. For the same reason the SRAMs'
+``A_BIST_EN`` rises on the switch (``bist_switch``), an edge before the
+first BIST access. The interface description gives the BIST timing.
 
 Clocks
 ------
@@ -783,3 +819,236 @@ The RTL was frozen at commit 348bcf9, after the first whole sign-off run of
 the routed layout passed. From then on an RTL change needs a reason from a
 report, a review or a failing test, named in its commit, and the outline in
 the section Floorplan stays fixed.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds ``FREEZE`` (section Configuration) as an ECO on the
+routed database of release 1.0. Release 1.0 is signed off, and its RTL,
+testbench, cases, constraints, flow scripts and synthesis script stay
+frozen, so that the build still rebuilds the 1.0 database bit for bit.
+Release 1.1 is a script that works on that database, plus patches in
+``eco/freeze/`` that the build applies to a copy of the sources under
+``build/``. A fresh layout would instead redo the narrow global route of
+run 13 (Layout runs, record 8) and every sign-off figure with it, for a
+change of twenty flops and a few hundred gates.
+
+This section is the plan, written before the patch has been synthesized or
+imported. Counts of the 1.0 design come from the release 1.0 netlist and
+from the detailed-route database of run 13. Every 1.1 figure is an
+estimate, and the run record of the ECO will give the measured ones.
+
+Changed registers
+~~~~~~~~~~~~~~~~~
+
+================================= ======== ===== =========================
+Register                          Clock    Flops Change
+================================= ======== ===== =========================
+``u_ring.u_node.freeze_reg``      ring_clk 4     new, FREEZE
+``u_ring.u_node.publish_data``    ring_clk 4     new bits 29:26, FREEZE
+``u_ring.u_node.status_copy``     ring_clk 4     new bits 84:81,
+                                                 ACTIVE_FREEZE
+``u_ring.u_core.cfg_freeze``      clk      4     new, the core's FREEZE
+``u_ring.u_core.status_data``     clk      4     new bits 84:81
+``u_ring.u_node.publish_pending`` ring_clk 1     set by a FREEZE write too
+``u_ring.u_node.read_low``        ring_clk 8     read multiplexer
+``u_ring.u_node.ring_out_data``   ring_clk 8     read multiplexer
+``u_input.slot_step``             clk      32    zero while frozen
+================================= ======== ===== =========================
+
+That makes 12 new flops on ``ring_clk``, 8 on ``clk`` and 49 existing
+flops whose next-state logic is replaced. Note that ``ring_out_data`` and
+bits 7:4 of ``read_low`` keep their 1.0 function, because the new
+registers read zero in those bits as an unused address did. They stay on
+the list because synthesis builds one address decode for the whole read
+multiplexer, so their new cones need not match the old ones gate for gate.
+The import may keep their 1.0 cones if they prove equal, and the counts
+below assume that it does not.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+A cone is the next-state logic of a register traced back to register
+outputs, ports and constants. The 1.0 counts are gates of the release 1.0
+netlist, buffers included. The 1.1 estimates add what the RTL change needs
+to the 1.0 cone, or scale a similar 1.0 register by its width.
+
+======================= ======== ========== ================================
+Cone                    1.0      1.1        Basis of the estimate
+                        (count)  (estimate)
+======================= ======== ========== ================================
+``read_low``            106      120        two more four-bit sources and
+                                            two more address compares
+``ring_out_data``       104      105        function unchanged
+``publish_pending``     19       23         one more address compare
+``slot_step``           223      260        the carrier's bit picked by
+                                            ``rx_carrier``, a zero force on
+                                            32 bits and its fanout buffers
+``freeze_reg``                   15         ``floor_reg``, 46 gates for 15
+                                            bits
+``publish_data[29:26]``          12         71 gates for 26 bits in 1.0
+``status_copy[84:81]``           10         190 gates for 81 bits in 1.0
+``cfg_freeze``                   8          ``cfg_floor``, 23 gates for 15
+                                            bits
+``status_data[84:81]``           10         194 gates for 81 bits in 1.0
+all, shared gates once  405      about 500
+======================= ======== ========== ================================
+
+The changed cones overlap. They share the address decode of the read
+multiplexer, and ``slot_step`` shares the acceptance logic with the other
+slot registers. Of the 405 gates of the 1.0 cones, 115 also feed registers
+that do not change and stay in place, so 290 drive nothing once the new
+cones take over. The import copies the shared gates into the new cones
+too. Run 13's detailed-route database holds 485 cells in the same cones,
+80 more than the netlist, most of them buffers from the placement and
+routing repairs, and 339 of them feed only the changed registers.
+
+One new net is long. ``cfg_freeze`` sits with the ring core in the
+north-west corner, while the ``slot_step`` registers sit in the input
+stage near the south edge, about 1.9 mm away, so the repair will buffer
+it. In area the change is small. About 630 new cells (20 flops of
+63.5 um2 and some 610 gates and buffers of about 9 um2) add some
+6,800 um2, and the 340 removed cells free some 2,900 um2, a net growth of
+0.2% of the 1,962,106 um2 core.
+
+Procedure
+~~~~~~~~~
+
+Each stage starts from the database that the stage before it saved and
+saves its own under ``build/freeze/``, so that a failed stage can be run
+again from its input.
+
+1. Synthesis. The patched copy of the sources is synthesized with the
+   frozen synthesis script and the 1.0 settings, registers under their own
+   names. This netlist is also the reference for the equivalence check of
+   the final layout.
+
+2. Import. For each register of the table, its cone in the new netlist is
+   copied into the 1.0 routed database with new instance and net names.
+   Each leaf is joined to the net of the same register or port in the
+   database. Register outputs are found through the register's Q pin,
+   because synthesis names the nets afresh, and a constant gets a tie cell
+   of its own. A changed register keeps its 1.0 instance, and only its D
+   pin moves to the new cone. A new register is created as a scan flop
+   under the name that synthesis gives it, as the 1.0 registers have, with
+   its reset pin on the net of the same reset in its own RTL module (for
+   example ``freeze_reg`` on that of ``floor_reg``). The 1.0 gates that then
+   drive nothing are removed, and so on until none is left, so that a
+   buffer feeding only a removed gate goes too. The stage writes the names
+   of the cells it added and removed.
+
+3. Placement. Fill is removed first. Each new cell starts at the mean
+   position of the pins that it connects to, and is then legalized while
+   every 1.0 cell is locked. The stage reports how far each new cell moved
+   from its start.
+
+4. Scan. Each new flop goes into the chain of the nearest flop of its own
+   clock, right after it, so full scan holds and chain 8 stays on
+   ``ring_clk``. Where that flop ends its chain, the new flop goes right
+   before it, so that each ``scan_out`` buffer keeps its driver. Chain 8
+   grows from 187 to 199 flops, and the ring core's eight flops lengthen
+   the ``clk`` chain that passes them to at most 805, a full load of
+   32.2 us at 25 MHz. The chain report is written again in the same form,
+   so that the scan shift check and the floorplan check trace the new
+   chains.
+
+5. Clock. Each new flop joins the nearest leaf net of its own clock tree
+   that has fewer than 8 sinks. The library's fanout limit of 8 then holds
+   on the clock nets, and no tree buffer is added, moved or resized.
+   Insertion and skew are checked with the project's clock report, with
+   the SRAM clock pins included, against 2.7 ns and 0.6 ns. In run 13,
+   87 ``clk`` leaf nets have fewer than 8 sinks, with room for 180 more in
+   all, and 12 of those places are on five leaf nets within 90 um of the
+   ring core's registers, enough for its eight new flops. ``ring_clk`` has
+   too little room (section Open points).
+
+6. Routing and repair. The wires of every net whose pins changed are
+   removed. Global routing runs incrementally with the 1.0 layer
+   adjustments (Metal2 0.45, Metal3 0.4, Metal4 0.1, Metal5 0.15), which
+   the session sets again. Slew, setup and hold are repaired with the
+   frozen margins, with the ECO's cells free to move and resize and every
+   1.0 cell marked dont-touch and locked. Detailed routing follows, then
+   the antenna check, with diodes and a new route of the touched nets
+   until the check is clean, and then fill and the GDS. If the narrow
+   routing headroom of 1.0 stops the route, the cause is found in the
+   congestion map and fixed inside the ECO, for example by spreading or
+   moving the new cells. The floorplan is not reopened.
+
+The final layout then goes through the project's own checks and sign-off
+with the targets and the table below.
+
+Open points
+~~~~~~~~~~~
+
+Run 13's ``ring_clk`` tree has 24 leaf nets, of which 19 have 8 sinks and
+5 have 7, so only 5 of the 12 new ``ring_clk`` flops can join a leaf
+without a new buffer. Stage 5 as written therefore stops on ``ring_clk``
+and needs a decision before it runs. Either a leaf buffer of its
+siblings' size is added under the ``ring_clk`` branch buffer that has the
+fewest leaves (three), which goes against the rule that no tree buffer is
+added, or a leaf net carries more than 8 sinks, which breaks the library's
+limit. The plan takes neither until the choice is made. One or two such
+buffers would fit in the bounds below.
+
+Fill is removed before placement and placed again after the route, and
+where new cells now stand it cannot come back. Whether sign-off counts
+that fill as removed cells is not known until the first ECO run, so the
+fill is listed as an exception, and the bound on removed cells below
+leaves it out.
+
+Sign-off targets
+~~~~~~~~~~~~~~~~
+
+The ECO's own targets are bounds on sign-off's comparison of the final
+layout with the 1.0 layout. A later run record may tighten them.
+
+================ ======= =====================================================
+Figure           Bound   Derivation
+================ ======= =====================================================
+cells_added      800     about 500 cone cells, 20 flops and 110 repair cells
+                         (the 1.0 cones' rate of 80 repair cells to 405
+                         gates, and about ten for ``cfg_freeze``), so 630,
+                         with a quarter of margin
+cells_removed    450     339 dead cells in run 13's detailed-route database,
+                         plus any hold cells that its ECO stage put on these
+                         cones, with a quarter of margin
+cells_resized    0       every 1.0 cell is dont-touch in the repairs
+cells_moved      0       every 1.0 cell is locked in legalization
+nets_rerouted    1,300   about 630 nets driven by new cells, 360 leaf nets
+                         (328 in the 1.0 cones, plus the new registers'
+                         outputs), up to 12 clock leaf nets, 20 scan nets
+                         and about 40 reset and scan-enable nets, so 1,060,
+                         with a fifth of margin
+================ ======= =====================================================
+
+The nets inside the removed cones disappear with them and are left out of
+the count of rerouted nets.
+
+Frozen table
+~~~~~~~~~~~~
+
+The 1.1 sign-off configuration compares the final layout with the 1.0
+routed layout. It keeps the ports, pin shapes, pin order, outline and
+placement. The netlist and the logic are not kept, because the function
+changes, and the equivalence check against the patched copy's netlist
+covers them instead. The clock tree is not kept either, because it gains
+20 sinks (and on ``ring_clk`` possibly a leaf buffer, section Open points),
+so the project's clock report stands in for it.
+
+::
+
+    [frozen]
+    start = "build/flow/final.def"
+    keep = ["ports", "pins", "pin_order", "outline", "placement"]
+    except = [
+        # fill, removed before placement and placed again
+        "FILLER_*",
+        # the dead 1.0 next-state gates, by name from the import's list
+    ]
+    reason = """Release 1.1 adds FREEZE as an ECO on the 1.0 layout. The 1.0
+    next-state gates that drive nothing are removed, and fill gives way to
+    the new cells."""
+
+The removed gates fail the placement check, which counts removed cells,
+so they are listed by name once the import has run. Ports, pins, pin order
+and outline have no exception, since FREEZE adds no port.
