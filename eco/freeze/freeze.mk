@@ -27,4 +27,92 @@ $(FREEZE_SRC)/design.json: $(FREEZE)/stamps/source
 	done
 	@echo "patched copy in $(FREEZE_SRC): $(notdir $(FREEZE_PATCHES))"
 
+# The ECO's own build runs the 1.0 rules for its final layout, views and
+# checks in a make of its own with FLOW set to the ECO's folder. Its stages
+# are defined only in the make of the 1.0 folder.
+FREEZE_BASE := build/flow
+FREEZE_FLOW := $(FREEZE)/flow
+FREEZE_MAKE = $(MAKE) --no-print-directory FLOW=$(FREEZE_FLOW)
+
+ifeq ($(FLOW),$(FREEZE_BASE))
+
+# Synthesis of the patched copy, with the frozen script
+FREEZE_RTL := $(addprefix $(FREEZE_SRC)/,$(RTL))
+FREEZE_SCRIPTS := eco/freeze/common.tcl $(FLOW_COMMON)
+FREEZE_STAGE = @mkdir -p $(FREEZE_FLOW)/logs && echo "ECO stage $(basename $(notdir $@))" && \
+	start=$$(date +%s) && $(1) $(call layout_script,$(FREEZE_FLOW),$(2)) && \
+	echo "$(basename $(notdir $@)) $$(( $$(date +%s) - start )) s" >> $(FREEZE_FLOW)/logs/runtimes.txt
+
+.PHONY: freeze-synth freeze-import freeze-place freeze-route freeze-final freeze-gds
+
+freeze-synth: $(FREEZE_FLOW)/synth/$(TOP).v
+
+$(FREEZE)/stamps/synth: $(FREEZE_SRC)/design.json tools/synth.tcl $(SDC) FORCE
+	$(stamp)
+$(FREEZE_FLOW)/synth/$(TOP).v: $(FREEZE)/stamps/synth
+	@rm -rf $(@D) && mkdir -p $(@D) $(FREEZE_FLOW)/logs
+	@echo "synthesis of the patched copy"
+	@start=$$(date +%s); $(call synthesize,$(@D),$(FREEZE_RTL)) && \
+		echo "synth $$(( $$(date +%s) - start )) s" >> $(FREEZE_FLOW)/logs/runtimes.txt
+
+# Next-state cones of the changed registers, against the netlist of the
+# 1.0 layout
+$(FREEZE_FLOW)/cones.tcl: $(FREEZE_FLOW)/synth/$(TOP).v $(FREEZE_BASE)/final.def eco/freeze/cones.py eco/freeze/registers.txt
+	python3 eco/freeze/cones.py --netlist $< --reference $(FREEZE_BASE)/final.v \
+		--registers eco/freeze/registers.txt --out $@
+
+# Layout stages on the 1.0 routed database
+# The ECO keeps the 1.0 floorplan, whose DEF the floorplan and region
+# checks read from the ECO's own folder.
+freeze-import: $(FREEZE_FLOW)/11_import.odb
+freeze-place: $(FREEZE_FLOW)/13_scan_clock.odb
+freeze-route: $(FREEZE_FLOW)/15_repair.odb
+
+$(FREEZE)/stamps/import: $(FREEZE_BASE)/final.def $(FREEZE_FLOW)/cones.tcl eco/freeze/import.tcl $(FREEZE_SCRIPTS) FORCE
+	$(stamp)
+$(FREEZE_FLOW)/11_import.odb: $(FREEZE)/stamps/import
+	@mkdir -p $(FREEZE_FLOW)/reports && cp $(FREEZE_BASE)/1_floorplan.def $(FREEZE_FLOW)/1_floorplan.def
+	$(call FREEZE_STAGE,FREEZE_START=$(FREEZE_BASE)/final.odb FREEZE_CONES=$(FREEZE_FLOW)/cones.tcl,eco/freeze/import.tcl)
+
+$(FREEZE)/stamps/place: $(FREEZE_FLOW)/11_import.odb eco/freeze/place.tcl $(FREEZE_SCRIPTS) FORCE
+	$(stamp)
+$(FREEZE_FLOW)/12_place.odb: $(FREEZE)/stamps/place
+	$(call FREEZE_STAGE,,eco/freeze/place.tcl)
+
+$(FREEZE)/stamps/scan_clock: $(FREEZE_FLOW)/12_place.odb $(FREEZE_FLOW)/cones.tcl eco/freeze/scan_clock.tcl \
+		$(FREEZE_SCRIPTS) FORCE
+	$(stamp)
+$(FREEZE_FLOW)/13_scan_clock.odb: $(FREEZE)/stamps/scan_clock
+	$(call FREEZE_STAGE,FREEZE_CONES=$(FREEZE_FLOW)/cones.tcl,eco/freeze/scan_clock.tcl)
+
+$(FREEZE)/stamps/route: $(FREEZE_FLOW)/13_scan_clock.odb eco/freeze/route.tcl $(FREEZE_SCRIPTS) $(SDC) FORCE
+	$(stamp)
+$(FREEZE_FLOW)/14_route.odb: $(FREEZE)/stamps/route
+	$(call FREEZE_STAGE,,eco/freeze/route.tcl)
+
+# Sign-off's parasitics of the ECO route, which the repair stage reads
+FREEZE_CONFIG := signoff/$(TOP)_freeze.toml
+FREEZE_PARASITICS := $(FREEZE)/signoff_timing/parasitics
+
+$(FREEZE_PARASITICS)/slow_1p08V_125C.spef $(FREEZE_PARASITICS)/fast_1p32V_m40C.spef &: $(FREEZE_FLOW)/14_route.odb
+	$(FREEZE_MAKE) $(FREEZE_FLOW)/final.def FINAL_STAGE=14_route
+	signoff run $(FREEZE_CONFIG) --only slack,electrical,clocks,sdc,constrained,exceptions \
+		--out $(FREEZE)/signoff_timing || echo "sign-off's timing fails before the repair"
+	@test -f $(FREEZE_PARASITICS)/slow_1p08V_125C.spef && test -f $(FREEZE_PARASITICS)/fast_1p32V_m40C.spef
+
+$(FREEZE)/stamps/repair: $(FREEZE_FLOW)/14_route.odb eco/freeze/repair.tcl $(FREEZE_SCRIPTS) $(SDC) \
+		$(FREEZE_PARASITICS)/slow_1p08V_125C.spef $(FREEZE_PARASITICS)/fast_1p32V_m40C.spef FORCE
+	$(stamp)
+$(FREEZE_FLOW)/15_repair.odb: $(FREEZE)/stamps/repair
+	$(call FREEZE_STAGE,FREEZE_PARASITICS=$(FREEZE_PARASITICS),eco/freeze/repair.tcl)
+
+# Final layout, GDS and picture, by the 1.0 rules in the ECO's folder
+freeze-final: $(FREEZE_FLOW)/15_repair.odb
+	$(FREEZE_MAKE) $(FREEZE_FLOW)/final.def FINAL_STAGE=15_repair
+
+freeze-gds: freeze-final
+	$(FREEZE_MAKE) $(FREEZE_FLOW)/final.gds FINAL_STAGE=15_repair
+
+endif
+
 .DEFAULT_GOAL := $(FREEZE_PREVIOUS_GOAL)
