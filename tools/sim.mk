@@ -3,7 +3,9 @@
 # Leave the including makefile its own default goal
 POPPY_PREVIOUS_GOAL := $(.DEFAULT_GOAL)
 
-POPPY_BUILD ?= build/verify/poppy
+# Makefiles outside tools/ choose the build folder by the neutral name
+SIM_FOUR_STATE_BUILD ?= build/verify/poppy
+POPPY_BUILD ?= $(SIM_FOUR_STATE_BUILD)
 POPPY_SEED ?= 1
 POPPY_TESTS ?= $(SIM_TESTS)
 
