@@ -196,15 +196,16 @@ unit:
 	done; exit $$status
 
 # Continuous integration
-# The function checks of sign-off, the unit tests, the bench in four-state
-# simulation, the unknowns-after-reset check, the layout through detailed placement
+# The function checks of sign-off for 1.0 and for the patched copy of 1.1,
+# the unit tests, the bench in four-state simulation, the
+# unknowns-after-reset check, the layout through detailed placement
 # (each stage fails on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an unconnected supply), equivalence of the
 # placed netlist with the RTL, sign-off's early checks on the placed DEF and
 # the floorplan and scan targets. Every step runs, and the summary line
 # counts them.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_STEPS := ci-function ci-unit ci-four-state ci-xcheck ci-layout ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-function ci-freeze-function ci-unit ci-four-state ci-xcheck ci-layout ci-equivalence ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -218,6 +219,9 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+ci-freeze-function: freeze-source
+	signoff run $(FREEZE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-freeze-function
 
 ci-unit: unit
 
@@ -237,10 +241,13 @@ ci-floorplan: check-floorplan
 # Sign-off: every stage from a clean build to the GDS, the ECO included,
 # the hand-off views (one of sign-off's planted faults damages a copy of
 # them), then the sign-off command and the project's own checks on the final
-# layout. Every step runs, and the summary line counts them.
+# layout. Release 1.1 follows in the same steps, from its FREEZE ECO on
+# that layout. Every step runs, and the summary line counts them.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-handoff signoff-run signoff-scan signoff-xcheck signoff-clocks signoff-region \
-	signoff-floorplan signoff-equivalence
+	signoff-floorplan signoff-equivalence \
+	freeze-handoff freeze-signoff-run freeze-scan freeze-xcheck freeze-clocks freeze-region \
+	freeze-floorplan freeze-equivalence
 
 signoff:
 	@passed=0; failed=0; \

@@ -33,6 +33,7 @@ $(FREEZE_SRC)/design.json: $(FREEZE)/stamps/source
 FREEZE_BASE := build/flow
 FREEZE_FLOW := $(FREEZE)/flow
 FREEZE_MAKE = $(MAKE) --no-print-directory FLOW=$(FREEZE_FLOW)
+FREEZE_CONFIG := signoff/$(TOP)_freeze.toml
 
 ifeq ($(FLOW),$(FREEZE_BASE))
 
@@ -91,7 +92,6 @@ $(FREEZE_FLOW)/14_route.odb: $(FREEZE)/stamps/route
 	$(call FREEZE_STAGE,,eco/freeze/route.tcl)
 
 # Sign-off's parasitics of the ECO route, which the repair stage reads
-FREEZE_CONFIG := signoff/$(TOP)_freeze.toml
 FREEZE_PARASITICS := $(FREEZE)/signoff_timing/parasitics
 
 $(FREEZE_PARASITICS)/slow_1p08V_125C.spef $(FREEZE_PARASITICS)/fast_1p32V_m40C.spef &: $(FREEZE_FLOW)/14_route.odb
@@ -112,6 +112,42 @@ freeze-final: $(FREEZE_FLOW)/15_repair.odb
 
 freeze-gds: freeze-final
 	$(FREEZE_MAKE) $(FREEZE_FLOW)/final.gds FINAL_STAGE=15_repair
+
+# Hand-off views of 1.1, by the 1.0 rules
+FREEZE_HANDOFF := build/handoff_freeze
+freeze-handoff: freeze-gds
+	$(FREEZE_MAKE) handoff HANDOFF=$(FREEZE_HANDOFF) FINAL_STAGE=15_repair
+
+# Sign-off and the project's own checks on the ECO layout
+.PHONY: freeze-handoff freeze-signoff-run freeze-scan freeze-xcheck freeze-clocks freeze-region \
+	freeze-floorplan freeze-equivalence freeze-picture
+
+freeze-signoff-run: freeze-gds
+	signoff run $(FREEZE_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_freeze
+
+freeze-scan: freeze-final
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FREEZE_FLOW)/final.v \
+		SCAN_REPORT=$(FREEZE_FLOW)/reports/scan_chains.txt CHECKS_BUILD=$(FREEZE)/checks
+
+freeze-xcheck: freeze-source
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(FREEZE_RTL)" XCHECK_BUILD=$(FREEZE)/checks/xcheck
+
+freeze-clocks: freeze-final
+	CLOCK_SPEF=$(FREEZE_FLOW)/final.spef $(FREEZE_MAKE) clock-report CLOCK_LAYOUT=$(FREEZE_FLOW)/final.odb
+
+freeze-region: freeze-final
+	$(FREEZE_MAKE) region-report PLACED=$(FREEZE_FLOW)/final.odb PLACED_DEF=$(FREEZE_FLOW)/final.def \
+		REGION_PARASITICS=REGION_SPEF=$(FREEZE_FLOW)/final.spef
+
+freeze-floorplan: freeze-final
+	$(FREEZE_MAKE) check-floorplan PLACED=$(FREEZE_FLOW)/final.odb PLACED_DEF=$(FREEZE_FLOW)/final.def
+
+freeze-equivalence: freeze-final
+	$(FREEZE_MAKE) equivalence-final RTL="$(FREEZE_RTL)" FINAL_STAGE=15_repair
+
+freeze-picture: freeze-final
+	$(MAKE) --no-print-directory layout-picture LAYOUT_DEF=$(FREEZE_FLOW)/final.def \
+		LAYOUT_PICTURE=runs/$(TOP)_freeze_layout.png
 
 endif
 
