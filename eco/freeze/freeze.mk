@@ -39,7 +39,7 @@ ifeq ($(FLOW),$(FREEZE_BASE))
 
 # Synthesis of the patched copy, with the frozen script
 FREEZE_RTL := $(addprefix $(FREEZE_SRC)/,$(RTL))
-FREEZE_SCRIPTS := eco/freeze/common.tcl $(FLOW_COMMON)
+FREEZE_SCRIPTS := eco/freeze/common.tcl flow/settings.tcl flow/common.tcl
 FREEZE_STAGE = @mkdir -p $(FREEZE_FLOW)/logs && echo "ECO stage $(basename $(notdir $@))" && \
 	start=$$(date +%s) && $(1) $(call layout_script,$(FREEZE_FLOW),$(2)) && \
 	echo "$(basename $(notdir $@)) $$(( $$(date +%s) - start )) s" >> $(FREEZE_FLOW)/logs/runtimes.txt

@@ -14,16 +14,22 @@ foreach entry $eco_registers {
     }
 }
 
-# Clock of a net, by its drivers back to a port
-proc clock_port {net} {
+# Clock of a net, by its drivers back to a port, with the clock gates on
+# the way: a flop may share a leaf only with flops behind the same gates.
+proc clock_source {net} {
+    set gates {}
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
-            return [$bterm getName]
+            return [list [$bterm getName] {*}$gates]
         }
         set input NULL
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
-                foreach pin [[$iterm getInst] getITerms] {
+                set driver [$iterm getInst]
+                if {[[$driver getMaster] getName] eq $::clock_gate_master} {
+                    lappend gates [$driver getName]
+                }
+                foreach pin [$driver getITerms] {
                     if {[$pin isInputSignal] && [[$pin getMTerm] getName] in {A CLK}} {
                         set input $pin
                     }
@@ -36,6 +42,10 @@ proc clock_port {net} {
         set net [$input getNet]
     }
     return {}
+}
+
+proc clock_port {net} {
+    lindex [clock_source $net] 0
 }
 
 proc distance {inst x y} {
@@ -139,10 +149,10 @@ close $report
 
 # Clock
 # The library's fanout limit of 8 holds on clock nets, so a new flop joins
-# the nearest leaf net of its own tree that has fewer than 8 sinks, within
-# 100 um. Flops that find none share new leaf buffers in groups of equal
-# size, each the same cell as the nearest leaf's and on that leaf's parent
-# net.
+# the nearest leaf net within 100 um that has fewer than 8 sinks and the
+# same clock and clock gates as the flop's own register of the layout.
+# Flops that find none share new leaf buffers in groups of equal size, each
+# the same cell as the nearest such leaf's and on that leaf's parent net.
 proc sinks {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -180,7 +190,7 @@ foreach net [$block getNets] {
 
 set domain {}
 foreach inst $new_flops {
-    dict set domain $inst [clock_port [[$inst findITerm CLK] getNet]]
+    dict set domain $inst [clock_source [[$inst findITerm CLK] getNet]]
     [$inst findITerm CLK] disconnect
 }
 
@@ -190,7 +200,7 @@ foreach inst $new_flops {
     lassign [$inst getLocation] x y
     set chosen {}
     dict for {net driver} $leaves {
-        if {[sinks $net] >= $clock_cluster_size || [clock_port $net] ne [dict get $domain $inst]} {
+        if {[sinks $net] >= $clock_cluster_size || [clock_source $net] ne [dict get $domain $inst]} {
             continue
         }
         set gap [distance $driver $x $y]
@@ -228,7 +238,7 @@ dict for {clock flops} $homeless {
 
         set model {}
         dict for {net driver} $leaves {
-            if {[clock_port $net] ne $clock} {
+            if {[clock_source $net] ne $clock} {
                 continue
             }
             set parent [[$driver findITerm A] getNet]
@@ -254,7 +264,7 @@ dict for {clock flops} $homeless {
         }
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        puts "Clock: new leaf buffer [$buffer getName] beside [plain_name $model] for [llength $group] flops of $clock"
+        puts "Clock: new leaf buffer [$buffer getName] beside [plain_name $model] for [llength $group] flops of [lindex $clock 0]"
         incr added
     }
 }
