@@ -144,3 +144,132 @@ covers it. Bench runs are named by their ``+test=`` argument.
        BIST pins between lattice B and lane 0's SRAM.
      - Layout runs, records 8 and 10: no overflow after the repairs,
        ``make check-floorplan``.
+
+Release 1.1
+-----------
+
+The plan of the release 1.1 ECO (specification, section Release 1.1 ECO)
+was reviewed against the requirements and fixed before its patch landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - On an idle ring (PUBLISH reads 0) the frame ``0x95 0x0A 0x00
+       0x05`` sets FREEZE to 5, but the interface set the pending flag only
+       for a write during a publish, and the collision table had no row for
+       it, so no publish would start and ACTIVE_FREEZE would never show 5.
+     - medium-high
+     - None in the design. Every write to STEP, FLOOR or FREEZE sets the
+       pending flag, and ``publish_pending`` is on the changed-register
+       list. The interface's Publish section is corrected and gains the row
+       for a FREEZE write with no publish in flight. The list stays
+       declared, and its completeness is proved by equivalence.
+     - ``config`` (an idle FREEZE write and its read-back); ``rules`` and
+       ``counters`` (idle writes in the register map); equivalence of the
+       ECO netlist with the patched RTL, and sign-off's equivalence of the
+       final netlist with the synthesized netlist and the RTL.
+   * - 2
+     - FREEZE is 5 in the ring and the core. Frame A writes 0 and starts a
+       publish, frame B writes 5 and sets the pending flag, and frame C
+       reads ACTIVE_FREEZE as 5 from a status copy about 12 ring cycles old
+       while the core holds 0, so software sees carriers 0 and 2 frozen
+       while they adapt.
+     - medium-high
+     - After the last write, software reads PUBLISH in a later frame until
+       it reads 0x0000, and only then ACTIVE_FREEZE until it matches. From
+       then on every accepted sample of a frozen carrier is frozen
+       (interface, sections Publish and Freezing a carrier).
+     - ``config``, three FREEZE writes back to back meeting a publish in
+       flight, with read-back; ``ring_reset``, two writes back to back read
+       back through PUBLISH and ACTIVE_FREEZE. Partial: the write-0-then-5
+       sequence with ACTIVE_FREEZE read between the publishes is not a case
+       of its own, so the stale read is never shown.
+   * - 3
+     - The plan took a new flop's reset from its module and its clock from
+       the nearest leaf with fewer than 8 sinks. ``status_data[84:81]``
+       would then clear on core reset and ``publish_data[29:26]`` on ring
+       reset, against the handshake's rules, and a flop could land behind a
+       clock gate and load only on another register's enable.
+     - medium-high
+     - Each new flop takes its cell from the synthesized 1.1 netlist, and
+       its clock, reset and scan-enable nets from a 1.0 register with the
+       same clock and reset nets in that netlist, so ``status_data[84:81]``
+       and ``publish_data[29:26]`` stay without reset. It joins only a clock
+       leaf with the same clock and clock gates as that register.
+     - Equivalence of the ECO netlist with the patched RTL, which proves the
+       clock gates as enables; the scan shift check on the ECO netlist.
+   * - 4
+     - Run 13's ``ring_clk`` tree has 24 leaves, 19 with 8 sinks and 5 with
+       7, so only 5 of the 12 new ``ring_clk`` flops fit, and a ninth sink
+       on a leaf fails sign-off's fanout check.
+     - medium
+     - Flops with no leaf with room within 100 um share new leaf buffers in
+       groups of equal size, each the same cell as the nearest such leaf's
+       and on its parent net. The ECO run added two ``ring_clk`` leaf
+       buffers (six and five flops) and one ``clk`` leaf buffer (eight
+       flops), and one ring flop joined an existing leaf.
+     - The project's clock report on the ECO layout (insertion and skew
+       against 2.7 and 0.6 ns, SRAM clock pins included); sign-off's clocks
+       and electrical checks; the scan shift check. Partial: the scan shift
+       check runs without delays, so hold between old and new leaves in
+       shift rests on sign-off's timing of the shift mode.
+   * - 5
+     - A carrier frozen across a core reset or a BIST session keeps its bit
+       (republished, or kept in the core) while the SRAM clear zeroes its
+       coefficients, so it passes its echo uncancelled and no status shows
+       why.
+     - medium
+     - None, by design. The requirement clears the core's FREEZE only
+       until the next publish brings the ring's value back, and BIST exit
+       keeps the configuration as in 1.0. A status bit would widen the ECO
+       for a case that system software controls, since it starts every
+       core reset and BIST session through the chip. The interface and the
+       specification state the outcome, and that software must clear or
+       rewrite FREEZE after either.
+     - ``core_reset`` and ``bist``, each with a carrier frozen across the
+       SRAM clear, bit-exact.
+   * - 6
+     - The plan had no step to verify FREEZE. The frozen bench never writes
+       0x0A and its model has no FREEZE, so mutants of the freeze logic
+       would survive and the new flops would have no coverage.
+     - medium
+     - The test patch adds FREEZE to the model, the cases and the testbench
+       of the patched copy (specification, section Verification of
+       FREEZE).
+     - ``config``, ``ring_reset``, ``core_reset``, ``bist``, ``rules`` and
+       ``counters``; mutants and coverage of the patched copy in sign-off's
+       1.1 configuration (CI and the whole run). Partial: no run writes
+       FREEZE during BIST or aims a write at the ring cycle in which a
+       publish starts.
+   * - 7
+     - The plan's count of rerouted nets counted the new registers' outputs
+       twice and left out kept 1.0 gates that lose sinks. A recount gave
+       1,188, or 1,426 with its margin, above the bound of 1,300.
+     - low
+     - The bounds are derived from the counts measured in the ECO run, with
+       about a fifth of margin, and every net with a pin added or removed
+       after the import is counted once (specification, section Sign-off
+       targets).
+     - Sign-off's comparison of the ECO layout with the 1.0 layout, in the
+       1.1 configuration.
+   * - 8
+     - A STEP write starts a publish carrying FREEZE 0, core reset comes
+       while it is in flight, and FREEZE 0x1 written during the reset goes
+       pending. After the reset the core captures the older publish, becomes
+       ready, and carrier 0 adapts until the pending one lands, against the
+       plan's claim that the ring's FREEZE holds from the first sample.
+     - low
+     - The core uses the first publish that it captures after the reset,
+       which may be an older one in flight, and the ring's current FREEZE
+       follows with the pending publish (interface, section Registers and
+       the row for core reset with a carrier frozen).
+     - ``core_reset``, whose FREEZE writes during the reset meet a publish in
+       flight and a pending one. Partial: it takes no sample between the two
+       publishes, so the samples with the older FREEZE are not checked.

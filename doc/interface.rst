@@ -211,14 +211,17 @@ and the stale flags themselves are cleared by core reset only, and neither
 BIST nor ring reset changes them. No register is cleared by reading it.
 
 After a core reset the core holds STEP 0x04A5, FLOOR 0x0004 and FREEZE 0
-and has no published configuration (FLAGS bit 4 low) until the ring side
-publishes its registers again. The core is not ready until that publish
-has landed, so no sample is taken with the reset FREEZE, and the ring's
-FREEZE is back in force for the first sample after the reset. The core
-sends no status word until its SRAM clear has ended, so the copy reads the
-values from before the reset for at least 64 core cycles after core reset
-ends. ACTIVE_FREEZE then shows the core's FREEZE, which can briefly be 0
-if a status word leaves before the publish has landed.
+and has no published configuration (FLAGS bit 4 low) until it captures a
+publish. The core is not ready before then, so no sample is taken with the
+reset FREEZE. It uses the first publish that it captures after the reset,
+which can be an older one already in flight (for example one that a STEP
+write started during the reset). The ring's current FREEZE then follows
+with the pending publish, and the samples taken in between use the older
+value. The core sends no status word until its SRAM clear has ended, so
+the copy reads the values from before the reset for at least 64 core
+cycles after core reset ends. ACTIVE_FREEZE then shows the core's FREEZE,
+which can briefly be 0 if a status word leaves before the publish has
+landed.
 
 Ring reset alone sets FREEZE to 0 and publishes the defaults. The core
 keeps its FREEZE, and a frozen carrier stays frozen, until that publish
@@ -234,18 +237,18 @@ register and a four-phase request and acknowledge. The publish register
 holds all three (FREEZE in bits 29:26, FLOOR in 25:11, STEP in 10:0). It
 is loaded from the ring registers when a publish starts and held until the
 next one starts, and ring reset does not clear it, so the core never
-captures changing data. A publish starts in the ring cycle after any of
-these, unless one is already in flight:
+captures changing data. A publish is wanted after any of these:
 
-* a write to STEP, FLOOR or FREEZE,
+* a write to STEP, FLOOR or FREEZE, which sets the pending flag (PUBLISH
+  bit 1),
 * the end of ring reset (the defaults are then published),
 * the core showing no published configuration, from core reset until it
   has captured one.
 
-A write made while a publish is in flight sets the pending flag, and one
-more publish follows when the current one completes. That publish carries
-the registers as they are when it starts, so several writes during one
-publish reach the core together.
+The publish starts in the next ring cycle, and the pending flag clears as
+it starts. If a publish is already in flight, the next one starts when
+that one completes. A publish carries the registers as they are when it
+starts, so several writes during one publish reach the core together.
 
 Every publish carries all three registers as they stand, so two writes in
 separate frames normally reach the core as two changes, and samples
@@ -256,8 +259,12 @@ section Configuration).
 
 PUBLISH bit 0 falls when the handshake has completed, which can be before
 the next status word has carried the new value into ACTIVE_STEP,
-ACTIVE_FLOOR and ACTIVE_FREEZE. To know that the core holds a value, read
-the matching ACTIVE register until it matches.
+ACTIVE_FLOOR and ACTIVE_FREEZE. To know that the core holds what was
+written, read PUBLISH in a frame after the last write until it reads
+0x0000 (no publish in flight or pending), and only then read the matching
+ACTIVE register until it matches. An ACTIVE register read on its own can
+match too early after more than one write, because the copy can be about
+12 ring cycles old (section Freezing a carrier gives an example).
 
 Freezing a carrier
 ~~~~~~~~~~~~~~~~~~
@@ -271,21 +278,35 @@ unchanged. A read of FREEZE returns the ring's value at once, and says
 nothing about the core.
 
 The freeze takes effect when the core takes the publish. To see it, read
-ACTIVE_FREEZE with ``0x15 0x0B 0x00 0x00`` until the reply is ``0x55 0x0B
-0x00 0x05``. From then on, as long as no later write, publish or reset
-intervenes, every received beat of carrier 0 or 2 that reaches the port
-after the node has answered that read is frozen. An earlier beat may have
-been frozen too, because the core can take the publish up to about 12
-ring cycles before the copy shows it. The held coefficients are therefore
-those of the carrier's last unfrozen sample, which can lie shortly before
-the read. Clearing a bit works the same way, and adaptation resumes with
-the first beat after the read that shows the bit clear.
+PUBLISH with ``0x15 0x09 0x00 0x00`` in a frame after the write until the
+reply is ``0x55 0x09 0x00 0x00``, and then read ACTIVE_FREEZE with ``0x15
+0x0B 0x00 0x00`` until the reply is ``0x55 0x0B 0x00 0x05``. From then on,
+as long as no later write, publish or reset intervenes, every received
+beat of carrier 0 or 2 that the core accepts after the node has answered
+that read is frozen. An earlier beat may have been frozen too, because the
+core can take the publish up to about 12 ring cycles before the copy shows
+it. The held coefficients are therefore those of the carrier's last
+unfrozen sample, which can lie shortly before the read. Clearing a bit
+works the same way, and adaptation resumes with the first beat after the
+read that shows the bit clear.
+
+Reading ACTIVE_FREEZE alone is not enough after more than one write. As
+an example, FREEZE is 5 in the ring and in the core, and software writes
+0 and then, in the next frame, 5 again. The first write starts a publish
+of 0 and the second sets the pending flag. A read of ACTIVE_FREEZE in the
+third frame can still return 5 from a status word that left the core
+before it took the 0, while the core holds 0, and carriers 0 and 2 adapt,
+until the second publish lands. PUBLISH reads 0x0003 or 0x0001 at that
+point, and 0x0000 only once the second publish has completed.
 
 Core reset and the end of a BIST session clear the coefficients of every
 carrier (the SRAM clear), but neither clears the ring's FREEZE, which is
 published again after core reset and kept in the core through BIST. A
 carrier that is frozen across either therefore stays frozen with zero
-coefficients and cancels nothing until its bit is cleared.
+coefficients, and its echo passes uncancelled (the cancelled output equals
+the received sample) until its bit is cleared. No status bit shows this.
+Software must clear or rewrite FREEZE after every core reset and every
+BIST session.
 
 Collisions on the ring
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -315,6 +336,10 @@ the order is free.
        FLOOR in between.
    * - Write to a read-only or unused address
      - Forwarded and ignored. No publish starts.
+   * - Write to FREEZE, no publish in flight
+     - The write sets the pending flag, and the publish starts in the next
+       ring cycle with the new FREEZE and STEP and FLOOR as they stand. A
+       read of FREEZE returns the new value at once.
    * - Write to FREEZE while a publish is in flight
      - The publish in flight completes with the old FREEZE. One more
        publish follows and carries FREEZE, STEP and FLOOR as they then
@@ -356,9 +381,11 @@ the order is free.
        if there is one, then the one that carries the write.
    * - Core reset with a carrier frozen
      - The core's FREEZE returns to 0 and the SRAM clear sets the
-       coefficients to zero. The publish at the end of the reset brings
-       the ring's FREEZE back before the core is ready, so the carrier
-       stays frozen with zero coefficients until its bit is cleared.
+       coefficients to zero. The core uses the first publish that it
+       captures after the reset, which can be an older one in flight, and
+       the ring's current FREEZE follows with the pending publish. From
+       then on the carrier stays frozen with zero coefficients, passing its
+       echo uncancelled, until its bit is cleared.
    * - Ring reset during a publish
      - The request falls. The core either captured the held data or not,
        and keeps its configuration until the defaults are published after
@@ -406,7 +433,8 @@ the order is free.
    * - BIST entry or exit with a carrier frozen
      - The core's FREEZE is kept. The SRAM clear after BIST sets every
        coefficient to zero, so the carrier stays frozen with zero
-       coefficients until its bit is cleared.
+       coefficients, passing its echo uncancelled, until its bit is
+       cleared.
 
 Collisions and ordering
 -----------------------

@@ -241,11 +241,21 @@ previous sample, so adaptation resumes at once from where it stopped. A
 frozen sample changes no schedule, so the latency stays 27 cycles and the
 sample interval 28 cycles.
 
-Core reset sets the core's ``FREEZE`` to zero, and the publish that the
-core asks for at the end of the reset brings the ring's value back before
-the core is ready. BIST entry and exit leave it as it is. The register map
-is in the interface description, section Registers, and how software sees
-a freeze take effect in its section Freezing a carrier.
+Core reset sets the core's ``FREEZE`` to zero. The core is not ready
+until it has captured a publish, and it uses the first publish that it
+captures after the reset. That can be an older publish already in flight,
+and the ring's current ``FREEZE`` then follows with the pending publish, so
+a few samples can be taken with the older value. BIST entry and exit leave
+the core's ``FREEZE`` as it is.
+
+Neither core reset nor BIST clears the ring's ``FREEZE``. Both end with
+the SRAM clear, so a carrier that is frozen across either stays frozen
+with zero coefficients. ``Y(n)`` is then zero and its output equals
+``d(n)``, which means the echo passes uncancelled until the bit is cleared.
+Software must clear or rewrite ``FREEZE`` after every core reset and BIST
+session. The register map is in the interface description, section
+Registers, and how software sees a freeze take effect in its section
+Freezing a carrier.
 
 Lanes
 -----
@@ -833,10 +843,12 @@ Release 1.1 is a script that works on that database, plus patches in
 run 13 (Layout runs, record 8) and every sign-off figure with it, for a
 change of twenty flops and a few hundred gates.
 
-This section is the plan, written before the patch has been synthesized or
-imported. Counts of the 1.0 design come from the release 1.0 netlist and
-from the detailed-route database of run 13. Every 1.1 figure is an
-estimate, and the run record of the ECO will give the measured ones.
+This section is the plan. It was reviewed against the requirements
+(Design review, section Release 1.1) and corrected where the ECO scripts
+in ``eco/freeze/`` settled a point. Counts of the 1.0 design come from the
+release 1.0 netlist and from the detailed-route database of run 13. The
+other 1.1 figures are estimates, apart from the sign-off bounds, which are
+derived from the measured counts of the ECO run.
 
 Changed registers
 ~~~~~~~~~~~~~~~~~
@@ -851,19 +863,25 @@ Register                          Clock    Flops Change
 ``u_ring.u_core.cfg_freeze``      clk      4     new, the core's FREEZE
 ``u_ring.u_core.status_data``     clk      4     new bits 84:81
 ``u_ring.u_node.publish_pending`` ring_clk 1     set by a FREEZE write too
-``u_ring.u_node.read_low``        ring_clk 8     read multiplexer
-``u_ring.u_node.ring_out_data``   ring_clk 8     read multiplexer
+``u_ring.u_node.read_low[3:0]``   ring_clk 4     read multiplexer
 ``u_input.slot_step``             clk      32    zero while frozen
 ================================= ======== ===== =========================
 
-That makes 12 new flops on ``ring_clk``, 8 on ``clk`` and 49 existing
-flops whose next-state logic is replaced. Note that ``ring_out_data`` and
-bits 7:4 of ``read_low`` keep their 1.0 function, because the new
-registers read zero in those bits as an unused address did. They stay on
-the list because synthesis builds one address decode for the whole read
-multiplexer, so their new cones need not match the old ones gate for gate.
-The import may keep their 1.0 cones if they prove equal, and the counts
-below assume that it does not.
+That makes 12 new flops on ``ring_clk``, 8 on ``clk`` and 37 existing
+flops whose next-state logic is replaced. ``ring_out_data`` and bits 7:4
+of ``read_low`` are not on the list. They keep their 1.0 function, because
+the new registers read zero in those bits as an unused address did, and
+they keep their 1.0 cones in the layout.
+
+The list is declared in ``eco/freeze/registers.txt``, and the import takes
+the cones of exactly these registers. Its completeness is proved on the
+result. A register missing from the list would keep its 1.0 next state in
+the layout, so the equivalence of the ECO's final netlist with the patched
+RTL fails on it. That is the project's own equivalence check, and
+sign-off's checks of the final netlist against the synthesized netlist and
+the RTL. ``publish_pending`` shows what is at stake. Its 1.0 cone decodes
+only the STEP and FLOOR addresses, and without its new cone an idle write
+to FREEZE would start no publish.
 
 Size of the change
 ~~~~~~~~~~~~~~~~~~
@@ -877,9 +895,8 @@ to the 1.0 cone, or scale a similar 1.0 register by its width.
 Cone                    1.0      1.1        Basis of the estimate
                         (count)  (estimate)
 ======================= ======== ========== ================================
-``read_low``            106      120        two more four-bit sources and
+``read_low[3:0]``       73       87         two more four-bit sources and
                                             two more address compares
-``ring_out_data``       104      105        function unchanged
 ``publish_pending``     19       23         one more address compare
 ``slot_step``           223      260        the carrier's bit picked by
                                             ``rx_carrier``, a zero force on
@@ -891,25 +908,26 @@ Cone                    1.0      1.1        Basis of the estimate
 ``cfg_freeze``                   8          ``cfg_floor``, 23 gates for 15
                                             bits
 ``status_data[84:81]``           10         194 gates for 81 bits in 1.0
-all, shared gates once  405      about 500
+all, shared gates once  305      about 380
 ======================= ======== ========== ================================
 
-The changed cones overlap. They share the address decode of the read
-multiplexer, and ``slot_step`` shares the acceptance logic with the other
-slot registers. Of the 405 gates of the 1.0 cones, 115 also feed registers
-that do not change and stay in place, so 290 drive nothing once the new
-cones take over. The import copies the shared gates into the new cones
-too. Run 13's detailed-route database holds 485 cells in the same cones,
-80 more than the netlist, most of them buffers from the placement and
-routing repairs, and 339 of them feed only the changed registers.
+The changed cones overlap. ``read_low`` shares its address decode with the
+bits that keep their cones, and ``slot_step`` shares the acceptance logic
+with the other slot registers. Of the 305 gates of the 1.0 cones, 129 also
+feed registers that do not change and stay in place, so 176 drive nothing
+once the new cones take over. The import copies the shared gates into the
+new cones too. Run 13's detailed-route database holds 348 cells in the
+same cones, 43 more than the netlist, most of them buffers from the
+placement and routing repairs, and 201 of them feed only the changed
+registers.
 
 One new net is long. ``cfg_freeze`` sits with the ring core in the
 north-west corner, while the ``slot_step`` registers sit in the input
 stage near the south edge, about 1.9 mm away, so the repair will buffer
-it. In area the change is small. About 630 new cells (20 flops of
-63.5 um2 and some 610 gates and buffers of about 9 um2) add some
-6,800 um2, and the 340 removed cells free some 2,900 um2, a net growth of
-0.2% of the 1,962,106 um2 core.
+it. In area the change is small. About 450 new cells (20 flops of
+63.5 um2, a few clock leaf buffers and some 430 gates and buffers of about
+9 um2) add some 5,200 um2, and the 201 removed cells free some 1,700 um2, a
+net growth of under 0.2% of the 1,962,106 um2 core.
 
 Procedure
 ~~~~~~~~~
@@ -923,106 +941,172 @@ again from its input.
    names. This netlist is also the reference for the equivalence check of
    the final layout.
 
-2. Import. For each register of the table, its cone in the new netlist is
+2. Import. For each register of the list, its cone in the new netlist is
    copied into the 1.0 routed database with new instance and net names.
-   Each leaf is joined to the net of the same register or port in the
-   database. Register outputs are found through the register's Q pin,
-   because synthesis names the nets afresh, and a constant gets a tie cell
-   of its own. A changed register keeps its 1.0 instance, and only its D
-   pin moves to the new cone. A new register is created as a scan flop
-   under the name that synthesis gives it, as the 1.0 registers have, with
-   its reset pin on the net of the same reset in its own RTL module (for
-   example ``freeze_reg`` on that of ``floor_reg``). The 1.0 gates that then
-   drive nothing are removed, and so on until none is left, so that a
-   buffer feeding only a removed gate goes too. The stage writes the names
-   of the cells it added and removed.
+   Each leaf is joined to the net of the same register in the database,
+   found through the register's output pin because synthesis names the
+   nets afresh. A port leaf joins the output of the port's input buffer,
+   and a constant gets a tie cell of its own. A changed register keeps its
+   1.0 instance, and only its D pin moves to the new cone.
+
+   A new register is created as the scan twin of the flop that synthesis
+   chose for it, under the name that synthesis gives it. Its clock, reset
+   and scan-enable pins go on the nets of a register of the 1.0 layout that
+   has the same clock net and the same reset net in the 1.1 netlist,
+   preferably one of its own RTL module. So ``status_data[84:81]`` and
+   ``publish_data[29:26]`` stay without reset like the other bits of their
+   registers, because ``status_data`` must hold through core reset and
+   ``publish_data`` through ring reset.
+
+   The 1.0 gates that then drive nothing are removed, and so on until none
+   is left, so that a buffer feeding only a removed gate goes too. The
+   stage writes the names of the cells it added and removed.
 
 3. Placement. Fill is removed first. Each new cell starts at the mean
-   position of the pins that it connects to, and is then legalized while
-   every 1.0 cell is locked. The stage reports how far each new cell moved
-   from its start.
+   position of the placed cells and pins that share a net with it, leaving
+   out nets of more than 16 pins, and the cones are placed from their
+   placed ends inwards. The new cells are then legalized while every 1.0
+   cell is locked. The 1.0 fill cells come back with their names and
+   places wherever no new cell stands, and the gaps left over get fill of
+   their own. The stage reports where each new cell was placed.
 
-4. Scan. Each new flop goes into the chain of the nearest flop of its own
-   clock, right after it, so full scan holds and chain 8 stays on
-   ``ring_clk``. Where that flop ends its chain, the new flop goes right
-   before it, so that each ``scan_out`` buffer keeps its driver. Chain 8
-   grows from 187 to 199 flops, and the ring core's eight flops lengthen
-   the ``clk`` chain that passes them to at most 805, a full load of
-   32.2 us at 25 MHz. The chain report is written again in the same form,
-   so that the scan shift check and the floorplan check trace the new
-   chains.
+4. Scan. Each new flop goes into a chain just ahead of the nearest flop of
+   its own clock. It takes over that flop's scan input and drives it in
+   turn, so full scan holds and chain 8 stays on ``ring_clk``. The last
+   flop of every chain stays the same, so each ``scan_out`` buffer keeps
+   its driver. Chain 8 grows from 187 to 199 flops, and the ring core's
+   eight flops lengthen the ``clk`` chains that pass them, none beyond
+   805 flops, a full load of 32.2 us at 25 MHz. The chain report is
+   written again in the same form, so that the scan shift check and the
+   floorplan check trace the new chains.
 
-5. Clock. Each new flop joins the nearest leaf net of its own clock tree
-   that has fewer than 8 sinks. The library's fanout limit of 8 then holds
-   on the clock nets, and no tree buffer is added, moved or resized.
-   Insertion and skew are checked with the project's clock report, with
-   the SRAM clock pins included, against 2.7 ns and 0.6 ns. In run 13,
-   87 ``clk`` leaf nets have fewer than 8 sinks, with room for 180 more in
-   all, and 12 of those places are on five leaf nets within 90 um of the
-   ring core's registers, enough for its eight new flops. ``ring_clk`` has
-   too little room (section Open points).
+5. Clock. The library's fanout limit of 8 holds on clock nets. Each new
+   flop joins the nearest leaf net within 100 um that has fewer than 8
+   sinks and the same clock and the same clock gates as the register that
+   lent it its nets in stage 2, so that no flop can load on another
+   register's enable. Flops that find no such leaf share new leaf buffers
+   in groups of equal size (eleven flops make groups of six and five).
+   Each new buffer is the same cell as the buffer of the nearest leaf of
+   that clock and gating, and is placed on that leaf's parent net, which
+   must have fewer than 8 sinks itself. The new buffers are legalized with
+   every 1.0 cell locked. Insertion and skew are checked with the
+   project's clock report, with the SRAM clock pins included, against
+   2.7 ns and 0.6 ns.
 
-6. Routing and repair. The wires of every net whose pins changed are
-   removed. Global routing runs incrementally with the 1.0 layer
-   adjustments (Metal2 0.45, Metal3 0.4, Metal4 0.1, Metal5 0.15), which
-   the session sets again. Slew, setup and hold are repaired with the
-   frozen margins, with the ECO's cells free to move and resize and every
-   1.0 cell marked dont-touch and locked. Detailed routing follows, then
-   the antenna check, with diodes and a new route of the touched nets
-   until the check is clean, and then fill and the GDS. If the narrow
-   routing headroom of 1.0 stops the route, the cause is found in the
-   congestion map and fixed inside the ECO, for example by spreading or
-   moving the new cells. The floorplan is not reopened.
+6. Routing. The wires of every net whose pins changed are removed. Global
+   routing runs incrementally with the 1.0 layer adjustments (Metal2 0.45,
+   Metal3 0.4, Metal4 0.1, Metal5 0.15), which the session sets again.
+   Detailed routing follows, then the antenna check, with diodes and a new
+   route of the touched nets until the check is clean. Nothing is repaired
+   before this route, so that no cell changes for the sake of a parasitic
+   estimate. If the narrow routing headroom of 1.0 stops the route, the
+   cause is found in the congestion map and fixed inside the ECO, for
+   example by spreading or moving the new cells. The floorplan is not
+   reopened.
+
+7. Repair. Sign-off's timing checks run on the routed ECO layout, and the
+   repair reads their parasitics (the slow corner extracted with the
+   largest wire values, the fast one with the smallest). Slew,
+   capacitance, fanout and setup are repaired by sizing and buffering
+   only, with no buffer removal, gate cloning, restructuring, pin swapping
+   or cell moves. Hold is repaired with a margin of 0.03 ns, as in the 1.0
+   repair on sign-off's parasitics. Sizing can act on 1.0 cells as well as
+   on the ECO's own. Changed cells are legalized with every unchanged cell
+   locked, the 1.0 fill comes back as in stage 3, and the nets whose pins
+   changed are routed again, with the same antenna loop. Fill and the GDS
+   follow.
 
 The final layout then goes through the project's own checks and sign-off
 with the targets and the table below.
 
-Open points
-~~~~~~~~~~~
+Clock tree room and fill
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run 13's ``ring_clk`` tree has 24 leaf nets, of which 19 have 8 sinks and
-5 have 7, so only 5 of the 12 new ``ring_clk`` flops can join a leaf
-without a new buffer. Stage 5 as written therefore stops on ``ring_clk``
-and needs a decision before it runs. Either a leaf buffer of its
-siblings' size is added under the ``ring_clk`` branch buffer that has the
-fewest leaves (three), which goes against the rule that no tree buffer is
-added, or a leaf net carries more than 8 sinks, which breaks the library's
-limit. The plan takes neither until the choice is made. One or two such
-buffers would fit in the bounds below.
+5 have 7, so most of the 12 new ``ring_clk`` flops need a new leaf buffer
+(stage 5). The ECO run of release 1.1 (Layout runs) added two ``ring_clk``
+leaf buffers, for six and five flops, and one ``clk`` leaf buffer for the
+eight flops of the ring core, which found no leaf within 100 um behind the
+same clock gates as the registers that lent them their nets. One ring flop
+(``publish_data[26]``) joined an existing leaf. The buffers count in the
+added cells below and their nets in the rerouted nets.
 
-Fill is removed before placement and placed again after the route, and
-where new cells now stand it cannot come back. Whether sign-off counts
-that fill as removed cells is not known until the first ECO run, so the
-fill is listed as an exception, and the bound on removed cells below
-leaves it out.
+The 1.0 fill cells keep their names and places wherever no new or resized
+cell stands. The ones that give way are taken out of sign-off's
+comparison by the frozen table, and the bound on removed cells below
+leaves them out.
+
+Verification of FREEZE
+~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen 1.0 testbench never writes 0x0A, and its model has no
+``FREEZE``. The test patch in ``eco/freeze/`` adds a four-bit ``FREEZE``
+to the patched copy's model, has the case generator write the 1.1 cases
+with ``--release 1.1`` (without it, the 1.0 cases come out byte for byte),
+and lets the testbench write FREEZE and read FREEZE and ACTIVE_FREEZE.
+Every run reads both as zero after bring-up, and every output is compared
+bit-exactly with the model as in 1.0. These runs exercise the new function.
+
+================ ==========================================================
+Run              What it checks of FREEZE
+================ ==========================================================
+``config``       carrier 2 frozen and released in mid-traffic while the
+                 others adapt, its held outputs bit-exact; the freeze
+                 written three times back to back (the value, 0, the value),
+                 the first on an idle ring and the others meeting a publish
+                 in flight, and ACTIVE_FREEZE read back after each event
+``ring_reset``   carriers 0 and 2 frozen at the start and released by the
+                 defaults published after a ring reset in mid-frame; a
+                 FREEZE write in a frame in the first ring cycle after a
+                 ring reset dropped; two writes back to back, read back
+                 through PUBLISH and then ACTIVE_FREEZE
+``core_reset``   FREEZE written during core reset, once while the publish of
+                 a STEP write waits for the core and once while the next
+                 publish is pending; the core's FREEZE cleared by core reset,
+                 read through ACTIVE_FREEZE first and second in a core reset
+                 inside ring reset; the ring's FREEZE published again after
+                 core reset alone; carriers 0 and 3 frozen with zero
+                 coefficients after the SRAM clear
+``bist``         carrier 3 frozen through a whole session and the SRAM clear
+                 after it, so frozen with zero coefficients
+``rules``,       the register map: FREEZE written on an idle ring and read
+``counters``     back, data bits above bit 3 dropped, ACTIVE_FREEZE read
+                 only, 0x0C reading zero, STEP and FLOOR unchanged by a
+                 FREEZE publish (``counters`` at node address 0x12)
+================ ==========================================================
+
+The ECO layout is proved against the patched RTL by equivalence (section
+Changed registers), and the scan shift check traces its chains. Mutants
+and coverage of the patched copy are run by sign-off's 1.1 configuration,
+in CI and in the whole run, and this page gives none of their results.
 
 Sign-off targets
 ~~~~~~~~~~~~~~~~
 
 The ECO's own targets are bounds on sign-off's comparison of the final
-layout with the 1.0 layout. A later run record may tighten them.
+layout with the 1.0 layout. They come from the counts measured in the
+ECO run of release 1.1 (Layout runs), with about a fifth of margin, and
+replace the plan's first bounds, which rested on estimates and counted
+some nets twice. A later run record may tighten them.
 
 ================ ======= =====================================================
 Figure           Bound   Derivation
 ================ ======= =====================================================
-cells_added      800     about 500 cone cells, 20 flops and 110 repair cells
-                         (the 1.0 cones' rate of 80 repair cells to 405
-                         gates, and about ten for ``cfg_freeze``), so 630,
-                         with a quarter of margin
-cells_removed    450     339 dead cells in run 13's detailed-route database,
-                         plus any hold cells that its ECO stage put on these
-                         cones, with a quarter of margin
-cells_resized    0       every 1.0 cell is dont-touch in the repairs
-cells_moved      0       every 1.0 cell is locked in legalization
-nets_rerouted    1,300   about 630 nets driven by new cells, 360 leaf nets
-                         (328 in the 1.0 cones, plus the new registers'
-                         outputs), up to 12 clock leaf nets, 20 scan nets
-                         and about 40 reset and scan-enable nets, so 1,060,
-                         with a fifth of margin
+cells_added      700     the cone cells, the 20 new flops, the clock leaf
+                         buffers and the repair's buffers
+cells_removed    300     the dead 1.0 gates that the import removes, with the
+                         1.0 fill that gives way left out (frozen table)
+cells_moved      0       every unchanged 1.0 cell is locked in legalization
+nets_rerouted    1,100   every net with a pin added or removed after the
+                         import, counted once, which covers the nets of new
+                         cells, leaf nets, kept 1.0 gates that lose sinks,
+                         clock leaf, scan, reset and scan-enable nets, and
+                         the nets that the repair changes
 ================ ======= =====================================================
 
-The nets inside the removed cones disappear with them and are left out of
-the count of rerouted nets.
+Resized cells have no bound of their own, because the repair may size 1.0
+cells. The nets inside the removed cones disappear with them and are left
+out of the count of rerouted nets.
 
 Frozen table
 ~~~~~~~~~~~~
@@ -1032,8 +1116,8 @@ routed layout. It keeps the ports, pin shapes, pin order, outline and
 placement. The netlist and the logic are not kept, because the function
 changes, and the equivalence check against the patched copy's netlist
 covers them instead. The clock tree is not kept either, because it gains
-20 sinks (and on ``ring_clk`` possibly a leaf buffer, section Open points),
-so the project's clock report stands in for it.
+20 sinks and new leaf buffers (section Clock tree room and fill), so the
+project's clock report stands in for it.
 
 ::
 
@@ -1041,13 +1125,13 @@ so the project's clock report stands in for it.
     start = "build/flow/final.def"
     keep = ["ports", "pins", "pin_order", "outline", "placement"]
     except = [
-        # fill, removed before placement and placed again
+        # 1.0 fill where new or resized cells now stand
         "FILLER_*",
         # the dead 1.0 next-state gates, by name from the import's list
     ]
     reason = """Release 1.1 adds FREEZE as an ECO on the 1.0 layout. The 1.0
-    next-state gates that drive nothing are removed, and fill gives way to
-    the new cells."""
+    next-state gates that drive nothing are removed, and 1.0 fill gives
+    way to new and resized cells."""
 
 The removed gates fail the placement check, which counts removed cells,
 so they are listed by name once the import has run. Ports, pins, pin order
