@@ -26,11 +26,13 @@ proc net_pins {} {
 # changes anything
 proc read_start {} {
     set ::start_masters {}
+    set ::start_places {}
     set ::start_fill {}
     set file [open $::build/reports/start_cells.txt]
     while {[gets $file line] >= 0} {
         lassign $line name master x y orient
         dict set ::start_masters $name $master
+        dict set ::start_places $name [list $x $y $orient]
         if {[string match sg13g2_fill_* $master]} {
             lappend ::start_fill $line
         }
@@ -121,4 +123,20 @@ proc refill {} {
     }
     puts "Fill: $kept of [llength $::start_fill] fill cells of 1.0 kept"
     filler_placement -prefix FREEZE_FILL_ $::fill_cells
+}
+
+# 1.0 cells that are no longer where they were, fill aside
+proc report_moved {file} {
+    set report [open $file w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::start_places $name] || [string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {[dict get $::start_places $name] ne [list $x $y [$inst getOrient]]} {
+            puts $report [list [plain_name $inst] [dict get $::start_masters $name] [[$inst getMaster] getName]]
+        }
+    }
+    close $report
 }

@@ -106,8 +106,19 @@ $(FREEZE)/stamps/repair: $(FREEZE_FLOW)/14_route.odb eco/freeze/repair.tcl $(FRE
 $(FREEZE_FLOW)/15_repair.odb: $(FREEZE)/stamps/repair
 	$(call FREEZE_STAGE,FREEZE_PARASITICS=$(FREEZE_PARASITICS),eco/freeze/repair.tcl)
 
+# The frozen table of the 1.1 sign-off configuration lists the cells that
+# the ECO removed or moved, so it follows the layout. It is committed, and
+# this step fails while the committed copy differs from the one it writes.
+FREEZE_FROZEN := signoff/$(TOP)_freeze_frozen.toml
+.PHONY: freeze-frozen-table
+freeze-frozen-table: $(FREEZE_FLOW)/15_repair.odb
+	python3 eco/freeze/frozen_table.py --removed $(FREEZE_FLOW)/reports/eco_removed.txt \
+		--moved $(FREEZE_FLOW)/reports/eco_moved.txt --out $(FREEZE_FLOW)/reports/frozen.toml
+	@cmp -s $(FREEZE_FLOW)/reports/frozen.toml $(FREEZE_FROZEN) || \
+		{ echo "$(FREEZE_FROZEN) differs from $(FREEZE_FLOW)/reports/frozen.toml"; exit 1; }
+
 # Final layout, GDS and picture, by the 1.0 rules in the ECO's folder
-freeze-final: $(FREEZE_FLOW)/15_repair.odb
+freeze-final: freeze-frozen-table
 	$(FREEZE_MAKE) $(FREEZE_FLOW)/final.def FINAL_STAGE=15_repair
 
 freeze-gds: freeze-final

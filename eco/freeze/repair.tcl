@@ -51,4 +51,5 @@ check_placement -verbose
 check_supply
 estimate_parasitics -placement
 check_constraints
+report_moved $build/reports/eco_moved.txt
 save_stage 15_repair
