@@ -149,7 +149,8 @@ Release 1.1
 -----------
 
 The plan of the release 1.1 ECO (specification, section Release 1.1 ECO)
-was reviewed against the requirements and fixed before its patch landed.
+was reviewed against the requirements once the plan and the RTL patch were
+written, and the plan was fixed before the ECO's layout runs.
 
 .. list-table::
    :header-rows: 1

@@ -1084,29 +1084,33 @@ Sign-off targets
 ~~~~~~~~~~~~~~~~
 
 The ECO's own targets are bounds on sign-off's comparison of the final
-layout with the 1.0 layout. They come from the counts measured in the
-ECO run of release 1.1 (Layout runs), with about a fifth of margin, and
-replace the plan's first bounds, which rested on estimates and counted
-some nets twice. A later run record may tighten them.
+layout with the 1.0 layout (check frozen, figures of the same names). They
+come from the counts of ECO run 1 (Layout runs, record 12), with about a
+fifth of margin, and replace the plan's first bounds, which rested on
+estimates and counted some nets twice.
 
-================ ======= =====================================================
-Figure           Bound   Derivation
-================ ======= =====================================================
-cells_added      700     the cone cells, the 20 new flops, the clock leaf
-                         buffers and the repair's buffers
-cells_removed    300     the dead 1.0 gates that the import removes, with the
-                         1.0 fill that gives way left out (frozen table)
-cells_moved      0       every unchanged 1.0 cell is locked in legalization
-nets_rerouted    1,100   every net with a pin added or removed after the
-                         import, counted once, which covers the nets of new
-                         cells, leaf nets, kept 1.0 gates that lose sinks,
-                         clock leaf, scan, reset and scan-enable nets, and
-                         the nets that the repair changes
-================ ======= =====================================================
+================ ======= ======== ============================================
+Figure           Run 1   Bound    What it counts
+================ ======= ======== ============================================
+cells_added      434     520      369 cone cells, 20 flops, 3 clock leaf
+                                  buffers and 42 repair buffers (26 for slew
+                                  and fanout, 16 for hold), fill left out
+cells_removed    201     240      the 1.0 gates that the new cones leave
+                                  driving nothing
+cells_moved      3       3        1.0 cells that the repair made larger and
+                                  the legalizer had to move, with no room at
+                                  the old site. Every other 1.0 cell is
+                                  locked, so the bound has no margin.
+nets_rerouted    1,147   1,380    every net whose wires changed: the nets of
+                                  new cells, the leaf nets, kept 1.0 gates
+                                  that lost sinks, the clock, scan and
+                                  repair nets, and neighbours that the router
+                                  moved
+================ ======= ======== ============================================
 
-Resized cells have no bound of their own, because the repair may size 1.0
-cells. The nets inside the removed cones disappear with them and are left
-out of the count of rerouted nets.
+The repair also resized 13 1.0 cells, which needs no bound of its own. The
+nets inside the removed cones disappear with them and are left out of the
+count of rerouted nets.
 
 Frozen table
 ~~~~~~~~~~~~
@@ -1114,25 +1118,34 @@ Frozen table
 The 1.1 sign-off configuration compares the final layout with the 1.0
 routed layout. It keeps the ports, pin shapes, pin order, outline and
 placement. The netlist and the logic are not kept, because the function
-changes, and the equivalence check against the patched copy's netlist
-covers them instead. The clock tree is not kept either, because it gains
-20 sinks and new leaf buffers (section Clock tree room and fill), so the
-project's clock report stands in for it.
+changes, and equivalence with the patched RTL covers them instead. The
+clock tree is not kept either, because it gains 20 sinks and three leaf
+buffers (section Clock tree room and fill), so the project's clock report
+stands in for it.
+
+Sign-off counts a removed or moved cell as a change of placement, and fill
+that gives way to new cells is not counted. The exceptions are therefore
+the 201 gates that the import removes and the 3 resized cells that the
+legalizer moved, each group under a comment that gives its reason. The
+names follow the layout, so the table is written from the import's and
+the repair's reports by a script of the ECO, and the build fails while the
+committed table differs from the one that it writes.
 
 ::
 
     [frozen]
     start = "build/flow/final.def"
     keep = ["ports", "pins", "pin_order", "outline", "placement"]
+    reason = "release 1.1 adds FREEZE by a functional ECO on the signed-off 1.0 layout"
     except = [
-        # 1.0 fill where new or resized cells now stand
-        "FILLER_*",
-        # the dead 1.0 next-state gates, by name from the import's list
+        # 1.0 gates that drive nothing once the new cones are in, removed by the import
+        "fanout75180",
+        # ... 201 names in all
+        # 1.0 cells that the repair resized and the legalizer moved, with no room left at
+        # the old site for the larger cell
+        "hold73326",
+        # ... 3 names in all
     ]
-    reason = """Release 1.1 adds FREEZE as an ECO on the 1.0 layout. The 1.0
-    next-state gates that drive nothing are removed, and 1.0 fill gives
-    way to new and resized cells."""
 
-The removed gates fail the placement check, which counts removed cells,
-so they are listed by name once the import has run. Ports, pins, pin order
-and outline have no exception, since FREEZE adds no port.
+Ports, pins, pin order and outline have no exception, since FREEZE adds no
+port.
