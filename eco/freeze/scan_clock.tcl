@@ -53,39 +53,6 @@ proc distance {inst x y} {
     expr {abs($ix - $x) + abs($iy - $y)}
 }
 
-set scan_masters [dict values $scan_flops]
-set flops_by_clock {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $scan_masters && [lsearch -exact $new_flops $inst] < 0} {
-        dict lappend flops_by_clock [clock_port [[$inst findITerm CLK] getNet]] $inst
-    }
-}
-
-# Scan
-# A new flop goes into the chain just ahead of the nearest flop of its own
-# clock: it takes over that flop's scan input and drives it in turn. A
-# chain's last flop never changes, so no chain ends on a synchronizer.
-foreach inst $new_flops {
-    set clock [clock_port [[$inst findITerm CLK] getNet]]
-    lassign [$inst getLocation] x y
-    set nearest {}
-    foreach other [dict get $flops_by_clock $clock] {
-        set gap [distance $other $x $y]
-        if {$nearest eq {} || $gap < $best} {
-            set nearest $other
-            set best $gap
-        }
-    }
-    set scan_in [$nearest findITerm SCD]
-    set previous [$scan_in getNet]
-    $scan_in disconnect
-    $scan_in connect [[$inst findITerm Q] getNet]
-    [$inst findITerm SCD] disconnect
-    [$inst findITerm SCD] connect $previous
-    puts "Scan: [plain_name $inst] ahead of [plain_name $nearest], [format %.1f [microns $best]] um"
-}
-
-# Chains as they now stand
 # The next flop's scan input or the chain's output port, through the
 # buffers and inverter pairs that the repairs put on scan paths
 proc next_in_chain {net} {
@@ -122,20 +89,82 @@ proc next_in_chain {net} {
     return [lindex $found 0]
 }
 
-set report [open $build/reports/scan_chains.txt w]
-puts $report [format "%-5s %-9s %7s %10s  %s" chain clock flops wire_um "first / last"]
-for {set index 0} {$index < $core_chains + $ring_chains} {incr index} {
-    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+proc trace_chain {index} {
+    set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
     set chain {}
     while {[llength $chain] < 100000} {
         lassign [next_in_chain $net] kind next
         if {$kind eq "end"} {
             break
-        } else {
-            lappend chain $next
-            set net [[$next findITerm Q] getNet]
+        }
+        lappend chain $next
+        set net [[$next findITerm Q] getNet]
+    }
+    return $chain
+}
+
+# Scan
+# A new flop goes into a chain just ahead of a flop of its own clock: it
+# takes over that flop's scan input and drives it in turn, so a chain's
+# last flop never changes and no chain ends on a synchronizer. The core's
+# chains must stay within one flop of each other, so each new flop goes
+# into the nearest flop of the shortest chains of its clock.
+set chain_count [expr {$core_chains + $ring_chains}]
+set chain_of {}
+set lengths {}
+set chain_clock {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    set chain [trace_chain $index]
+    foreach inst $chain {
+        dict set chain_of $inst $index
+    }
+    dict set lengths $index [llength $chain]
+    dict set chain_clock $index [clock_port [[[lindex $chain 0] findITerm CLK] getNet]]
+}
+
+foreach inst $new_flops {
+    set clock [clock_port [[$inst findITerm CLK] getNet]]
+    set shortest {}
+    dict for {index length} $lengths {
+        if {[dict get $chain_clock $index] ne $clock} {
+            continue
+        }
+        if {$shortest eq {} || $length < $least} {
+            set shortest [list $index]
+            set least $length
+        } elseif {$length == $least} {
+            lappend shortest $index
         }
     }
+    lassign [$inst getLocation] x y
+    set nearest {}
+    dict for {other index} $chain_of {
+        if {$index ni $shortest} {
+            continue
+        }
+        set gap [distance $other $x $y]
+        if {$nearest eq {} || $gap < $best} {
+            set nearest $other
+            set best $gap
+        }
+    }
+    set scan_in [$nearest findITerm SCD]
+    set previous [$scan_in getNet]
+    $scan_in disconnect
+    $scan_in connect [[$inst findITerm Q] getNet]
+    [$inst findITerm SCD] disconnect
+    [$inst findITerm SCD] connect $previous
+    set index [dict get $chain_of $nearest]
+    dict set chain_of $inst $index
+    dict incr lengths $index
+    puts "Scan: [plain_name $inst] into chain $index ahead of [plain_name $nearest], [format %.1f [microns $best]] um"
+}
+
+# Chains as they now stand
+set report [open $build/reports/scan_chains.txt w]
+puts $report [format "%-5s %-9s %7s %10s  %s" chain clock flops wire_um "first / last"]
+for {set index 0} {$index < $chain_count} {incr index} {
+    set chain [trace_chain $index]
     set wire 0
     for {set position 1} {$position < [llength $chain]} {incr position} {
         lassign [[lindex $chain $position] getLocation] x1 y1
