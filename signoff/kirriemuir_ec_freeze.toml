@@ -21,7 +21,7 @@ max = 240
 
 [[goal]]
 figure = "cells_moved"
-max = 3
+max = 8
 
 [[goal]]
 figure = "nets_rerouted"

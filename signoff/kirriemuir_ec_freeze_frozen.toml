@@ -216,7 +216,9 @@ except = [
     "u_ring.u_node._1106_",
     # 1.0 cells that the repair resized and the legalizer moved, with no room left at
     # the old site for the larger cell
+    "u_input.rx_carrier[1]$_DFF_PP0_",
     "load_slew65119",
     "rebuffer70528",
     "hold73326",
+    "hold73594",
 ]

@@ -135,7 +135,7 @@ proc report_moved {file} {
         }
         lassign [$inst getLocation] x y
         if {[dict get $::start_places $name] ne [list $x $y [$inst getOrient]]} {
-            puts $report [list [plain_name $inst] [dict get $::start_masters $name] [[$inst getMaster] getName]]
+            puts $report "[plain_name $inst] [dict get $::start_masters $name] [[$inst getMaster] getName]"
         }
     }
     close $report
