@@ -29,6 +29,7 @@ scan-shift:
 # A run passes only if poppy exits 0 and the bench printed XCHECK PASS, so a
 # missing or crashed simulator fails.
 XCHECK_BUILD ?= $(CHECKS_BUILD)/xcheck
+XCHECK_BENCH ?= tests/xcheck/xcheck_tb.sv
 XCHECK_RTL ?= $(sort $(wildcard rtl/*.v))
 XCHECK_CELLS := tb/cells/sg13g2_slgcp_1.v \
   $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
@@ -37,7 +38,7 @@ XCHECK_SEED ?= 1
 
 xcheck:
 	@mkdir -p $(XCHECK_BUILD)
-	@printf '%s\n' tests/xcheck/xcheck_tb.sv $(XCHECK_CELLS) $(XCHECK_RTL) > $(XCHECK_BUILD)/files.f
+	@printf '%s\n' $(XCHECK_BENCH) $(XCHECK_CELLS) $(XCHECK_RTL) > $(XCHECK_BUILD)/files.f
 	@start=$$(date +%s); \
 	timeout 600 poppy sim -f $(XCHECK_BUILD)/files.f --top xcheck_tb --seed $(XCHECK_SEED) \
 	  --threads 1 --build-threads 4 -notimingchecks > $(XCHECK_BUILD)/xcheck.log 2>&1; status=$$?; \
