@@ -141,7 +141,8 @@ freeze-scan: freeze-final
 		SCAN_REPORT=$(FREEZE_FLOW)/reports/scan_chains.txt CHECKS_BUILD=$(FREEZE)/checks
 
 freeze-xcheck: freeze-source
-	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(FREEZE_RTL)" XCHECK_BUILD=$(FREEZE)/checks/xcheck
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(FREEZE_RTL)" XCHECK_BUILD=$(FREEZE)/checks/xcheck \
+		XCHECK_BENCH=$(FREEZE_SRC)/tests/xcheck/xcheck_tb.sv
 
 freeze-clocks: freeze-final
 	CLOCK_SPEF=$(FREEZE_FLOW)/final.spef $(FREEZE_MAKE) clock-report CLOCK_LAYOUT=$(FREEZE_FLOW)/final.odb
