@@ -970,15 +970,20 @@ again from its input.
    places wherever no new cell stands, and the gaps left over get fill of
    their own. The stage reports where each new cell was placed.
 
-4. Scan. Each new flop goes into a chain just ahead of the nearest flop of
-   its own clock. It takes over that flop's scan input and drives it in
-   turn, so full scan holds and chain 8 stays on ``ring_clk``. The last
-   flop of every chain stays the same, so each ``scan_out`` buffer keeps
-   its driver. Chain 8 grows from 187 to 199 flops, and the ring core's
-   eight flops lengthen the ``clk`` chains that pass them, none beyond
-   805 flops, a full load of 32.2 us at 25 MHz. The chain report is
-   written again in the same form, so that the scan shift check and the
-   floorplan check trace the new chains.
+4. Scan. Each new flop goes into a chain of its own clock, just ahead of
+   the nearest flop of the shortest such chain. It takes over that flop's
+   scan input and drives it in turn, so full scan holds and chain 8 stays
+   on ``ring_clk``. The last flop of every chain stays the same, so each
+   ``scan_out`` buffer keeps its driver. Chain 8 grows from 187 to 199
+   flops. The ring core's eight ``clk`` flops go one by one into the
+   shortest ``clk`` chains, which keeps the eight ``clk`` chains within one
+   flop of each other, as the floorplan check requires, at the cost of scan
+   hops of up to about 1 mm from the ring core to the chain's flop. ECO
+   run 1 put each flop ahead of the nearest ``clk`` flop instead, which
+   lengthened one chain to 805 flops against 796 and 797 and failed the
+   floorplan check (Layout runs, record 12). The chain report is written
+   again in the same form, so that the scan shift check and the floorplan
+   check trace the new chains.
 
 5. Clock. The library's fanout limit of 8 holds on clock nets. Each new
    flop joins the nearest leaf net within 100 um that has fewer than 8
