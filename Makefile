@@ -117,12 +117,14 @@ $(FLOW)/final.gds: $(FLOW)/final.def flow/stream_gds.py
 	@tail -1 $(FLOW)/logs/stream_gds.log
 
 # The README's picture of the final layout. Another DEF and picture can be
-# given for a look at a trial layout.
+# given for a look at a trial layout, and LAYOUT_BASE, the cell list of an
+# earlier layout, marks the cells that it lacks.
 LAYOUT_DEF ?= $(FLOW)/final.def
 LAYOUT_PICTURE ?= runs/$(TOP)_layout.png
+LAYOUT_BASE ?=
 layout-picture: $(LAYOUT_PICTURE)
-$(LAYOUT_PICTURE): $(LAYOUT_DEF) scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py $< $@
+$(LAYOUT_PICTURE): $(LAYOUT_DEF) scripts/layout_picture.py $(LAYOUT_BASE)
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@ $(LAYOUT_BASE)
 
 # Picture and checks of the placed layout, read from its DEF
 PLACED := $(FLOW)/6_detail_place.odb

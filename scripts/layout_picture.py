@@ -1,4 +1,9 @@
-"""Picture of the layout's floorplan, drawn from a placed or routed DEF."""
+"""Picture of the layout's floorplan, drawn from a placed or routed DEF.
+
+With a third argument, the cell list of an earlier layout (one cell a line,
+its name first, as an ECO stage writes it), every cell that the list lacks
+is marked on top of the others, enlarged so that it shows at this scale.
+"""
 
 import os
 import re
@@ -26,6 +31,8 @@ GROUPS = [
     ("other", "#c0c0c0", "other cells"),
     ("pins", "#dd2211", "pins"),
 ]
+ADDED = ("added", "#00c8ff", "cells added by the ECO")
+ADDED_MARK = 8
 
 
 # Image and legend sizes in pixels, margin and pin marks in microns
@@ -51,7 +58,24 @@ def group_of(name, master):
     return "other"
 
 
-def main(def_file, png):
+def plain(name):
+    return name.strip("{}").replace("\\", "")
+
+
+def read_base(path):
+    names = set()
+    with open(path) as file:
+        for line in file:
+            if line.strip():
+                names.add(plain(line.split()[0]))
+    if not names:
+        sys.exit(f"layout_picture: no cells in {path}")
+    return names
+
+
+def main(def_file, png, base_file=None):
+    groups = GROUPS + [ADDED] if base_file else GROUPS
+    base = read_base(base_file) if base_file else None
     # Macros come from their LEF alone, so that every cell has an outline.
     options = db.LoadLayoutOptions()
     lefdef = options.lefdef_config
@@ -67,7 +91,7 @@ def main(def_file, png):
     picture = db.Layout()
     picture.dbu = layout.dbu
     cell = picture.create_cell(top.name)
-    layers = {key: picture.layer(index, 0) for index, (key, _, _) in enumerate(GROUPS)}
+    layers = {key: picture.layer(index, 0) for index, (key, _, _) in enumerate(groups)}
     die_layer = picture.layer(20, 0)
     core_layer = picture.layer(21, 0)
     text_layer = picture.layer(22, 0)
@@ -90,6 +114,10 @@ def main(def_file, png):
             sys.exit(f"layout_picture: no colour for {group} ({name})")
         cell.shapes(layers[group]).insert(box)
         counts[group] += 1
+        if base is not None and plain(name) not in base:
+            added = round(ADDED_MARK / 2 / layout.dbu)
+            cell.shapes(layers["added"]).insert(db.Box(box.center(), box.center()).enlarged(added, added))
+            counts["added"] += 1
 
     # Pins
     # The supply pins are the top-metal straps across the core, so only the
@@ -117,7 +145,7 @@ def main(def_file, png):
     swatch = round(TEXT_PIXELS / 2 * pixel)
     x = die.left
     y = die.bottom - round(2 * LINE_PIXELS * pixel)
-    for key, _, label in GROUPS:
+    for key, _, label in groups:
         width = round((0.8 * TEXT_PIXELS * len(label) + 4 * TEXT_PIXELS) * pixel)
         if x + width > view_box.right:
             x = die.left
@@ -138,8 +166,9 @@ def main(def_file, png):
     view.set_config("apply-text-trans", "true")
     view.show_layout(picture, False)
     view.clear_layers()
-    # Other cells go underneath, so that they hide none of the units.
-    order = sorted(GROUPS, key=lambda group: group[0] != "other")
+    # Other cells go underneath, so that they hide none of the units, and
+    # added cells on top.
+    order = sorted(groups, key=lambda group: (group[0] != "other", group[0] == "added"))
     styles = [(layers[key], colour, 0) for key, colour, _ in order]
     styles += [(die_layer, "#000000", 1), (core_layer, "#808080", 1), (text_layer, "#000000", 1)]
     for layer, colour, dither in styles:
@@ -157,6 +186,6 @@ def main(def_file, png):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: layout_picture.py DEF PNG")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: layout_picture.py DEF PNG [BASE_CELLS]")
     main(*sys.argv[1:])

@@ -159,7 +159,7 @@ freeze-equivalence: freeze-final
 
 freeze-picture: freeze-final
 	$(MAKE) --no-print-directory layout-picture LAYOUT_DEF=$(FREEZE_FLOW)/final.def \
-		LAYOUT_PICTURE=runs/$(TOP)_freeze_layout.png
+		LAYOUT_PICTURE=runs/$(TOP)_freeze_layout.png LAYOUT_BASE=$(FREEZE_FLOW)/reports/start_cells.txt
 
 endif
 
