@@ -125,9 +125,12 @@ freeze-gds: freeze-final
 	$(FREEZE_MAKE) $(FREEZE_FLOW)/final.gds FINAL_STAGE=15_repair
 
 # Hand-off views of 1.1, by the 1.0 rules
+# make handoff builds and checks both releases' views: the 1.1 views are a
+# prerequisite added here, since the hand-off rules of 1.0 stay as released.
 FREEZE_HANDOFF := build/handoff_freeze
 freeze-handoff: freeze-gds
 	$(FREEZE_MAKE) handoff HANDOFF=$(FREEZE_HANDOFF) FINAL_STAGE=15_repair
+handoff: freeze-handoff
 
 # Sign-off and the project's own checks on the ECO layout
 .PHONY: freeze-handoff freeze-signoff-run freeze-scan freeze-xcheck freeze-clocks freeze-region \
