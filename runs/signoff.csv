@@ -15,3 +15,19 @@ kirriemuir_ec,setup_slack_ns,0.539183
 kirriemuir_ec,synth_cells,61620
 kirriemuir_ec,timed_endpoints,41020
 kirriemuir_ec,wire_length_um,3.92126e+06
+kirriemuir_ec_freeze,bench_cancellation_depth_db,31.2
+kirriemuir_ec_freeze,bench_latency_cycles,27
+kirriemuir_ec_freeze,bench_sample_interval_cycles,28
+kirriemuir_ec_freeze,cell_area_um2,1.04772e+06
+kirriemuir_ec_freeze,core_area_um2,1.9621e+06
+kirriemuir_ec_freeze,die_area_um2,2.34521e+06
+kirriemuir_ec_freeze,excepted_endpoints,13428
+kirriemuir_ec_freeze,exceptions,14
+kirriemuir_ec_freeze,hold_slack_ns,0.087854
+kirriemuir_ec_freeze,max_delays_ns,47.142
+kirriemuir_ec_freeze,period_ns,7.142
+kirriemuir_ec_freeze,power_mw,88.2846
+kirriemuir_ec_freeze,setup_slack_ns,0.316169
+kirriemuir_ec_freeze,synth_cells,61927
+kirriemuir_ec_freeze,timed_endpoints,41124
+kirriemuir_ec_freeze,wire_length_um,3.98245e+06
