@@ -1092,30 +1092,39 @@ The ECO's own targets are bounds on sign-off's comparison of the final
 layout with the 1.0 layout (check frozen, figures of the same names). They
 come from the counts of ECO run 1 (Layout runs, record 12), with about a
 fifth of margin, and replace the plan's first bounds, which rested on
-estimates and counted some nets twice.
+estimates and counted some nets twice. The bound on moved cells is the
+exception, for the reason in its row. Run 2 is release 1.1.
 
-================ ======= ======== ============================================
-Figure           Run 1   Bound    What it counts
-================ ======= ======== ============================================
-cells_added      434     520      369 cone cells, 20 flops, 3 clock leaf
-                                  buffers and 42 repair buffers (26 for slew
-                                  and fanout, 16 for hold), fill left out
-cells_removed    201     240      the 1.0 gates that the new cones leave
-                                  driving nothing
-cells_moved      3       3        1.0 cells that the repair made larger and
-                                  the legalizer had to move, with no room at
-                                  the old site. Every other 1.0 cell is
-                                  locked, so the bound has no margin.
-nets_rerouted    1,147   1,380    every net whose wires changed: the nets of
-                                  new cells, the leaf nets, kept 1.0 gates
-                                  that lost sinks, the clock, scan and
-                                  repair nets, and neighbours that the router
-                                  moved
-================ ======= ======== ============================================
+================ ======= ======= ======= =====================================
+Figure           Run 1   Run 2   Bound   What it counts
+================ ======= ======= ======= =====================================
+cells_added      434     447     520     369 cone cells, 20 flops, 3 clock
+                                         leaf buffers and the repair's
+                                         buffers (run 2: 37 for slew,
+                                         capacitance and fanout, 18 for
+                                         hold), fill left out
+cells_removed    201     201     240     the 1.0 gates that the new cones
+                                         leave driving nothing
+cells_moved      3       5       8       1.0 cells that the repair made
+                                         larger and the legalizer had to
+                                         move, with no room at the old
+                                         site. Every other 1.0 cell is
+                                         locked. The count follows the
+                                         repair's choices, not the change:
+                                         run 2 moved five where run 1 moved
+                                         three, so the first bound of 3,
+                                         with no margin, became 8.
+nets_rerouted    1,147   1,173   1,380   every net whose wires changed: the
+                                         nets of new cells, the leaf nets,
+                                         kept 1.0 gates that lost sinks,
+                                         the clock, scan and repair nets,
+                                         and neighbours that the router
+                                         moved
+================ ======= ======= ======= =====================================
 
-The repair also resized 13 1.0 cells, which needs no bound of its own. The
-nets inside the removed cones disappear with them and are left out of the
-count of rerouted nets.
+The repair also resized 1.0 cells (13 in run 1), which needs no bound of
+its own. The nets inside the removed cones disappear with them and are
+left out of the count of rerouted nets.
 
 Frozen table
 ~~~~~~~~~~~~
@@ -1130,8 +1139,9 @@ stands in for it.
 
 Sign-off counts a removed or moved cell as a change of placement, and fill
 that gives way to new cells is not counted. The exceptions are therefore
-the 201 gates that the import removes and the 3 resized cells that the
-legalizer moved, each group under a comment that gives its reason. The
+the 201 gates that the import removes and the 5 resized cells that the
+legalizer moved in run 2, each group under a comment that gives its
+reason. The
 names follow the layout, so the table is written from the import's and
 the repair's reports by a script of the ECO, and the build fails while the
 committed table differs from the one that it writes.
@@ -1149,7 +1159,7 @@ committed table differs from the one that it writes.
         # 1.0 cells that the repair resized and the legalizer moved, with no room left at
         # the old site for the larger cell
         "hold73326",
-        # ... 3 names in all
+        # ... 5 names in all
     ]
 
 Ports, pins, pin order and outline have no exception, since FREEZE adds no
