@@ -35,3 +35,17 @@ builds), passed in 2,889 s::
 
 Every marker database (front end, back end, wells and the six parts of the
 extra rules) is empty.
+
+Release 1.1
+-----------
+
+The same drc-only run, from a copy of the 1.1 configuration whose setup
+file lacks the ``[decks]`` table, on the GDS of run 15 (release 1.1, the
+layout that commit 90a995c builds), passed in 1,880 s::
+
+    PASS  drc          3 of 3 items passed, 1880 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+It ran 862 rules, and every marker database (front end, back end, wells
+and the six parts of the extra rules) is empty.

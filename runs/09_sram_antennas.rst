@@ -42,9 +42,10 @@ probe                              12         strict reading
 probe                              0          the kit's deck as shipped
 run 9 rebuilt (commit fc720fa)     0          strict reading, 25 min
 run 13, signed off                 0          strict reading, 30 min
+run 15, release 1.1 (90a995c)      0          strict reading, 24 min
 ================================== ========== ==========================
 
-With no marker left on either layout there was nothing to repair, and no
+With no marker left on any of these layouts there was nothing to repair, and no
 marker stands with a ratio above 200. The reading is conservative in one
 way: a layer's ratio, once counted, stays in the sums of the layers above
 it even after diffusion has joined, so it can flag a net that the rule

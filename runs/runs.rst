@@ -44,6 +44,15 @@ Run Layout                   Stage         WNS (ns)  TNS (ns) Hold     Overflow 
                              route
 13  Same, ECO on sign-off's  ECO           +0.539    0.00     +0.088   --         0     1,246,365
     parasitics
+14  FREEZE ECO on run 13,    FREEZE ECO,   +0.458    0.00     +0.088   --         0     --
+    new clk flops ahead of   repaired
+    the nearest clk flop
+15  FREEZE ECO, new clk      FREEZE ECO    -4.275    -116     +0.088   0          0     --
+    flops in the shortest    route
+    clk chains
+15  Same, repair on          FREEZE ECO,   +0.316    0.00     +0.088   --         0     1,249,675
+    sign-off's parasitics    repaired
+    (release 1.1)
 === ======================== ============= ========= ======== ======== ========== ===== ============
 
 Records:
@@ -56,7 +65,8 @@ Records:
   overflow, detailed routing, the ECO and sign-off.
 * ``05_clean_rebuild.rst``: ``make signoff`` from a clean checkout, with
   SIGNOFF PASS and every project check passing.
-* ``06_extra_drc.rst``: the kit's extra DRC rules on the signed-off GDS.
+* ``06_extra_drc.rst``: the kit's extra DRC rules on the signed-off GDS
+  of each release.
 * ``07_handoff_views.rst``: the hand-off views of the final layout and
   their check, on good views and on bad ones.
 * ``08_global_route_overflow.rst``: runs 10 to 13, the causes of the
@@ -67,10 +77,16 @@ Records:
   project's own checks on it.
 * ``11_release_1_0.rst``: ``make signoff`` with the release bars from a
   clean checkout, which rebuilt run 13 exactly.
+* ``12_freeze_eco.rst``: runs 14 and 15, the FREEZE ECO of release 1.1 on
+  the run 13 database, a stopped trial of repair before the route, and
+  sign-off of run 15.
 
 Area is that of all cells and SRAMs as the stage reports it. Hold has no
 value before the clock tree, which repairs it. The slacks of runs 8
 and 9 and of run 13 after global route are sign-off's, and run 8's
-overflow is that of its global route. Runs 10 to 13 were made on four
+overflow is that of its global route. Runs 10 to 15 were made on four
 threads, and overflow there is what is left after the repairs and their
-incremental route. DRC counts the router's markers.
+incremental route. DRC counts the router's markers. The slacks of runs 14
+and 15 are sign-off's, before and after the ECO's repair, and run 15's
+overflow is what its incremental global route left after its rerouting
+passes.
