@@ -213,3 +213,93 @@ Known limits
   other runs one each.
 * The register file's two-writes priority cannot be reached from the ports
   (the register file's own assertion and unit test cover it).
+
+Release 1.1
+-----------
+
+Release 1.1 is checked on a patched copy of the sources under
+``build/freeze/src`` (specification, section Release 1.1 ECO). The test
+patch adds FREEZE to the reference model and its cases to the bench; the
+cases join the existing twelve runs (specification, section Verification
+of FREEZE), and every check of the 1.0 runs stays.
+
+``make freeze-cases`` writes both releases' cases from the patched model.
+The 1.0 cases equal the committed ``tests/cases`` byte for byte, and the
+1.1 cases equal those of the patched copy (12 files each). ``make
+freeze-sim`` and ``make freeze-sim-four-state`` pass all twelve runs of
+the patched bench on the patched RTL, in 1.47 s and 4.70 s of simulation.
+
+Sign-off's whole run of the 1.1 configuration on ECO run 2 (Layout runs,
+record 12) gave:
+
+======================= ====================================================
+Check                   Result
+======================= ====================================================
+bench                   every run passes
+coverage                100% of lines (1,197), 99.8% of branches (486 of
+                        487); the missed branch is the reciprocal's clamp,
+                        as in 1.0
+mutants                 28 of 30 caught and 2 more proved equivalent; 19 of
+                        20 in control logic
+gatesim                 every run passes on the synthesized and the final
+                        netlist, from three random starts and from all ones
+equiv, rtl              the final netlist equals the synthesized one and
+                        the patched RTL (555 of 20,949 compare points of
+                        the RTL comparison rest on 20,000 random cycles)
+======================= ====================================================
+
+The 1.1 configuration lists no planted faults. The project's own checks
+that run on 1.1 are the scripts of 1.0, each shown to fail by 1.0's
+faults (section Own checks), given the ECO's files. The unknowns-after-
+reset check runs a patched copy of its bench (``eco/freeze/xcheck.patch``)
+that writes FREEZE = 0x5 before the last two samples, so that the second
+samples of carriers 0 and 1 run on the value that the resets give FREEZE,
+and reads ACTIVE_FREEZE at the end. It passes on the patched RTL over 896
+cycles, and on a copy of it with ``freeze_reg``'s reset removed it failed
+with 2 unknown outputs. Written halfway through the traffic instead,
+FREEZE took a known value before any step reached the lanes, and that
+copy passed, so the write was moved.
+
+Mutants of 1.1
+~~~~~~~~~~~~~~
+
+Mutants 12 and 20 survive as in 1.0 (section Mutants). Mutant 101 is new:
+``publish_start`` stuck at 1 as the load condition of ``publish_data`` in
+the ring node, so that the publish register follows STEP, FLOOR and
+FREEZE in every ring cycle instead of taking them when a publish starts.
+The core takes ``publish_data`` within three ``clk`` cycles of seeing the
+request, before the next ring edge but one, so the mutant differs only
+when a write lands in the very ring cycle in which a publish starts, or
+while a publish waits for the core during core reset:
+
+* A write that lands as a publish starts goes out in that publish instead
+  of the next one, a handshake (about seven ring cycles, one or two
+  samples) earlier. The bench accepts the new configuration at any sample
+  of a window of 12 after the write (the model's switch candidates), so
+  it cannot tell the two apart. The write and the publish start would
+  have to meet in one ring cycle of 40 ns, which no case aims at.
+* A write during core reset, while a publish waits for the core (the
+  ``core_reset`` run does this), reaches the core in the first publish
+  after the reset instead of the second. The second lands within about
+  seven ring cycles, while the core is still clearing its SRAMs for 64
+  ``clk`` cycles and takes no sample, so no output differs.
+
+The mutant breaks the specification's rule that one publish carries the
+values as they stand when it starts, so it is a real fault that the bench
+cannot see, not an equivalent one. Catching it needs a bench that models
+the publish timing to the ring cycle, which was not written; it stays a
+known limit of release 1.1.
+
+Known limits of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* Mutant 101 survives, as above.
+* The interface description's example of a stale ACTIVE_FREEZE read
+  (FREEZE at 5, written 0 and then 5 in the next frame, section Freezing a
+  carrier) is not a case of its own: no run reads ACTIVE_FREEZE while the
+  status copy is older than the core's value.
+* A carrier frozen through core reset or BIST stays at the zero
+  coefficients of the SRAM clear until it is released, as the
+  specification defines; the ``core_reset`` and ``bist`` runs check that
+  outcome, and no run checks a long freeze after it.
+* The patched bench keeps 1.0's fixed seeds and two node addresses.
