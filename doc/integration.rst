@@ -349,3 +349,99 @@ block's area with the rest of the die, and the chip's density check covers
 it. The block uses Metal1 to Metal5 for signals and TopMetal1 for its
 supply, and its abstract blocks Metal1 to TopMetal1 over the whole block.
 TopMetal2 belongs to the chip, which may route across the block on it.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the FREEZE register (interface description, section
+Freezing a carrier) by an ECO on the 1.0 layout. Run numbers in this
+section are rows of the table in Layout runs: run 15 is the 1.1 layout,
+ECO run 2 of record 12.
+
+What changes for the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No pin changes. Sign-off's frozen table kept the ports, the pin shapes,
+the pin order and the outline of 1.0 with no change and no exception
+(run 15). The block keeps its supply, its clocks and their budgets, its
+resets and its BIST and scan ports. The top level takes the views of 1.1,
+which ``make handoff`` builds into ``build/handoff_freeze`` beside those of
+1.0, because the arcs at some ports change a little: the port register of
+``rx_tuser[1]`` (``u_input.rx_carrier[1]``) became a larger cell in the
+ECO's repair. Their check passed: 334 ports in every view and each
+corner's model within 0.010 ns of the block (15, hand-off).
+
+Software sees two new registers, FREEZE at 0x0A and ACTIVE_FREEZE at 0x0B,
+and 0x0C still reads zero.
+
+Figures of 1.1
+~~~~~~~~~~~~~~
+
+============ ======== ================ =========== ================
+Clock        Corner   Insertion (ns)   Skew (ns)   Run
+============ ======== ================ =========== ================
+``clk``      slow     1.397            0.288       15, own checks
+``clk``      typical  0.906            0.187       15, own checks
+``clk``      fast     0.621            0.127       15, own checks
+``ring_clk`` slow     0.586            0.020       15, own checks
+``ring_clk`` typical  0.376            0.012       15, own checks
+``ring_clk`` fast     0.253            0.008       15, own checks
+============ ======== ================ =========== ================
+
+``clk`` reaches 6,388 pins, eight of them on the SRAMs, and ``ring_clk``
+199. The port registers of ``clk`` see their clock within 0.066 ns of the
+mean arrival (sign-off, run 15).
+
+====== ======== ========== ========== =========== =========== =====
+Mode   Corner   Setup      Hold       Output      Output      Run
+                (ns)       (ns)       setup (ns)  hold (ns)
+====== ======== ========== ========== =========== =========== =====
+func   slow     0.316      0.226      2.052       0.442       15
+func   typical  2.599      0.140      2.879       0.259       15
+func   fast     2.881      0.088      3.306       0.156       15
+shift  slow     20.028     0.226      21.767      0.442       15
+shift  typical  21.570     0.140      22.594      0.259       15
+shift  fast     22.428     0.088      23.062      0.156       15
+====== ======== ========== ========== =========== =========== =====
+
+Scan keeps its nine chains. Chains 0 to 7 hold 797 or 798 flops each
+(6,380 in all) and chain 8 holds 199, 6,579 in all, so a full load takes
+798 shift cycles, 31.9 us at 25 MHz. The scan shift check traced and
+shifted every chain of the 1.1 netlist without an error (15, own checks).
+Power at the workload is 88.3 mW at the typical corner, and the static
+drop stays at VDD 0.115% and VSS 0.083% (15).
+
+Worst setup paths
+~~~~~~~~~~~~~~~~~
+
+The slow corner's worst setup path in function, from sign-off's reports:
+
+======= ====================================== ========================================== ======== =====
+Release Start                                  End                                        Slack    Run
+======= ====================================== ========================================== ======== =====
+1.0     ``u_lattice.u_cmul_0.a_reg[21]``       ``u_lattice.u_cmul_0.real_part[28]``       +0.539   13
+1.1     ``u_input.rx_carrier[1]``              ``u_input.slot_step[1]``                   +0.316   15
+======= ====================================== ========================================== ======== =====
+
+In 1.0 the path is a complex multiplier's product in one cycle, 31 cells
+from an operand register to the real part, and its capture clock arrives
+0.165 ns before its launch clock. The operand's single-strength inverters
+and fanout buffers carry 0.18 to 0.27 ns of slew. What would be tried first, if
+the margin had to grow, is a repair round on sign-off's parasitics with a
+setup margin, which sizes those buffers and the adder's weakest cells,
+and then a delay on the capture registers' leaf net to give back the
+0.165 ns, if the paths that start there can spare it (not measured).
+
+In 1.1 the path lies wholly in the ECO's new ``slot_step`` logic: the
+carrier number selects that carrier's FREEZE bit, which forces the step
+that the slot registers take to zero. It has 17 cells, three of them single-
+strength cells that drive 52 to 59 fF at 0.34 to 0.57 ns of slew, and the
+repair buffered long wires between the cone's cells; the capture clock
+arrives 0.218 ns before the launch clock. The ECO's repair stopped at zero
+setup margin. What would be tried first is the same repair round with a
+setup margin, limited to the ECO's own cells, which sizes those three
+drivers (``freeze_eco_9``, ``freeze_eco_57``, ``freeze_eco_89``) with every
+1.0 cell locked as before. If that were not enough, the RTL could register
+the carrier's FREEZE bit beside ``rx_carrier``, selected by the port's
+``rx_tuser``, so that the zero force starts at a flop of its own; that is
+a change to the ECO's logic and a new ECO run.
