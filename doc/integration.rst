@@ -426,22 +426,26 @@ Release Start                                  End                              
 In 1.0 the path is a complex multiplier's product in one cycle, 31 cells
 from an operand register to the real part, and its capture clock arrives
 0.165 ns before its launch clock. The operand's single-strength inverters
-and fanout buffers carry 0.18 to 0.27 ns of slew. What would be tried first, if
-the margin had to grow, is a repair round on sign-off's parasitics with a
-setup margin, which sizes those buffers and the adder's weakest cells,
-and then a delay on the capture registers' leaf net to give back the
-0.165 ns, if the paths that start there can spare it (not measured).
+and fanout buffers carry 0.18 to 0.27 ns of slew. What would be tried
+first, if the margin had to grow, is a repair round on sign-off's
+parasitics with a setup margin above the flow's 0.05 ns, which sizes
+those buffers and the adder's weakest cells, and then a delay on the
+capture registers' leaf net to give back the 0.165 ns, if the paths that
+start there can spare it (not measured).
 
 In 1.1 the path lies wholly in the ECO's new ``slot_step`` logic: the
 carrier number selects that carrier's FREEZE bit, which forces the step
-that the slot registers take to zero. It has 17 cells, three of them single-
-strength cells that drive 52 to 59 fF at 0.34 to 0.57 ns of slew, and the
-repair buffered long wires between the cone's cells; the capture clock
-arrives 0.218 ns before the launch clock. The ECO's repair stopped at zero
-setup margin. What would be tried first is the same repair round with a
-setup margin, limited to the ECO's own cells, which sizes those three
-drivers (``freeze_eco_9``, ``freeze_eco_57``, ``freeze_eco_89``) with every
-1.0 cell locked as before. If that were not enough, the RTL could register
-the carrier's FREEZE bit beside ``rx_carrier``, selected by the port's
-``rx_tuser``, so that the zero force starts at a flop of its own; that is
-a change to the ECO's logic and a new ECO run.
+that the slot registers take to zero. It has 17 cells, three of them
+single-strength cells that drive 52 to 59 fF at 0.34 to 0.57 ns of slew,
+and buffers on long wires between the cone's cells; the capture clock
+arrives 0.218 ns before the launch clock. Before the repair this path
+missed by 4.3 ns. The ECO's repair works to the 1.0 flow's setup margin of
+0.05 ns and stops once every path has it in its own timing, whose worst
+``clk`` path ended at +0.34 ns. What would be tried first is the same repair round
+with a larger setup margin, limited to the ECO's own cells, which sizes
+those three drivers (``freeze_eco_9``, ``freeze_eco_57``,
+``freeze_eco_89``) with every 1.0 cell locked as before. If that were not
+enough, the RTL could register the carrier's FREEZE bit beside
+``rx_carrier``, selected by the port's ``rx_tuser``, so that the zero
+force starts at a flop of its own; that is a change to the ECO's logic
+and a new ECO run.

@@ -233,8 +233,9 @@ The worst setup path in function at the slow corner is
 ``u_input.rx_carrier[1]`` to ``u_input.slot_step[1]``, +0.316 ns, all of
 it in the imported ``slot_step`` cone: 17 cells, three of them single-
 strength cells driving 52 to 59 fF at 0.34 to 0.57 ns of slew, and a
-capture clock 0.218 ns earlier than the launch clock. The repair stopped
-at zero setup margin, as in 1.0. The integration notes (section Release
+capture clock 0.218 ns earlier than the launch clock. The repair works to
+the flow's setup margin of 0.05 ns, as in 1.0, and this path was above
+it. The integration notes (section Release
 1.1) give what would be tried first if the margin had to grow.
 
 The surviving control mutant is new in 1.1 (mutant 101,
