@@ -63,3 +63,101 @@ Known limits
   run. Density and TopMetal2 are the chip's (integration notes).
 * The SRAMs' timing is that of the kit's Liberty, whose fast view is at
   -55 C where the cells' is at -40 C.
+
+Release 1.1
+-----------
+
+Release 1.1 adds FREEZE, a per-carrier adaptation freeze (interface
+description, sections Register map and Freezing a carrier), as a
+functional ECO on the routed database of release 1.0. It is ECO run 2,
+run 15 of Layout runs (record 12). Release 1.0's files stay as released,
+and ``make gds`` still rebuilds its layout bit for bit. Release 1.1
+consists of:
+
+* ``eco/freeze/``: the RTL patch and the test patch (bench, cases and
+  model) that the build applies to a copy of the sources under
+  ``build/freeze/src``, the patch of the unknowns-after-reset bench, the
+  list of changed registers, and the ECO's stages from synthesis of the
+  copy to the repaired layout, with their make rules;
+* the 1.1 sign-off configuration, ``signoff/kirriemuir_ec_freeze.toml``,
+  with the same locked limits as 1.0, its frozen table
+  (``signoff/kirriemuir_ec_freeze_frozen.toml``, written by the ECO) and
+  its own goals;
+* the hand-off views that ``make handoff`` builds into
+  ``build/handoff_freeze``, beside 1.0's. None of them is committed.
+
+No pin changes, and the clocks, supply, budgets, latency (27 cycles) and
+sample interval (28 cycles) stay those of 1.0 (integration notes, section
+Release 1.1).
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/kirriemuir_ec_freeze.toml --record`` on run 15 ended
+``SIGNOFF PASS kirriemuir_ec_freeze: 30 passed; not applicable: rebuilt,
+levels, faults, record`` with nothing pending, and every project check on
+the 1.1 layout passed (record 12).
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
+65a1058 rebuilt both releases, with the same final DEFs, and ended
+``SIGNOFF PASS kirriemuir_ec_freeze: 30 passed; not applicable: lock,
+rebuilt, levels, faults`` for 1.1 and ``SIGNOFF PASS kirriemuir_ec: 30
+passed; not applicable: lock, frozen, rebuilt, levels`` for 1.0, with
+``signoff: 16 passed, 0 failed`` (Layout runs, record 13). ``lock`` had no
+locked copy beside the clone to compare; it passed in the working
+build's runs on the same files.
+
+================================ ==================== ====================
+Figure                           Release 1.0          Release 1.1
+================================ ==================== ====================
+Setup slack, slow corner, func   +0.539 ns            +0.316 ns
+Setup slack, slow corner, shift  +20.07 ns            +20.03 ns
+Hold slack, fast corner          +0.088 ns            +0.088 ns
+Clock insertion and skew, clk,   1.395 / 0.290 ns     1.397 / 0.288 ns
+slow corner
+Power at the workload (typical)  88.24 mW             88.28 mW
+Static drop                      VDD 0.115%, VSS      VDD 0.115%, VSS
+                                 0.083%               0.083%
+Cells                            61,620 synthesized,  61,927 synthesized,
+                                 58,914 logic cells   59,226 logic cells
+ECO, against 1.0                 --                   447 cells added, 201
+                                                      removed, 5 moved, 1,173
+                                                      nets rerouted
+Scan                             6,559 flops in 9     6,579 flops in 9
+                                 chains               chains
+================================ ==================== ====================
+
+Known limits
+~~~~~~~~~~~~
+
+Every limit of release 1.0 stands for 1.1; the drc-only run with the
+kit's extra rules and the strict antenna reading passed on the 1.1 GDS as
+they did on 1.0's (records 6 and 9). These limits are added:
+
+* Mutant 101 of sign-off's draw survives: the publish register loading in
+  every ring cycle instead of when a publish starts. It changes which
+  publish carries a write that lands in the very ring cycle in which a
+  publish starts, and the bench, which accepts a new configuration at any
+  sample of a window, cannot see that. It is a fault of the
+  specification's publish rule that no test catches (Verification,
+  section Release 1.1).
+* The worst setup path lies in the ECO's own logic, at +0.316 ns against
+  1.0's +0.539 ns: the repair works only to the flow's setup margin of
+  0.05 ns (integration notes, section Release 1.1, gives what would be tried
+  first).
+* Five 1.0 cells that the repair resized were moved, three by one site
+  (0.48 um), one by 15.8 um and one by 33.7 um, because their old sites had
+  no room for the larger cell; the frozen table excepts them by name.
+* The ring core's four ``cfg_freeze`` and four ``status_data`` flops were
+  stitched into the shortest ``clk`` chains to keep the chains balanced,
+  which gives scan hops of up to about 1 mm. Shift meets timing with
+  +20.03 ns of setup slack at 25 MHz.
+* A carrier that is frozen through core reset or BIST keeps the zero
+  coefficients of the SRAM clear until it is released, as the
+  specification defines.
+* The interface description's example of a stale ACTIVE_FREEZE read is
+  not a case of the bench.
+* The 1.1 configuration plants no faults of its own; the project's checks
+  that run on 1.1 are 1.0's scripts, shown to fail by 1.0's faults, and
+  the patched unknowns-after-reset bench was seen to fail once on RTL with
+  ``freeze_reg``'s reset removed.

@@ -80,6 +80,8 @@ Records:
 * ``12_freeze_eco.rst``: runs 14 and 15, the FREEZE ECO of release 1.1 on
   the run 13 database, a stopped trial of repair before the route, and
   sign-off of run 15.
+* ``13_release_1_1.rst``: ``make signoff`` with the release bars from a
+  clean checkout, which rebuilt both releases and signed off each.
 
 Area is that of all cells and SRAMs as the stage reports it. Hold has no
 value before the clock tree, which repairs it. The slacks of runs 8
