@@ -104,8 +104,10 @@ the 1.1 layout passed (record 12).
 rebuilt, levels, faults`` for 1.1 and ``SIGNOFF PASS kirriemuir_ec: 30
 passed; not applicable: lock, frozen, rebuilt, levels`` for 1.0, with
 ``signoff: 16 passed, 0 failed`` (Layout runs, record 13). ``lock`` had no
-locked copy beside the clone to compare; it passed in the working
-build's runs on the same files.
+locked copy beside that clone to compare. The same command in a clean
+checkout of commit 61b2fd3, which differs only in documents, stood beside
+the locked copy and ended ``SIGNOFF PASS`` with 31 checks passed on each
+configuration, ``lock`` included.
 
 ================================ ==================== ====================
 Figure                           Release 1.0          Release 1.1

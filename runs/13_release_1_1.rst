@@ -26,9 +26,21 @@ the same layouts.
 ``record`` passed on all 18 figures of each configuration in
 ``runs/signoff.csv``, and ``goals`` on the ECO's bounds. ``lock`` was not
 applicable, because the clone stood where no locked copy of the
-specification's files lies beside it (``there is no ../shared/lock``); the
-same check passed in the working build's runs of both configurations
-(records 10 and 12) on the same files. The 1.1 configuration lists no
+specification's files lies beside it (``there is no ../shared/lock``).
+
+The same command was therefore run again in a fresh clone of commit
+61b2fd3, which differs from 65a1058 only in documents, placed where the
+locked copy lies beside it. It took 44 minutes, made the same final DEFs,
+and ended::
+
+    SIGNOFF PASS kirriemuir_ec: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS kirriemuir_ec_freeze: 31 passed; not applicable: rebuilt, levels, faults
+    signoff: 16 passed, 0 failed
+
+with ``lock`` passing in both configurations and every other figure as
+below. CI (``.ci/run``) passed in a clone of the same commit with an empty
+HOME, ``ci: 9 passed, 0 failed`` in 5.4 minutes, the 1.1 configuration's
+function checks (lock, design, bench, coverage, mutants) among them. The 1.1 configuration lists no
 planted faults (Verification, section Release 1.1). Both runs left out the
 kit's extra DRC rules, as sign-off does at this size; drc-only runs with
 them passed on both GDS (record 6).
