@@ -26,7 +26,7 @@ the same layouts.
 ``record`` passed on all 18 figures of each configuration in
 ``runs/signoff.csv``, and ``goals`` on the ECO's bounds. ``lock`` was not
 applicable, because the clone stood where no locked copy of the
-specification's files lies beside it (``there is no ../shared/lock``).
+specification's files lies beside it, as sign-off's note said.
 
 The same command was therefore run again in a fresh clone of commit
 61b2fd3, which differs from 65a1058 only in documents, placed where the
