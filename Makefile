@@ -14,6 +14,7 @@ include flow/handoff.mk
 include tools/checks.mk
 include eco/freeze/freeze.mk
 include eco/freeze/verify.mk
+include derivative/three_lane.mk
 
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 FLOW_COMMON := flow/settings.tcl flow/common.tcl

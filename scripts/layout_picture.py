@@ -26,6 +26,7 @@ GROUPS = [
     ("lattice", "#4477aa", "lattice region"),
     ("lane0", "#ddaa33", "lane 0"),
     ("lane1", "#228833", "lane 1"),
+    ("lane2", "#ee7733", "lane 2"),
     ("rest", "#aa3377", "ring, BIST, control, combine"),
     ("sram", "#303030", "SRAMs"),
     ("other", "#c0c0c0", "other cells"),
