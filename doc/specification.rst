@@ -1164,3 +1164,215 @@ committed table differs from the one that it writes.
 
 Ports, pins, pin order and outline have no exception, since FREEZE adds no
 port.
+
+Three-lane derivative
+---------------------
+
+Release 2.0 is the block as the requirements plan it: three lanes of eight
+taps, 24 taps in all, and five 64x64 SRAMs. It carries the function of
+release 1.1, ``FREEZE`` included, and is laid out as a design of its own
+with its own outline, floorplan and sign-off configuration
+(``signoff/kirriemuir_ec_3lane.toml``). Releases 1.0 and 1.1 stay as they
+are. The build applies release 1.1's patches to a copy of the 1.0 sources,
+then the derivative's own in ``derivative/`` (the lane count in the RTL
+top, the testbench and the model, and the cases that the model writes at
+24 taps). The released flow scripts run in that copy, with the
+derivative's settings appended to its ``flow/settings.tcl`` and its own
+floorplan script in place of the released one.
+
+This section is the plan. Its figures come from the derivative's first
+synthesis and its first floorplan, placement and global route, which are
+named where they are used.
+
+What differs
+~~~~~~~~~~~~
+
+================================ =============================== ===============================
+Item                             Release 1.1                     Derivative
+================================ =============================== ===============================
+``LANES``                        2                               3
+filter taps ``T``                16                              24
+SRAMs                            lattice A and B, lanes 0 and 1  lattice A and B, lanes 0 to 2
+``bist_sel`` with an SRAM        0, 1, 4, 5                      0, 1, 2, 4, 5
+``bist_sel`` that reads zero     2, 3, 6, 7                      3, 6, 7
+lane partial sums at the combine 2                               3
+``clk`` SRAM clock pins          8                               10
+registers                        0x00 to 0x0B                    the same
+================================ =============================== ===============================
+
+Tap ``k`` belongs to lane ``k / 8``, so lane 2 holds taps 16 to 23 and
+carrier ``c``'s words ``16c`` to ``16c+15`` of its own SRAM, laid out as in
+the section Lanes. No register names a lane or a tap, and the coefficients
+are not readable from the ring, so the register map does not change. The
+only new encoding that software sees is BIST select 2, which reaches lane
+2's SRAM instead of reading zero. The ports are the same, bit for bit.
+
+Lane schedule and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three lanes run the slot of the section Lane schedule in lockstep. The
+hand-off chain grows by one link: lane 1 passes its oldest word and the u
+field of its word for local tap 7 to lane 2 exactly as lane 0 passes them
+to lane 1, in cycles 2 and 17 of the slot. Lane 2's own oldest word is
+overwritten and goes nowhere, because tap 23 is the last. Continuing the
+example of the section Hand-off between lanes, for sample ``n = 100``
+lane 1 holds words 91 to 84, hands word 84 to lane 2 for tap 16, and hands
+the u field of word 85, ``u(84)``, for the whitened product of tap 16. Lane
+2 holds words 83 to 76 and discards word 76.
+
+Combine stage
+~~~~~~~~~~~~~
+
+The combine stage adds the partial sums of three lanes where it used two.
+The sums hold from edge ``t+22`` to the next slot, so the sum of three
+32-bit parts and the subtraction from ``d << 15`` still fit in the cycle
+that forms ``v``, and no register is added. The path is one adder deeper
+and its inputs come from three bands of the core. The floorplan therefore
+puts the combine stage in the middle lane's band beside the ``out_*`` pins,
+so that lanes 0 and 2 reach it from either side.
+
+Latency
+~~~~~~~
+
+The lanes work in parallel, so a third lane adds no cycle. A received beat
+seen at port edge ``t`` leaves as before at edge ``t+26``, 27 cycles, within
+the 36 that the requirements allow. The sustained workload run prints
+``FIGURE latency_cycles`` and ``FIGURE sample_interval_cycles`` (one sample
+every 28 cycles, as the lane slot requires).
+
+Size
+~~~~
+
+The derivative's first synthesis (slow corner, before scan, buffers
+included) gave 75,146 cells and 1,267,016 um2, five SRAMs included. The
+specification's planned size is 75,000 cells.
+
+================================== ============ ============
+Unit                               Cells        Area (um2)
+================================== ============ ============
+Lane 0 (with its SRAM)             11,765       201,318
+Lane 1 (with its SRAM)             11,976       203,953
+Lane 2 (with its SRAM)             11,892       203,313
+Lattice (two SRAMs, register file) 31,838       505,895
+Input stage                        2,533        48,365
+Combine stage                      2,406        29,697
+Ring node and crossings            1,168        23,228
+BIST pipeline                      1,268        48,060
+Control, reset and top             300          3,186
+Total                              75,146       1,267,016
+================================== ============ ============
+
+A lane costs about 11,900 cells, as in the two-lane design. The combine
+stage grows by 700 cells for the third partial sum, and the BIST pipeline
+by one SRAM's stage.
+
+Outline
+~~~~~~~
+
+The floorplan derives the outline from the synthesized netlist after it
+has removed synthesis's buffers, and the derivative's settings fix the
+result.
+
+=================================== ====================================
+Quantity                            Value
+=================================== ====================================
+standard cells (synthesis)          983,586 um2
+SRAMs (5 x 784.48 x 64.36 um)       252,446 um2
+core at 52%                         2,376,984 um2
+core height, sqrt(area / 1.5)       1,258.8 um
+core on the site grid               1,888.32 x 1,262.52 um (51.8%)
+core margins                        60.48 um west, 100.80 um east,
+                                    52.92 um north and south
+die                                 2,049.60 x 1,368.36 um (1.498:1),
+                                    2,804,633 um2
+=================================== ====================================
+
+The die is within the specification's ceiling of 2,870,000 um2. The
+margins are those of the two-lane block, for the same reason: the SRAMs
+block Metal1 to Metal4 and sit flush with the core's edges, so the
+margins are the routing channels round their outer ends.
+
+Floorplan
+~~~~~~~~~
+
+The lattice SRAMs and the lattice region are placed as in the two-lane
+block. The three lane SRAMs are flush with the east edge, one in each
+lane's band of a third of the core's height, each with its pins facing its
+lane: lane 0's in the north-east corner with its pins down, lanes 1 and 2
+at the foot of their bands with their pins up.
+
+::
+
+                         north: ring_*, bist_* (between the SRAMs)
+    +------------------------------------+-----------------------------------+
+    | ring, BIST port, configuration     | [LANE 0 SRAM, pins down]          |
+    | [LAT B SRAM, pins down] (0.86 H)   | lane 0 logic                      |
+    |                                    +-----------------------------------+
+    | lattice region: register file,     | lane 1 region, combine -> out_*   |
+    | multipliers, scaler, reciprocal,   | [LANE 1 SRAM, pins up]            |
+    | input stage                        +-----------------------------------+
+    |                                    | lane 2 region                     |
+    | [LAT A SRAM, pins up] (south edge) | [LANE 2 SRAM, pins up]            |
+    +------------------------------------+-----------------------------------+
+     west: rx_*, ref_* between the lattice SRAM rows
+     south: clk, rst_n, scan_*, test_mode (between the SRAMs)
+
+The combine stage takes the sums of all three lanes and drives
+``out_*``, so it joins lane 1's region in the middle band, and the
+``out_*`` pins sit on the east edge of that band above lane 1's SRAM. Lane
+0's logic lies directly above it. Lane 2's logic lies below lane 1's SRAM,
+so lane 2's traffic to the north passes that SRAM's ends: the hand-off
+from lane 1 (88 wires), its partial sums (136), and its BIST data, mask,
+address and read data (about 200), some 420 wires. Most take the channel
+at the SRAM's west end, between the lattice region and the SRAM's halo,
+and the rest the east margin. The soft blockage beside each SRAM's inner
+end is therefore 120 um wide in the derivative, against 80 um in the
+two-lane block, so that the placer leaves the channel to these wires.
+
+The region boundary is set by area with every flop counted as its scan
+twin, as in the two-lane block. The first floorplan of the derivative put
+it at x = 951.12 um:
+
+================== ============================ ============ ============
+Region             Box (um)                     Synthesized  Scan flops
+================== ============================ ============ ============
+lattice            60 to 951 x 117 to 1108      55.1%        61.4%
+lane 1, combine    951 to 1949 x 474 to 895     55.7%        61.6%
+lane 2             951 to 1949 x 53 to 474      52.5%        58.2%
+rest of the core                                44.5%        50.2%
+================== ============================ ============ ============
+
+The ring and BIST pins (231) use the north edge between lattice B and
+lane 0's SRAM, now 319 um wide. The clock, reset and test pins use the
+south edge between lattice A and lane 2's SRAM.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree reaches every flop and ten SRAM clock pins (``A_CLK`` and
+``A_BIST_CLK`` of each SRAM) within 2.7 ns at every corner, with at most
+0.6 ns of skew, by the same settings as the two-lane block. The SRAM pins
+sit on the flops' level with no planned offset. The tree of the first
+placement reached 7,546 sinks with 1.540 ns of insertion and 0.284 ns of
+skew at the slow corner (0.784 and 0.171 ns at the fast one), so the
+larger die costs about 0.15 ns of insertion and leaves half the skew
+limit free.
+
+Supply grid
+~~~~~~~~~~~
+
+The grid is the two-lane block's: Metal1 rails, Metal5 and TopMetal1
+straps every 75.6 um, and a Metal5 macro grid over each SRAM's supply
+pins. The core is 17% larger and the power grows with the lanes, so we
+expect about 100 mW at the sustained workload against 88 mW for release
+1.1. The static drop must stay within 3% on each rail. The project's drop
+report on the first global route read 0.31% on VDD and 0.34% on VSS.
+
+Scan
+~~~~
+
+Nine chains as in the two-lane block: eight on ``clk``, balanced by
+location, and chain 8 on ``ring_clk``. The first placement stitched
+7,735 flops, 942 on each ``clk`` chain and 199 on ``ring_clk``. Scan
+flops and the stitch are added after the floorplan, so the chain lengths
+follow the flop count and need no setting of their own.
