@@ -297,7 +297,9 @@ of 0 and the second sets the pending flag. A read of ACTIVE_FREEZE in the
 third frame can still return 5 from a status word that left the core
 before it took the 0, while the core holds 0, and carriers 0 and 2 adapt,
 until the second publish lands. PUBLISH reads 0x0003 or 0x0001 at that
-point, and 0x0000 only once the second publish has completed.
+point, or 0x0002 if the read falls in the ring cycle between the end of
+the first publish and the start of the second, and 0x0000 only once the
+second publish has completed.
 
 Core reset and the end of a BIST session clear the coefficients of every
 carrier (the SRAM clear), but neither clears the ring's FREEZE, which is

@@ -273,31 +273,120 @@ when a write lands in the very ring cycle in which a publish starts, or
 while a publish waits for the core during core reset:
 
 * A write that lands as a publish starts goes out in that publish instead
-  of the next one, a handshake (about seven ring cycles, one or two
-  samples) earlier. The bench accepts the new configuration at any sample
-  of a window of 12 after the write (the model's switch candidates), so
-  it cannot tell the two apart. The write and the publish start would
-  have to meet in one ring cycle of 40 ns, which no case aims at.
+  of the next one, a handshake (eight ring cycles, 44 or 45 ``clk``
+  cycles, one or two samples) earlier. The ``config`` run accepts the new
+  configuration at any sample of a window of 12 after the write (the
+  model's switch candidates), so it cannot tell the two apart, and its
+  writes are not timed to a publish start.
 * A write during core reset, while a publish waits for the core (the
   ``core_reset`` run does this), reaches the core in the first publish
   after the reset instead of the second. The second lands within about
   seven ring cycles, while the core is still clearing its SRAMs for 64
   ``clk`` cycles and takes no sample, so no output differs.
 
-The mutant breaks the specification's rule that one publish carries the
-values as they stand when it starts, so it is a real fault that the bench
-cannot see, not an equivalent one. Catching it needs a bench that models
-the publish timing to the ring cycle, which was not written; it stays a
-known limit of release 1.1.
+The ``rules`` run of 1.1 aims at the first case, in a second segment of
+steady traffic after the register map (``eco/freeze/test_publish.patch``,
+applied after ``test.patch``). The bench sends a train of write frames
+whose byte 3 reaches the node at ring edges W, W+5, W+12 and W+17: two STEP
+writes that change nothing, a STEP write of 0x0345 and a FLOOR write of
+0x3000. With no publish in flight, a write starts one in the next ring
+cycle, the core takes it within three ``clk`` cycles of the request, and a
+write left pending starts the next publish eight ring cycles after the
+last, so the publishes start at W+1, W+9 and W+17 and the FLOOR write
+lands in the cycle of the third start. That publish must carry the new
+STEP with the old FLOOR, and the FLOOR must follow in the next one:
+
+* Every one of the case's 19 candidates admits one or two samples with
+  the new STEP and the old FLOOR, and the model checks, when it writes the
+  case, that none of them equals an output stream in which STEP and FLOOR
+  switch at one sample, which is what the mutant gives. A FLOOR of 0x0700
+  left three candidates equal to such a stream, so the case writes
+  0x3000.
+* A PUBLISH read in the frame after the train must return 0x0003, the
+  FLOOR left pending. Before the segment the same train, with nothing
+  changed and its last two writes one cycle earlier, must return 0x0001,
+  the FLOOR taken by the starting publish. The two reads together show
+  that the timed write lands in the very cycle of the start, rather than
+  leaving it to the bench's count of ring cycles.
+* At the end of the segment STEP, FLOOR, ACTIVE_STEP and ACTIVE_FLOOR read
+  the new values and PUBLISH reads 0.
+
+With ``test_publish.patch`` in place, ``make freeze-source freeze-cases
+freeze-sim`` rebuilt the copy from its four patches, found the 12 cases of
+each release equal to those that the model writes, and passed all twelve
+runs in 1.24 s of simulation (1.70 s when repeated from a clean copy);
+``make freeze-sim-four-state`` passed them in 4.21 s. The ``rules`` run matched candidate 10 of 19, with one sample
+admitted between the two publishes. A copy of the patched RTL with
+``publish_start`` replaced by ``1'b1`` in that load condition alone passed
+the other eleven runs and failed ``rules`` with 10 errors: from output 45
+of the second segment on, nine outputs of carrier 1 differ from the
+model's, and the segment matches no candidate. Sign-off's run of its lock,
+design, bench, coverage and mutants checks on the 1.1 configuration then
+gave the following (the whole run of ECO run 2 in the table above had
+neither check):
+
+======================= ====================================================
+Check                   Result
+======================= ====================================================
+bench                   every run passes, 1.31 s of simulation for all
+                        twelve
+coverage                100% of lines (1,197), 99.8% of branches (486 of
+                        487), the reciprocal's clamp missed as before
+mutants                 28 of 30 caught and 2 more proved equivalent; 20 of
+                        20 in control logic, mutant 101 caught by ``rules``;
+                        mutants 12 and 20 survive
+======================= ====================================================
+
+The second case, a write during core reset, changes no output, as above.
+
+Stale ACTIVE_FREEZE read of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface description's example of a stale ACTIVE_FREEZE read (FREEZE
+at 5, written 0 and then 5 in the next frame, section Freezing a carrier)
+is checked at the end of the same ``rules`` run, with FREEZE 0x5 from the
+case. FREEZE is set to 5 in the ring and the core, and a train of three
+frames follows: the write of 0 (byte 3 at ring edge W), the write of 5 at
+W+6 and a read in the third frame, whose byte 2 arrives at W+10. The core
+takes the 0 before W+3, and the publish of 5 starts at W+9 and raises its
+request at W+10, so the core holds 0 when the read is answered. The checks
+follow what the interface description says a read returns:
+
+* ACTIVE_FREEZE in the third frame reads 5, from a status word that left
+  the core before it took the 0, or 0. Since the status copy runs on a
+  handshake of its own, the example is tried eight times, after 0 to 7
+  further idle ring cycles, and at least one read must be the stale 5.
+* FREEZE reads 5 at once, PUBLISH comes back to 0x0000, and ACTIVE_FREEZE
+  then comes back to 5.
+* Once more with PUBLISH read in the third frame, which must read 0x0003
+  or 0x0001.
+
+In the runs above, 3 of the 8 reads returned the stale 5 and PUBLISH read
+0x0001. A copy of the RTL with PUBLISH's two bits swapped fails the
+``rules`` run (``PUBLISH reads 0002 in the third frame, expected 0003 or
+0001``, and the read after the first train reads 0002 too) and passes the
+other eleven; the bench without ``test_publish.patch`` passed all twelve
+runs on that copy. Given a ``rules`` case without the second segment and the
+example's FREEZE, such as the 1.0 case, the run fails with ``the rules
+case has no segment for the publish start`` and ``the rules case gives no
+FREEZE for the stale ACTIVE_FREEZE read``.
+
+With one idle cycle after the first frame instead of two, the third
+frame's byte 2 arrives at W+9, between the end of the first publish and
+the start of the second, and a copy of the bench with that spacing read
+PUBLISH as 0x0002 (publish pending, none in flight). The interface
+description listed only 0x0003 and 0x0001 at that point and now gives
+0x0002 for that ring cycle too. The case keeps two idle cycles there.
 
 Known limits of 1.1
 ~~~~~~~~~~~~~~~~~~~
 
-* Mutant 101 survives, as above.
-* The interface description's example of a stale ACTIVE_FREEZE read
-  (FREEZE at 5, written 0 and then 5 in the next frame, section Freezing a
-  carrier) is not a case of its own: no run reads ACTIVE_FREEZE while the
-  status copy is older than the core's value.
+* The write in the cycle of a publish start is timed for a FLOOR write
+  only. FREEZE and STEP go through the same publish register, and no run
+  times a FREEZE write to a start.
+* The stale ACTIVE_FREEZE read is checked for what the reads return. No
+  sample runs while the core holds 0, so that carriers 0 and 2 adapt
+  meanwhile is not checked from the outputs.
 * A carrier frozen through core reset or BIST stays at the zero
   coefficients of the SRAM clear until it is released, as the
   specification defines; the ``core_reset`` and ``bist`` runs check that
