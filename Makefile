@@ -208,7 +208,8 @@ unit:
 # the floorplan and scan targets. Every step runs, and the summary line
 # counts them.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_STEPS := ci-function ci-freeze-function ci-unit ci-four-state ci-xcheck ci-layout ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-function ci-freeze-function ci-unit ci-four-state ci-xcheck ci-layout ci-equivalence ci-early ci-floorplan \
+	ci-3lane-function ci-3lane-layout ci-3lane-equivalence ci-3lane-early ci-3lane-floorplan
 
 ci:
 	@passed=0; failed=0; \

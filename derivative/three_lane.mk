@@ -22,7 +22,7 @@ DERIV_PATCHES := $(sort $(wildcard derivative/*.patch))
 DERIV_COPIED := Makefile tools flow scripts constraints eco rtl tb tests model design.json derivative
 DERIV_INPUTS := $(FREEZE_INPUTS) Makefile $(wildcard tools/* flow/* scripts/* constraints/* eco/freeze/* derivative/*) \
 	$(wildcard tests/*/* tb/cells/*)
-DERIV_MAKE = $(MAKE) --no-print-directory -C $(DERIV_SRC) DERIVATIVE=3lane
+DERIV_MAKE = $(MAKE) --no-print-directory -C $(DERIV_SRC) DERIVATIVE=3lane FINAL_STAGE=11_antenna
 DERIV_PARASITICS := $(CURDIR)/$(DERIV)/signoff_timing/parasitics
 
 .PHONY: 3lane-source 3lane-synth 3lane-floorplan 3lane-place 3lane-clock-tree 3lane-global-route \
@@ -34,7 +34,8 @@ DERIV_PARASITICS := $(CURDIR)/$(DERIV)/signoff_timing/parasitics
 # Patches go on in order: release 1.1's, then the derivative's. The
 # derivative's settings follow the released ones in the copy's
 # flow/settings.tcl, so that they replace only what they name, and its own
-# floorplan script takes the place of the released one. The copy's
+# floorplan script takes the place of the released one. Its antenna stage
+# follows the released ECO stage, and the final layout is taken from it. The copy's
 # build folder is the derivative's folder, and its make leaves out the
 # rules of release 1.1 and of this file. It is redone only when an input's
 # content changes, and brought up to date in place, so that a make already
@@ -53,6 +54,8 @@ $(DERIV_SRC)/design.json: $(DERIV)/stamps/source
 	@{ echo; echo "# Three-lane derivative (derivative/settings.tcl)"; cat derivative/settings.tcl; } \
 		>> $(DERIV)/src.new/flow/settings.tcl
 	@cp derivative/floorplan.tcl $(DERIV)/src.new/flow/floorplan.tcl
+	@cp derivative/antenna.tcl $(DERIV)/src.new/flow/antenna.tcl
+	@echo "include derivative/stages.mk" >> $(DERIV)/src.new/Makefile
 	@sed -i -e '/^include eco\/freeze\//d' -e '/^include derivative\//d' $(DERIV)/src.new/Makefile
 	@mkdir -p $(DERIV_SRC) && rsync -a --delete --checksum $(DERIV)/src.new/ $(DERIV_SRC)/ && rm -rf $(DERIV)/src.new
 	@echo "patched copy in $(DERIV_SRC): $(notdir $(FREEZE_PATCHES) $(DERIV_PATCHES)) and derivative/settings.tcl"
@@ -108,7 +111,7 @@ handoff: 3lane-handoff
 	CLOCK_SPEF=build/flow/final.spef $(DERIV_MAKE) clock-report CLOCK_LAYOUT=build/flow/final.odb
 3lane-region: 3lane-final
 	$(DERIV_MAKE) region-report PLACED_DEF=build/flow/final.def REGION_PARASITICS=REGION_SPEF=build/flow/final.spef
-3lane-floorplan-check: 3lane-final
+3lane-floorplan-check: 3lane-place
 	$(DERIV_MAKE) check-floorplan
 3lane-equivalence: 3lane-final
 	$(DERIV_MAKE) equivalence-final ECO_PARASITICS=$(DERIV_PARASITICS)
@@ -129,6 +132,18 @@ DERIV_SIM_VARIABLES = SIM_RTL='$$(sort $$(wildcard $(DERIV_SRC)/rtl/*.v))' \
 	@$(MAKE) --no-print-directory sim SIM_BUILD=$(DERIV)/verify $(DERIV_SIM_VARIABLES)
 3lane-unit: 3lane-source
 	$(DERIV_MAKE) unit UNIT_BUILD=build/unit
+
+# Continuous integration: function checks of sign-off, the flow through
+# placement with sign-off's early checks on the placed DEF, equivalence of
+# the placed netlist, and the floorplan and scan check
+.PHONY: ci-3lane-function ci-3lane-layout ci-3lane-early ci-3lane-equivalence ci-3lane-floorplan
+ci-3lane-function: 3lane-source
+	signoff run $(DERIV_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-3lane-function
+ci-3lane-layout: 3lane-place
+ci-3lane-early: 3lane-place
+	signoff run $(DERIV_CONFIG) --early $(DERIV_FLOW)/6_detail_place.def --out build/signoff/ci-3lane-early
+ci-3lane-equivalence: 3lane-equivalence-placed
+ci-3lane-floorplan: 3lane-floorplan-check
 
 endif
 
