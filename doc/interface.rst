@@ -509,3 +509,45 @@ The SRAMs allow no access at the edge before and the edge after their
 SRAMs' ``A_BIST_EN`` therefore rises at the switch, one edge before the
 first BIST access can reach them, and the clear waits one edge after it
 falls. The bench's SRAM model fails a run on any such access.
+
+Three-lane derivative
+---------------------
+
+Release 2.0 has three lanes and five SRAMs. Its ports, their widths, sides
+and timing, the ring frame and the register map are those of release 1.1,
+so a top level that holds release 1.1 takes the derivative without a
+change of wiring. Software sees two differences:
+
+* The filter has 24 taps per carrier instead of 16, which lengthens the
+  echo path that it can cancel from 16 to 24 samples. No register names a
+  lane or a tap, and the coefficients cannot be read from the ring, so no
+  register moves and none is added.
+* ``bist_sel`` 2 reaches lane 2's SRAM.
+
+========== ========================== ==========================
+``bist_sel`` Release 1.1                Derivative
+========== ========================== ==========================
+0          lane 0 SRAM                lane 0 SRAM
+1          lane 1 SRAM                lane 1 SRAM
+2          nothing, reads zero        lane 2 SRAM
+3          nothing, reads zero        nothing, reads zero
+4          lattice A SRAM             lattice A SRAM
+5          lattice B SRAM             lattice B SRAM
+6, 7       nothing, reads zero        nothing, reads zero
+========== ========================== ==========================
+
+Lane 2's SRAM holds carrier ``c``'s coefficients of taps 16 to 23 at words
+``16c`` to ``16c+7`` and its history at words ``16c+8`` to ``16c+15``, in the
+layout of the specification, section Lanes. A BIST test that writes and
+reads back every word of select 2 therefore covers lane 2's SRAM as it
+covers the others, and the BIST timing above holds for every select. A
+session that sweeps the selects must add select 2, and a test program
+written for release 1.1 that expects select 2 to read zero fails on the
+derivative.
+
+The outcome of requests that meet is unchanged: every collision in the
+sections Collisions on the ring and Collisions and ordering involves the
+ring, the publish or the stream ports, none of which the lane count
+touches. The combine stage adds three partial sums in the same cycle in
+which it added two, so the cancelled beat still leaves 27 cycles after the
+received one.
