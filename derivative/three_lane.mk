@@ -28,7 +28,7 @@ DERIV_PARASITICS := $(CURDIR)/$(DERIV)/signoff_timing/parasitics
 .PHONY: 3lane-source 3lane-synth 3lane-floorplan 3lane-place 3lane-clock-tree 3lane-global-route \
 	3lane-route 3lane-final 3lane-gds 3lane-handoff 3lane-signoff-run 3lane-scan 3lane-xcheck \
 	3lane-clocks 3lane-region 3lane-floorplan-check 3lane-equivalence 3lane-equivalence-placed \
-	3lane-picture 3lane-cases 3lane-sim 3lane-unit 3lane-ir
+	3lane-picture 3lane-cases 3lane-sim 3lane-unit 3lane-ir 3lane-paths
 
 # The patched copy
 # Patches go on in order: release 1.1's, then the derivative's. The
@@ -117,6 +117,9 @@ handoff: 3lane-handoff
 	$(DERIV_MAKE) equivalence-final ECO_PARASITICS=$(DERIV_PARASITICS)
 3lane-equivalence-placed: 3lane-place
 	$(DERIV_MAKE) equivalence
+3lane-paths: 3lane-final
+	cd $(DERIV_SRC) && FLOW_BUILD=build/flow PATHS_SPEF=$(CURDIR)/build/signoff/$(TOP)_3lane/parasitics/slow_1p08V_125C.spef \
+		$(OPENROAD) scripts/path_groups.tcl
 3lane-ir: 3lane-global-route
 	$(DERIV_MAKE) ir-report
 3lane-picture: 3lane-final
