@@ -15,6 +15,22 @@ kirriemuir_ec,setup_slack_ns,0.539183
 kirriemuir_ec,synth_cells,61620
 kirriemuir_ec,timed_endpoints,41020
 kirriemuir_ec,wire_length_um,3.92126e+06
+kirriemuir_ec_3lane,bench_cancellation_depth_db,30.8
+kirriemuir_ec_3lane,bench_latency_cycles,27
+kirriemuir_ec_3lane,bench_sample_interval_cycles,28
+kirriemuir_ec_3lane,cell_area_um2,1.25938e+06
+kirriemuir_ec_3lane,core_area_um2,2.38404e+06
+kirriemuir_ec_3lane,die_area_um2,2.80459e+06
+kirriemuir_ec_3lane,excepted_endpoints,15740
+kirriemuir_ec_3lane,exceptions,14
+kirriemuir_ec_3lane,hold_slack_ns,0.084146
+kirriemuir_ec_3lane,max_delays_ns,47.142
+kirriemuir_ec_3lane,period_ns,7.142
+kirriemuir_ec_3lane,power_mw,108.88
+kirriemuir_ec_3lane,setup_slack_ns,0.604014
+kirriemuir_ec_3lane,synth_cells,75141
+kirriemuir_ec_3lane,timed_endpoints,48464
+kirriemuir_ec_3lane,wire_length_um,4.78383e+06
 kirriemuir_ec_freeze,bench_cancellation_depth_db,31.2
 kirriemuir_ec_freeze,bench_latency_cycles,27
 kirriemuir_ec_freeze,bench_sample_interval_cycles,28
