@@ -274,3 +274,99 @@ written, and the plan was fixed before the ECO's layout runs.
      - ``core_reset``, whose FREEZE writes during the reset meet a publish in
        flight and a pending one. Partial: it takes no sample between the two
        publishes, so the samples with the older FREEZE are not checked.
+
+Three-lane derivative
+---------------------
+
+The plan of the derivative (specification, section Three-lane derivative)
+was written from its first synthesis, floorplan, placement and global
+route, and reviewed against the requirements once it was written. The
+first detailed route and the first whole sign-off run of the derivative
+(Layout runs, record 14) ran while the review was under way, so the
+review's cases were answered with the routed layout's figures, and the
+plan was fixed afterwards. No case needed a change of the RTL beyond the
+lane count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Lane 2 takes lane 1's oldest word straight from lane 1's read
+       register into its tap-16 update multiplier in cycle 2. Lane 1's read
+       register sits at its SRAM's pins, facing up, and lane 2 lies below
+       that SRAM, so each bit runs round the SRAM's west end, 1.0 to 1.3 mm,
+       into a 16 x 16 complex multiplier in one cycle. The plan gave no
+       slack for it.
+     - high
+     - None in the RTL. On the routed layout (run 17) the worst path from
+       lane 1 to lane 2 ends at lane 2's multiplier register
+       ``m1_ii[27]`` with +0.55 ns at the slow corner, and sign-off's worst
+       setup slack over the whole block is +0.604 ns. The plan now names
+       the path and its slack. A hand-in register with lane 2 one cycle
+       late, as the case proposes, stays the first fix should a later
+       change cost this path its margin.
+     - Sign-off's slack check on run 17; ``make 3lane-paths``
+       (``scripts/path_groups.tcl``, the worst path from lane 1 to lane 2
+       on sign-off's parasitics).
+   * - 2
+     - The plan argued that the lane sums hold from edge ``t+22`` to the
+       next slot, so three sums fit the cycle that forms ``v``. Timing
+       knows nothing of the hold and times the path as one cycle, and the
+       plan left out the tighter path, the three whitened sums to the
+       hand-back ``hb_s``, loaded at ``t+23``.
+     - medium
+     - The plan now says that both paths are single-cycle paths, timed
+       as such with no exception. On run 17 the worst path from the lanes
+       into the combine stage ends at ``hb_s[5]`` with +1.04 ns at the slow
+       corner, so no register was added.
+     - Sign-off's slack and exceptions checks on run 17 (no exception
+       added); ``make 3lane-paths``.
+   * - 3
+     - The lattice keeps its logic but gets a box 5% smaller (881,965
+       against 929,519 um2), and lane 1's region takes the combine stage
+       as well, 55.7% at the floorplan. The plan gave neither the register
+       file's area, peak density and slack nor the global route's
+       overflow.
+     - medium
+     - The combine stage stays in lane 1's region, beside the ``out_*``
+       pins. Run 17's global route had no overflow, and on the final
+       layout the lattice region's cells fill 70.7% of its rows (65.2% in
+       release 1.0) with a peak of 100% in a 20 um bin, and the worst
+       slack on paths into the register file is +1.372 ns (+1.823 ns in
+       1.0). The specification gives these figures.
+     - ``make 3lane-region``; run 17's global-route log; ``make
+       3lane-floorplan-check`` in CI.
+   * - 4
+     - The interface description still said that ``bist_sel`` 2 reads
+       zero, so a chip's memory test written from it would leave out lane
+       2's SRAM, and the BIST paths to and from the fifth SRAM, about 2 mm
+       long, had no figure.
+     - medium
+     - The interface description has a section for the derivative with
+       the select table. The derivative's ``bist`` run writes and reads
+       every word of selects 0, 1, 2, 4 and 5 and writes to and reads
+       selects 3, 6 and 7, which must read zero. On run 17 the BIST paths
+       into lane 2's SRAM have +5.72 ns and those from lane 2 to
+       ``bist_dout`` +3.66 ns.
+     - ``bist`` in the derivative's bench; ``make 3lane-paths``.
+   * - 5
+     - The outline was fixed from the first synthesis with no freeze of
+       the derivative's RTL, and the plan named a die-area ceiling that no
+       limit seemed to hold, with about 3.5% of cell area to spare.
+     - medium
+     - The derivative's limits are in the specification's lock
+       (``signoff/kirriemuir_ec_3lane.limits.toml``: 75,000 planned cells,
+       a die of at most 2,870,000 um2, and 1.0's clocks, modes, budgets
+       and bench goals), and the plan cites them. The derivative's RTL is
+       release 1.1's with ``LANES = 3`` and nothing else, since no case
+       needed a change, and the outline derived from its netlist stays
+       fixed in ``derivative/settings.tcl``.
+     - Sign-off's lock check and its ``die_area_um2`` goal; ``make
+       3lane-floorplan-check`` (utilization 51.85%, aspect, pin sides,
+       SRAM places and orientations).

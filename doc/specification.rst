@@ -1181,8 +1181,13 @@ derivative's settings appended to its ``flow/settings.tcl`` and its own
 floorplan script in place of the released one.
 
 This section is the plan. Its figures come from the derivative's first
-synthesis and its first floorplan, placement and global route, which are
-named where they are used.
+synthesis and its first floorplan, placement and global route, and were
+corrected after the design review (Design review, section Three-lane
+derivative) with those of the routed layout, run 17 (Layout runs, record
+14). The derivative's limits are the specification's, in
+``signoff/kirriemuir_ec_3lane.limits.toml``: the clocks, modes, port
+budgets, drop, routing layers and bench goals of release 1.0, a planned
+size of 75,000 cells and a die of at most 2,870,000 um2.
 
 What differs
 ~~~~~~~~~~~~
@@ -1220,16 +1225,29 @@ lane 1 holds words 91 to 84, hands word 84 to lane 2 for tap 16, and hands
 the u field of word 85, ``u(84)``, for the whitened product of tap 16. Lane
 2 holds words 83 to 76 and discards word 76.
 
+Lane 2 lies below lane 1's SRAM (section Floorplan below), so the oldest
+word runs from lane 1's read register at that SRAM's pins round its end to
+lane 2's update multiplier, within cycle 2. It is the longest path of the
+derivative. On run 17 its worst bit ends at lane 2's ``m1_ii[27]`` with
++0.55 ns at the slow corner (``make 3lane-paths``), and sign-off's worst
+setup slack over the block is +0.604 ns. Should a later change cost this
+path its margin, lane 2 would take the word into a hand-in register and
+run its slot one cycle behind the other lanes, which the 28-cycle slot and
+the lattice's hand-back bound both allow.
+
 Combine stage
 ~~~~~~~~~~~~~
 
-The combine stage adds the partial sums of three lanes where it used two.
-The sums hold from edge ``t+22`` to the next slot, so the sum of three
-32-bit parts and the subtraction from ``d << 15`` still fit in the cycle
-that forms ``v``, and no register is added. The path is one adder deeper
-and its inputs come from three bands of the core. The floorplan therefore
-puts the combine stage in the middle lane's band beside the ``out_*`` pins,
-so that lanes 0 and 2 reach it from either side.
+The combine stage adds the partial sums of three lanes where it used two,
+in the same cycles: ``v`` from the three output sums and ``d << 15`` at
+edge ``t+25``, and the hand-back ``hb_s`` from the three whitened sums at
+edge ``t+23``. Both are single-cycle paths from the lanes' sum registers,
+timed as such, with no exception. Each is one adder deeper than in the
+two-lane block, and its inputs come from three bands of the core. The
+floorplan therefore puts the combine stage in the middle lane's band
+beside the ``out_*`` pins, so that lanes 0 and 2 reach it from either side.
+On run 17 the worst path from the lanes into the combine stage ends at
+``hb_s[5]`` with +1.04 ns at the slow corner, so no register is added.
 
 Latency
 ~~~~~~~
@@ -1342,6 +1360,12 @@ lane 2             951 to 1949 x 53 to 474      52.5%        58.2%
 rest of the core                                44.5%        50.2%
 ================== ============================ ============ ============
 
+On the final layout of run 17 the lattice region's cells fill 70.7% of its
+813,471 um2 of rows (65.2% in release 1.0), with a peak of 100% in a 20 um
+bin, and the worst slack on paths into the register file is +1.372 ns at
+the slow corner (``make 3lane-region``). The global route of run 17 had no
+overflow.
+
 The ring and BIST pins (231) use the north edge between lattice B and
 lane 0's SRAM, now 319 um wide. The clock, reset and test pins use the
 south edge between lattice A and lane 2's SRAM.
@@ -1356,17 +1380,21 @@ sit on the flops' level with no planned offset. The tree of the first
 placement reached 7,546 sinks with 1.540 ns of insertion and 0.284 ns of
 skew at the slow corner (0.784 and 0.171 ns at the fast one), so the
 larger die costs about 0.15 ns of insertion and leaves half the skew
-limit free.
+limit free. On the final layout of run 17, with extracted wires, the
+project's clock report read 1.444 ns of insertion and 0.347 ns of skew at
+the slow corner and 0.633 and 0.137 ns at the fast one.
 
 Supply grid
 ~~~~~~~~~~~
 
 The grid is the two-lane block's: Metal1 rails, Metal5 and TopMetal1
 straps every 75.6 um, and a Metal5 macro grid over each SRAM's supply
-pins. The core is 17% larger and the power grows with the lanes, so we
-expect about 100 mW at the sustained workload against 88 mW for release
-1.1. The static drop must stay within 3% on each rail. The project's drop
-report on the first global route read 0.31% on VDD and 0.34% on VSS.
+pins. The core is 22% larger and the power grows with the lanes. We first
+expected about 100 mW at the sustained workload against 88 mW for release
+1.1, and sign-off measured 108.9 mW on run 17, with 4,096 more SRAM bits
+and a third more lane logic. The static drop must stay within 3% on each
+rail. The project's drop report on the first global route read 0.31% on
+VDD and 0.34% on VSS, and sign-off's drop check passed on run 17.
 
 Scan
 ~~~~

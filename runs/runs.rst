@@ -53,6 +53,18 @@ Run Layout                   Stage         WNS (ns)  TNS (ns) Hold     Overflow 
 15  Same, repair on          FREEZE ECO,   +0.316    0.00     +0.088   --         0     1,249,675
     sign-off's parasitics    repaired
     (release 1.1)
+16  Three lanes, released    global route  +0.48     0.00     +0.10    1          --    --
+    floorplan script
+17  Three lanes, own         global route  +0.62     0.00     +0.16    0          --    1,511,412
+    floorplan, out_* above
+    lane 1's SRAM, keep-out
+    120 um
+17  Same                     detailed      +0.604    0.00     +0.056   --         0     --
+                             route
+17  Same, ECO on sign-off's  ECO           +0.604    0.00     +0.084   --         0     --
+    parasitics
+17  Same, antenna repair     antenna       +0.604    0.00     +0.084   --         0     1,511,828
+    (release 2.0)
 === ======================== ============= ========= ======== ======== ========== ===== ============
 
 Records:
@@ -82,6 +94,8 @@ Records:
   sign-off of run 15.
 * ``13_release_1_1.rst``: ``make signoff`` with the release bars from a
   clean checkout, which rebuilt both releases and signed off each.
+* ``14_three_lane.rst``: runs 16 and 17, the three-lane derivative's
+  floorplan, its antenna stage, its sign-off and the project's checks.
 
 Area is that of all cells and SRAMs as the stage reports it. Hold has no
 value before the clock tree, which repairs it. The slacks of runs 8
@@ -91,4 +105,6 @@ threads, and overflow there is what is left after the repairs and their
 incremental route. DRC counts the router's markers. The slacks of runs 14
 and 15 are sign-off's, before and after the ECO's repair, and run 15's
 overflow is what its incremental global route left after its rerouting
-passes.
+passes. Runs 16 and 17 are the three-lane derivative, on four threads. Their
+global-route slacks are the flow's, and those of run 17 from
+detailed route on are sign-off's.
