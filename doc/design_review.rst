@@ -307,7 +307,8 @@ lane count.
      - None in the RTL. On the routed layout (run 17) the worst path from
        lane 1 to lane 2 ends at lane 2's multiplier register
        ``m1_ii[27]`` with +0.55 ns at the slow corner, and sign-off's worst
-       setup slack over the whole block is +0.604 ns. The plan now names
+       setup path over the whole block (+0.604 ns) lies in the lattice. The
+       plan now names
        the path and its slack. A hand-in register with lane 2 one cycle
        late, as the case proposes, stays the first fix should a later
        change cost this path its margin.

@@ -449,3 +449,104 @@ enough, the RTL could register the carrier's FREEZE bit beside
 ``rx_carrier``, selected by the port's ``rx_tuser``, so that the zero
 force starts at a flop of its own; that is a change to the ECO's logic
 and a new ECO run.
+
+Three-lane derivative
+---------------------
+
+Release 2.0 is the block with three lanes and five SRAMs, laid out anew
+from its own synthesis (specification, section Three-lane derivative).
+Run numbers in this section are rows of the table in Layout runs: run 17
+is the derivative's signed-off layout.
+
+What changes for the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports, their widths, edges, layers and budgets are those of release
+1.0, and so are the clocks, resets, supply nets and modes. The block is
+larger, 2,049.60 x 1,368.36 um against 1,874.40 x 1,251.18 um, and every
+pin span moves with the larger core, so the chip's floorplan must be
+redrawn round it. It draws 108.9 mW at the workload against 88.3 mW. The
+chip's memory test must add BIST select 2, lane 2's SRAM, which reads
+zero in releases 1.0 and 1.1.
+
+The three releases share the cell name ``kirriemuir_ec``, since each is
+the same block, and a chip holds one of them. ``make handoff`` builds the
+views of each in a folder of its own: ``build/handoff/`` for 1.0,
+``build/handoff_freeze/`` for 1.1 and ``build/3lane/handoff/`` for the
+derivative. The LEF's ``SIZE`` tells the derivative apart from the others
+(2049.6 by 1368.36), and the netlist's ``u_lane[2]`` too. Between 1.0 and
+1.1 only the netlist tells, by the FREEZE registers of the ring node
+(``u_ring.u_node.freeze_reg``). A chip that needs two of them at once
+must rename one cell in all its views.
+
+Figures of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ======================================== ===========
+Figure              Value                                    Run
+=================== ======================================== ===========
+Die                 2049.60 x 1368.36 um (2,804,591 um2)     17
+Core                (60.48, 52.92) to (1948.80, 1315.44)     17
+Signal pins         334                                      17
+=================== ======================================== ===========
+
+====== ================================================ ===== ================ ===================== =====
+Edge   Ports                                            Pins  Layers           Span (um)             Run
+====== ================================================ ===== ================ ===================== =====
+west   ``rx_*``, ``ref_*``                              54    Metal3           y = 628.74 to 1032.78 17
+east   ``out_*``                                        27    Metal3           y = 613.62 to 646.38  17
+north  ``ring_*`` (``ring_node_id`` too), ``bist_*``    231   Metal2, Metal4   x = 845.28 to 1164.00 17
+south  ``clk``, ``rst_n``, ``test_mode``, ``scan_*``    22    Metal2, Metal4   x = 885.60 to 1107.36 17
+====== ================================================ ===== ================ ===================== =====
+
+The east span lies in lane 1's band above its SRAM, beside the combine
+stage. The north span is the 319 um between lattice B and lane 0's SRAM,
+and the south one lies between lattice A and lane 2's SRAM.
+
+The supply is built as in 1.0, with 25 TopMetal1 straps on each net over
+the wider core, and sign-off fed each net over its 25 pin shapes. At the
+workload's 108.9 mW (90.7 mA at 1.20 V) the block's static drop is 0.10%
+(1.24 mV) on VDD and 0.11% (1.34 mV) on VSS, which leaves about 2.9% of
+each rail to the chip (17).
+
+============ ======== ================ =========== ================
+Clock        Corner   Insertion (ns)   Skew (ns)   Run
+============ ======== ================ =========== ================
+``clk``      slow     1.444            0.347       17, own checks
+``clk``      typical  0.934            0.218       17, own checks
+``clk``      fast     0.633            0.137       17, own checks
+``ring_clk`` slow     0.498            0.008       17, own checks
+``ring_clk`` typical  0.319            0.006       17, own checks
+``ring_clk`` fast     0.218            0.004       17, own checks
+============ ======== ================ =========== ================
+
+``clk`` reaches 7,546 pins, ten of them on the SRAMs, and ``ring_clk``
+199. The port registers of ``clk`` see their clock within 0.056 ns of the
+mean arrival (sign-off, run 17).
+
+====== ======== ========== ========== =========== =========== =====
+Mode   Corner   Setup      Hold       Output      Output      Run
+                (ns)       (ns)       setup (ns)  hold (ns)
+====== ======== ========== ========== =========== =========== =====
+func   slow     0.604      0.194      2.297       0.483       17
+func   typical  2.628      0.130      2.898       0.275       17
+func   fast     2.904      0.084      3.213       0.160       17
+shift  slow     19.745     0.194      22.012      0.483       17
+shift  typical  21.351     0.130      22.720      0.275       17
+shift  fast     22.243     0.084      23.119      0.160       17
+====== ======== ========== ========== =========== =========== =====
+
+Scan keeps nine chains. Chains 0 to 7 hold 942 flops each and chain 8
+holds 199, 7,735 in all, so a full load takes 942 shift cycles, 37.7 us at
+25 MHz. The scan shift check traced and shifted every chain of the final
+netlist (17, own checks).
+
+The worst setup path at the slow corner in function runs from
+``u_lattice.write_addr[4]`` to ``u_lattice.u_cmul_0.b_reg[2]`` with
++0.604 ns, in the lattice as in release 1.0. The longest path that the
+third lane adds, lane 1's oldest word into lane 2's update multiplier round
+lane 1's SRAM, has +0.547 ns in the project's path report with sign-off's
+derate applied (17, ``make 3lane-paths``). What would be tried first if
+that margin had to grow is a hand-in register in lane 2, with lane 2's
+slot one cycle behind the others (specification, section Lane schedule
+and hand-off).

@@ -1227,10 +1227,11 @@ the u field of word 85, ``u(84)``, for the whitened product of tap 16. Lane
 
 Lane 2 lies below lane 1's SRAM (section Floorplan below), so the oldest
 word runs from lane 1's read register at that SRAM's pins round its end to
-lane 2's update multiplier, within cycle 2. It is the longest path of the
-derivative. On run 17 its worst bit ends at lane 2's ``m1_ii[27]`` with
-+0.55 ns at the slow corner (``make 3lane-paths``), and sign-off's worst
-setup slack over the block is +0.604 ns. Should a later change cost this
+lane 2's update multiplier, within cycle 2, the longest wire that the
+derivative adds. On run 17 its worst bit ends at lane 2's ``m1_ii[27]``
+with +0.55 ns at the slow corner (``make 3lane-paths``, with sign-off's
+derate applied by the script). Sign-off's worst setup path over the block,
++0.604 ns, lies in the lattice, as in release 1.0. Should a later change cost this
 path its margin, lane 2 would take the word into a hand-in register and
 run its slot one cycle behind the other lanes, which the 28-cycle slot and
 the lattice's hand-back bound both allow.
@@ -1302,7 +1303,7 @@ core on the site grid               1,888.32 x 1,262.52 um (51.8%)
 core margins                        60.48 um west, 100.80 um east,
                                     52.92 um north and south
 die                                 2,049.60 x 1,368.36 um (1.498:1),
-                                    2,804,633 um2
+                                    2,804,591 um2
 =================================== ====================================
 
 The die is within the specification's ceiling of 2,870,000 um2. The

@@ -392,3 +392,71 @@ Known limits of 1.1
   specification defines; the ``core_reset`` and ``bist`` runs check that
   outcome, and no run checks a long freeze after it.
 * The patched bench keeps 1.0's fixed seeds and two node addresses.
+
+Three-lane derivative
+---------------------
+
+The derivative's bench is release 1.1's, with the publish-start and stale
+read checks of ``eco/freeze/test_publish.patch``, and
+``derivative/test.patch`` on top: ``LANES = 3`` in the bench and in the
+model, the cases that the model writes at 24 taps, and two changes of its
+own.
+
+* The ``jitter`` case gives carrier 3 an echo path that starts at tap 16,
+  so that its echo lies in lane 2's taps alone. Lane 2's coefficients,
+  histories and the hand-in from lane 1 then shape that carrier's outputs,
+  which the bench compares bit for bit. The other cases use echo paths of
+  24 taps decaying as exp(-k/6), whose last eight taps are small.
+* The ``bist`` run's writes to selects with no SRAM behind them go to
+  select 3 alone, since select 2 is lane 2's SRAM. The run writes and
+  reads every word of selects 0, 1, 2, 4 and 5 and reads selects 3, 6 and
+  7 as zero. This change was not tried on a faulty copy.
+
+Every reset alone, in traffic, and an access in the first cycle after each
+reset ends are the runs of 1.1 at three lanes. No register names a lane,
+so lane 2 has no register of its own to reach.
+
+On a copy of the derivative's RTL with lane 2's hand-in u tied to zero,
+``workload`` failed with 558 of 640 outputs wrong, and ``jitter`` and
+``converge`` failed as well. The derivative's RTL passes all twelve runs.
+
+Results of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From sign-off's ``--record`` run of the derivative's configuration on run
+17 (Layout runs, record 14):
+
+======================= ====================================================
+Check                   Result
+======================= ====================================================
+bench                   all twelve runs pass, ``latency_cycles`` 27,
+                        ``sample_interval_cycles`` 28, cancellation depth
+                        30.8 dB in ``converge``
+coverage                100% of lines (1,197), 99.8% of branches (486 of
+                        487), the reciprocal's clamp missed as before
+mutants                 28 of 30 caught and 2 more proved equivalent; 20 of
+                        20 in control logic. Mutants 12 and 20 survive as
+                        in 1.0, and the publish mutant (101 in 1.1) is
+                        caught by ``rules``
+gate-level runs         all twelve pass on the synthesized and the final
+                        netlist, from three seeds and from all ones
+equivalence             the final netlist against the synthesized one,
+                        7,735 registers and 100 outputs proved
+======================= ====================================================
+
+The cancellation depth of ``converge`` is 30.8 dB on the derivative
+against 31.2 dB in release 1.0, where the model writes the same case with
+24-tap instead of 16-tap echo paths. It stays above the 30 dB that the
+requirements ask, by 0.8 dB. Why the longer filter converges a little less
+far in the same 512 samples was not studied.
+
+Known limits of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The cases are those of 1.1, written again at 24 taps. Only ``jitter``
+  aims an echo at lane 2 alone.
+* The ``bist`` run's change to the absent selects and the far echo were
+  each seen to matter only as the bench passing on the derivative's RTL
+  and, for the far echo, failing on the copy with lane 2's hand-in u tied
+  to zero. No copy was made in which a write to select 3 reaches lane 2's
+  SRAM.
