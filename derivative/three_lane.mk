@@ -22,7 +22,11 @@ DERIV_PATCHES := $(sort $(wildcard derivative/*.patch))
 DERIV_COPIED := Makefile tools flow scripts constraints eco rtl tb tests model design.json derivative
 DERIV_INPUTS := $(FREEZE_INPUTS) Makefile $(wildcard tools/* flow/* scripts/* constraints/* eco/freeze/* derivative/*) \
 	$(wildcard tests/*/* tb/cells/*)
-DERIV_MAKE = $(MAKE) --no-print-directory -C $(DERIV_SRC) DERIVATIVE=3lane FINAL_STAGE=11_antenna
+# The make inside the copy starts without the variables of the make that
+# called it: release 1.1's rules call the 1.0 rules with FLOW set to their
+# own folder, which the copy must not take over.
+DERIV_MAKE = env -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory -C $(DERIV_SRC) DERIVATIVE=3lane \
+	FINAL_STAGE=11_antenna
 DERIV_PARASITICS := $(CURDIR)/$(DERIV)/signoff_timing/parasitics
 
 .PHONY: 3lane-source 3lane-synth 3lane-floorplan 3lane-place 3lane-clock-tree 3lane-global-route \
@@ -97,7 +101,9 @@ $(DERIV)/stamps/route-done: 3lane-route FORCE
 # Hand-off views, by the released rules
 3lane-handoff: 3lane-gds
 	$(DERIV_MAKE) handoff HANDOFF=build/handoff ECO_PARASITICS=$(DERIV_PARASITICS)
+ifeq ($(FLOW),build/flow)
 handoff: 3lane-handoff
+endif
 
 # Sign-off and the project's own checks on the derivative's layout
 3lane-signoff-run: 3lane-gds
