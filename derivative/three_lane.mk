@@ -59,8 +59,9 @@ $(DERIV_SRC)/design.json: $(DERIV)/stamps/source
 		>> $(DERIV)/src.new/flow/settings.tcl
 	@cp derivative/floorplan.tcl $(DERIV)/src.new/flow/floorplan.tcl
 	@cp derivative/antenna.tcl $(DERIV)/src.new/flow/antenna.tcl
-	@echo "include derivative/stages.mk" >> $(DERIV)/src.new/Makefile
 	@sed -i -e '/^include eco\/freeze\//d' -e '/^include derivative\//d' $(DERIV)/src.new/Makefile
+	@echo "include derivative/stages.mk" >> $(DERIV)/src.new/Makefile
+	@grep -q '^include derivative/stages.mk' $(DERIV)/src.new/Makefile
 	@mkdir -p $(DERIV_SRC) && rsync -a --delete --checksum $(DERIV)/src.new/ $(DERIV_SRC)/ && rm -rf $(DERIV)/src.new
 	@echo "patched copy in $(DERIV_SRC): $(notdir $(FREEZE_PATCHES) $(DERIV_PATCHES)) and derivative/settings.tcl"
 

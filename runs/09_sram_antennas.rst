@@ -43,6 +43,7 @@ probe                              0          the kit's deck as shipped
 run 9 rebuilt (commit fc720fa)     0          strict reading, 25 min
 run 13, signed off                 0          strict reading, 30 min
 run 15, release 1.1 (90a995c)      0          strict reading, 24 min
+run 17, release 2.0 (820799b)      0          strict reading, 22 min
 ================================== ========== ==========================
 
 With no marker left on any of these layouts there was nothing to repair, and no
