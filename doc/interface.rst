@@ -524,17 +524,17 @@ change of wiring. Software sees two differences:
   register moves and none is added.
 * ``bist_sel`` 2 reaches lane 2's SRAM.
 
-========== ========================== ==========================
+============ ========================== ==========================
 ``bist_sel`` Release 1.1                Derivative
-========== ========================== ==========================
-0          lane 0 SRAM                lane 0 SRAM
-1          lane 1 SRAM                lane 1 SRAM
-2          nothing, reads zero        lane 2 SRAM
-3          nothing, reads zero        nothing, reads zero
-4          lattice A SRAM             lattice A SRAM
-5          lattice B SRAM             lattice B SRAM
-6, 7       nothing, reads zero        nothing, reads zero
-========== ========================== ==========================
+============ ========================== ==========================
+0            lane 0 SRAM                lane 0 SRAM
+1            lane 1 SRAM                lane 1 SRAM
+2            nothing, reads zero        lane 2 SRAM
+3            nothing, reads zero        nothing, reads zero
+4            lattice A SRAM             lattice A SRAM
+5            lattice B SRAM             lattice B SRAM
+6, 7         nothing, reads zero        nothing, reads zero
+============ ========================== ==========================
 
 Lane 2's SRAM holds carrier ``c``'s coefficients of taps 16 to 23 at words
 ``16c`` to ``16c+7`` and its history at words ``16c+8`` to ``16c+15``, in the

@@ -136,13 +136,12 @@ Every limit of release 1.0 stands for 1.1; the drc-only run with the
 kit's extra rules and the strict antenna reading passed on the 1.1 GDS as
 they did on 1.0's (records 6 and 9). These limits are added:
 
-* Mutant 101 of sign-off's draw survives: the publish register loading in
-  every ring cycle instead of when a publish starts. It changes which
-  publish carries a write that lands in the very ring cycle in which a
-  publish starts, and the bench, which accepts a new configuration at any
-  sample of a window, cannot see that. It is a fault of the
-  specification's publish rule that no test catches (Verification,
-  section Release 1.1).
+* At its release, mutant 101 of sign-off's draw survived: the publish
+  register loading in every ring cycle instead of when a publish starts.
+  The bench has since gained ``eco/freeze/test_publish.patch`` (commit
+  0f44c51), whose ``rules`` run times a FLOOR write to the ring cycle of a
+  publish start and catches it (Verification, section Mutants of 1.1). No
+  run times a FREEZE or STEP write to a start.
 * The worst setup path lies in the ECO's own logic, at +0.316 ns against
   1.0's +0.539 ns: the repair works only to the flow's setup margin of
   0.05 ns (integration notes, section Release 1.1, gives what would be tried
@@ -157,9 +156,94 @@ they did on 1.0's (records 6 and 9). These limits are added:
 * A carrier that is frozen through core reset or BIST keeps the zero
   coefficients of the SRAM clear until it is released, as the
   specification defines.
-* The interface description's example of a stale ACTIVE_FREEZE read is
-  not a case of the bench.
+* The interface description's example of a stale ACTIVE_FREEZE read
+  became a check of the ``rules`` run with the same patch. It checks what
+  the reads return, not the outputs of the carriers that adapt meanwhile.
 * The 1.1 configuration plants no faults of its own; the project's checks
   that run on 1.1 are 1.0's scripts, shown to fail by 1.0's faults, and
   the patched unknowns-after-reset bench was seen to fail once on RTL with
   ``freeze_reg``'s reset removed.
+
+Release 2.0
+-----------
+
+Release 2.0 is the three-lane derivative: ``LANES = 3``, 24 taps and five
+SRAMs, with release 1.1's function, FREEZE included (specification,
+section Three-lane derivative). It is laid out as a design of its own,
+from its own synthesis, as run 17 of Layout runs (record 14). Releases 1.0
+and 1.1 keep their files, and their layouts rebuild as before. Release 2.0
+consists of:
+
+* ``derivative/``: the RTL patch (the lane count), the test patch (the
+  lane count in the bench and the model, the cases at 24 taps, the far
+  echo in ``jitter`` and the BIST writes to absent selects), the settings
+  that follow the released ones (outline and soft blockages), its
+  floorplan script, its antenna stage and its make rules. The build
+  applies release 1.1's patches and then these to a copy of the sources
+  under ``build/3lane/src``, and runs the released flow scripts there;
+* the sign-off configuration ``signoff/kirriemuir_ec_3lane.toml``, which
+  includes the specification's limits for the derivative and the settings
+  shared with 1.0;
+* the hand-off views that ``make handoff`` builds into
+  ``build/3lane/handoff``. None of them is committed.
+
+The ports, clocks, supply nets, budgets, latency (27 cycles) and sample
+interval (28 cycles) are those of 1.0. The die grows to 2049.60 x 1368.36
+um, BIST select 2 reaches lane 2's SRAM, and the power at the workload is
+108.9 mW (integration notes, section Three-lane derivative).
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/kirriemuir_ec_3lane.toml --record`` on run 17 ended
+``SIGNOFF PASS kirriemuir_ec_3lane: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record`` with nothing pending, and every project
+check on its layout passed (record 14). The first whole run with the
+release bars on run 17 before its antenna stage had failed antenna on one
+net into lattice B's SRAM, which the antenna stage repaired.
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
+0961744, beside the locked copy of the specification's files, rebuilt the
+three releases with the same final DEFs as the working build and ended
+``SIGNOFF PASS kirriemuir_ec_3lane: 30 passed; not applicable: frozen,
+rebuilt, levels, faults``, with 1.0 and 1.1 at SIGNOFF PASS too and
+``signoff: 24 passed, 0 failed`` (Layout runs, record 15).
+
+================================ ============================================
+Figure                           Release 2.0
+================================ ============================================
+Setup slack, slow corner         +0.604 ns (func), +19.74 ns (shift)
+Hold slack, fast corner          +0.084 ns
+Clock insertion and skew, clk    1.444 ns and 0.347 ns at the slow corner
+Power at the workload            108.9 mW (typical corner)
+Static drop                      VDD 0.10%, VSS 0.11%
+Latency, sample interval         27 cycles, 28 cycles
+Die                              2049.60 x 1368.36 um (2,804,591 um2)
+Cells                            75,141 synthesized, 71,664 logic cells
+Scan                             7,735 flops in 9 chains
+================================ ============================================
+
+Known limits
+~~~~~~~~~~~~
+
+Every limit of release 1.1 that concerns the function stands for 2.0, and
+so do the two surviving mutants of 1.0. These are added:
+
+* The lattice region holds the same logic in a box 5% smaller than in
+  1.0, at 70.7% of its rows, and the register file's worst slack is
+  +1.372 ns against +1.823 ns.
+* Lane 2's hand-in from lane 1 runs round lane 1's SRAM in one cycle, with
+  +0.547 ns in the project's path report. A hand-in register, with lane 2
+  one cycle late, is planned should a later change cost it.
+* Whole sign-off runs leave out the kit's extra DRC rules, as for 1.0. A
+  drc-only run with them passed on the derivative's GDS (record 6), and
+  the strict antenna reading found no marker (record 9). The density rules
+  were not run, and the block has no fill.
+* The cases are 1.1's at 24 taps, and only ``jitter`` aims an echo at
+  lane 2's taps alone. The ``bist`` run's writes to absent selects were not
+  tried on a faulty copy.
+* The three releases share the cell name ``kirriemuir_ec``, so a chip
+  holds one of them (integration notes, section Three-lane derivative).
+* The derivative's configuration plants no faults of its own. The
+  project's checks that run on it are 1.0's scripts, shown to fail by
+  1.0's faults.

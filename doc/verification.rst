@@ -314,9 +314,10 @@ STEP with the old FLOOR, and the FLOOR must follow in the next one:
 With ``test_publish.patch`` in place, ``make freeze-source freeze-cases
 freeze-sim`` rebuilt the copy from its four patches, found the 12 cases of
 each release equal to those that the model writes, and passed all twelve
-runs in 1.24 s of simulation (1.70 s when repeated from a clean copy);
-``make freeze-sim-four-state`` passed them in 4.21 s. The ``rules`` run matched candidate 10 of 19, with one sample
-admitted between the two publishes. A copy of the patched RTL with
+runs in 1.24 s of simulation (1.70 s when repeated from a clean copy).
+``make freeze-sim-four-state`` passed them in 4.21 s. The ``rules`` run
+matched candidate 10 of 19, with one sample admitted between the two
+publishes. A copy of the patched RTL with
 ``publish_start`` replaced by ``1'b1`` in that load condition alone passed
 the other eleven runs and failed ``rules`` with 10 errors: from output 45
 of the second segment on, nine outputs of carrier 1 differ from the
@@ -365,7 +366,7 @@ In the runs above, 3 of the 8 reads returned the stale 5 and PUBLISH read
 0x0001. A copy of the RTL with PUBLISH's two bits swapped fails the
 ``rules`` run (``PUBLISH reads 0002 in the third frame, expected 0003 or
 0001``, and the read after the first train reads 0002 too) and passes the
-other eleven; the bench without ``test_publish.patch`` passed all twelve
+other eleven. The bench without ``test_publish.patch`` passed all twelve
 runs on that copy. Given a ``rules`` case without the second segment and the
 example's FREEZE, such as the 1.0 case, the run fails with ``the rules
 case has no segment for the publish start`` and ``the rules case gives no

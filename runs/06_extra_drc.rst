@@ -49,3 +49,17 @@ layout that commit 90a995c builds), passed in 1,880 s::
 
 It ran 862 rules, and every marker database (front end, back end, wells
 and the six parts of the extra rules) is empty.
+
+Release 2.0
+-----------
+
+The same drc-only run, from a copy of the derivative's configuration whose
+setup file lacks the ``[decks]`` table, on the GDS of run 17 (release 2.0,
+the layout that commit 820799b builds), passed in 1,805 s::
+
+    PASS  drc          3 of 3 items passed, 1805 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Every marker database (front end, back end, wells and the six parts of the
+extra rules) is empty.

@@ -87,29 +87,29 @@ The ``--record`` run of the derivative's configuration on the final
 layout wrote its figures to ``runs/signoff.csv``. The project's own checks
 on the same layout:
 
-=========================== ==================================================
-Check                       Result
-=========================== ==================================================
-``3lane-scan``              SCAN SHIFT PASS, 7,735 flops in 9 chains (942 on
-                            each ``clk`` chain, 199 on ``ring_clk``)
-``3lane-xcheck``            XCHECK PASS, 896 cycles, 0 unknown outputs
-``3lane-clocks``            slow 1.444 ns insertion, 0.347 ns skew; typical
-                            0.934 and 0.218; fast 0.633 and 0.137; 7,546
-                            sinks with 10 SRAM clock pins
-``3lane-region``            lattice region 881,965 um2 (813,471 um2 of rows),
-                            70.7% of its rows, peak 100% in a 20 um bin,
-                            register file +1.372 ns, no cell outside
-``3lane-floorplan-check``   all passed: utilization 51.85%, aspects 1.496
-                            and 1.498, five SRAMs placed and halos clear,
-                            334 pins on their edges, nine chains balanced
-``3lane-equivalence-placed`` EQUIVALENT, placed netlist against the patched
-                            RTL
-``3lane-handoff``           views written, view check and the three corners'
-                            model checks pass
-``3lane-paths``             lane 1 to lane 2 +0.55 ns, lanes to combine
-                            +1.04 ns, BIST to lane 2 +5.72 ns, lane 2 to BIST
-                            +3.66 ns (slow corner, 5% derate)
-=========================== ==================================================
+============================== ==================================================
+Check                          Result
+============================== ==================================================
+``3lane-scan``                 SCAN SHIFT PASS, 7,735 flops in 9 chains (942 on
+                               each ``clk`` chain, 199 on ``ring_clk``)
+``3lane-xcheck``               XCHECK PASS, 896 cycles, 0 unknown outputs
+``3lane-clocks``               slow 1.444 ns insertion, 0.347 ns skew; typical
+                               0.934 and 0.218; fast 0.633 and 0.137; 7,546
+                               sinks with 10 SRAM clock pins
+``3lane-region``               lattice region 881,965 um2 (813,471 um2 of rows),
+                               70.7% of its rows, peak 100% in a 20 um bin,
+                               register file +1.372 ns, no cell outside
+``3lane-floorplan-check``      all passed: utilization 51.85%, aspects 1.496
+                               and 1.498, five SRAMs placed and halos clear,
+                               334 pins on their edges, nine chains balanced
+``3lane-equivalence-placed``   EQUIVALENT, placed netlist against the patched
+                               RTL
+``3lane-handoff``              views written, view check and the three corners'
+                               model checks pass
+``3lane-paths``                lane 1 to lane 2 +0.55 ns, lanes to combine
+                               +1.04 ns, BIST to lane 2 +5.72 ns, lane 2 to BIST
+                               +3.66 ns (slow corner, 5% derate)
+============================== ==================================================
 
 The path report reads sign-off's slow-corner parasitics and applies
 sign-off's 5% derate itself, so its figures are a little lower than
@@ -126,6 +126,9 @@ RTL passes all twelve runs.
 
 The kit's antenna deck read strictly (``scripts/strict_antenna.py`` on
 the final GDS, record 9) found 0 markers in 31 rules, in 22 minutes.
+
+A drc-only run with the kit's extra rules passed on the same GDS in
+1,805 s, with every marker database empty (record 6).
 
 Not run
 -------

@@ -96,6 +96,8 @@ Records:
   clean checkout, which rebuilt both releases and signed off each.
 * ``14_three_lane.rst``: runs 16 and 17, the three-lane derivative's
   floorplan, its antenna stage, its sign-off and the project's checks.
+* ``15_release_2_0.rst``: ``make signoff`` with the release bars from a
+  clean checkout, which rebuilt the three releases and signed off each.
 
 Area is that of all cells and SRAMs as the stage reports it. Hold has no
 value before the clock tree, which repairs it. The slacks of runs 8
