@@ -113,7 +113,11 @@ Check                          Result
 
 The path report reads sign-off's slow-corner parasitics and applies
 sign-off's 5% derate itself, so its figures are a little lower than
-sign-off's own (+0.604 ns over the block).
+sign-off's own (+0.604 ns over the block). Run on release 1.0's layout,
+which has no lane 2, it failed three of its four groups (``no cells
+match``) and exited with an error, and with a missing parasitics file it
+failed at once. Its branch for a negative slack was not seen to fail on a
+layout.
 
 Lane 2 under test
 -----------------
