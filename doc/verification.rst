@@ -446,10 +446,64 @@ equivalence             the final netlist against the synthesized one,
 ======================= ====================================================
 
 The cancellation depth of ``converge`` is 30.8 dB on the derivative
-against 31.2 dB in release 1.0, where the model writes the same case with
-24-tap instead of 16-tap echo paths. It stays above the 30 dB that the
-requirements ask, by 0.8 dB. Why the longer filter converges a little less
-far in the same 512 samples was not studied.
+against 31.2 dB in release 1.0, over samples 385 to 512 of each carrier,
+and the requirement is 30 dB. In both releases the case draws its four
+echo paths with exactly as many taps as the filter has, from a generator
+seeded with 202, so no part of the echo lies beyond the filter. The 24-tap
+paths take more draws, so only carrier 0's pole and first 16 taps are the
+same in both releases. The other carriers' poles and taps, the reference
+and the noise all change.
+
+We crossed the two echoes with the two filters in the bit-exact model by
+running ``python3 scripts/depth_study.py`` from the repository root (about
+40 s). It loads the 1.0 model and case generator from the root and the
+derivative's from ``build/3lane/src``, and fails unless each release's
+``converge.hex`` is exactly what its generator writes (DEPTH_MIN 312 and
+307) and the crossing reproduces each case's own depth. It then runs the
+case on to 4,096 samples a carrier. In the table below the depths are in
+dB, "bound" is the depth that a perfect filter would leave (received power
+over the added noise) in samples 385 to 512, "excess/noise" is the power of
+the residual above that noise as a multiple of it in samples 513 to 4,096,
+and "converged" is the last sample of the first 64-sample block within
+3 dB of the depth over samples 513 to 4,096.
+
+=============== ====== ====== ======= ===== ======== ============ =========
+Echo            Filter STEP   385-512 Bound 513-4096 Excess/noise Converged
+=============== ====== ====== ======= ===== ======== ============ =========
+1.0, 16 taps    16     0x04A5 31.21   36.25 31.06    2.01         384
+2.0, 24 taps    16     0x04A5 24.98   38.02 23.39    22.04        320
+2.0, taps 0-15  16     0x04A5 32.33   38.04 31.30    2.73         384
+1.0, 16 taps    24     0x04A5 30.06   36.25 29.35    3.46         384
+2.0, 24 taps    24     0x04A5 30.79   38.02 29.45    4.71         320
+2.0, taps 0-15  24     0x04A5 30.84   38.04 29.51    4.63         320
+1.0, 16 taps    16     0x04A6 27.78   36.25 32.52    1.15         576
+1.0, 16 taps    24     0x04A6 27.57   36.25 31.80    1.54         576
+=============== ====== ====== ======= ===== ======== ============ =========
+
+The 0.4 dB is the sum of two effects of about a dB each, in opposite
+directions. On a fixed echo the 24-tap filter is 1.2 to 1.5 dB shallower
+than the 16-tap one in samples 385 to 512 at the default STEP, and 1.7 to
+1.8 dB over samples 513 to 4,096, where its excess error is 1.7 times as
+large. This is the misadjustment of LMS. The step is normalized by the
+power of one whitened sample and not by the power over all taps, so every
+added tap adds its own gradient noise. Halving the step (STEP 0x04A6)
+narrows the gap to 0.7 dB, but then neither filter has converged by sample
+512. The convergence time is not the cause, since both filters come within
+3 dB of their final depth by sample 384. The other effect is the draw. The
+derivative's echo is 1.8 dB stronger against the same noise (2 LSB rms on
+each part), which gives back 1.1 dB at 16 taps and 0.7 dB at 24 taps. Taps
+16 to 23 are not the cause either. The 24-tap filter models them, and
+removing them from the echo changes its depth by 0.05 dB. Only a 16-tap
+filter is limited by them (25.0 dB).
+
+The margin therefore rests on the draw of seed 202 and on the window. On
+its own echo the derivative settles at 29.5 dB over samples 513 to 4,096,
+against 31.1 dB in release 1.0. Over seeds 202 to 241 (same command) the
+derivative's case averages 31.2 dB against 32.3 dB at 16 taps, and 10 of
+the 40 seeds fall below 30 dB, against 2 of 40 at 16 taps. The bench was
+not run again for this study, and its 30.8 dB agrees with the model's
+30.79 dB. Whether the derivative should take a smaller default step or a
+requirement stated for 24 taps has not been settled.
 
 Known limits of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
