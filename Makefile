@@ -15,6 +15,7 @@ include tools/checks.mk
 include eco/freeze/freeze.mk
 include eco/freeze/verify.mk
 include derivative/three_lane.mk
+include spares/spares.mk
 
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
@@ -206,11 +207,13 @@ unit:
 # nothing, an illegal macro or an unconnected supply), equivalence of the
 # placed netlist with the RTL, sign-off's early checks on the placed DEF and
 # the floorplan and scan targets. The three-lane derivative gets the same
-# function, layout, equivalence, early and floorplan steps. Every step
-# runs, and the summary line counts them.
+# function, layout, equivalence, early and floorplan steps, and release
+# 2.1 its placement with spares, the spare check on it and the early
+# checks. Every step runs, and the summary line counts them.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_STEPS := ci-function ci-freeze-function ci-unit ci-four-state ci-xcheck ci-layout ci-equivalence ci-early ci-floorplan \
-	ci-3lane-function ci-3lane-layout ci-3lane-equivalence ci-3lane-early ci-3lane-floorplan
+	ci-3lane-function ci-3lane-layout ci-3lane-equivalence ci-3lane-early ci-3lane-floorplan \
+	ci-spares-layout ci-spares-check ci-spares-early
 
 ci:
 	@passed=0; failed=0; \
@@ -247,15 +250,18 @@ ci-floorplan: check-floorplan
 # the hand-off views (one of sign-off's planted faults damages a copy of
 # them), then the sign-off command and the project's own checks on the final
 # layout. Release 1.1 follows in the same steps, from its FREEZE ECO on
-# that layout, and then the three-lane derivative from its own synthesis.
-# Every step runs, and the summary line counts them.
+# that layout, then the three-lane derivative from its own synthesis, and
+# release 2.1 from the derivative's netlist with spares. Every step runs,
+# and the summary line counts them.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-handoff signoff-run signoff-scan signoff-xcheck signoff-clocks signoff-region \
 	signoff-floorplan signoff-equivalence \
 	freeze-handoff freeze-signoff-run freeze-scan freeze-xcheck freeze-clocks freeze-region \
 	freeze-floorplan freeze-equivalence \
 	3lane-handoff 3lane-signoff-run 3lane-scan 3lane-xcheck 3lane-clocks 3lane-region \
-	3lane-floorplan-check 3lane-equivalence
+	3lane-floorplan-check 3lane-equivalence \
+	spares-handoff spares-signoff-run spares-check spares-scan spares-xcheck spares-clocks spares-region \
+	spares-floorplan-check spares-equivalence spares-paths
 
 signoff:
 	@passed=0; failed=0; \

@@ -1,0 +1,85 @@
+# Faults that the spare check and the project's other own checks must
+# catch on release 2.1's layout
+
+# Spare check
+[[fault]]
+name = "spares_on_release_2_0_layout"
+command = "make spares-check SPARES_CHECK_DEF=build/3lane/flow/final.def SPARES_CHECK_LAYOUT=build/3lane/flow/final.odb"
+says = "the layout has no spare cells"
+needs = ["build/3lane/flow/final.def", "build/3lane/flow/final.odb", "build/spares/flow/reports/spare_plan.txt"]
+
+[[fault]]
+name = "spare_cluster_removed"
+build = "python3 tests/faults/remove_spare_cluster.py build/spares/flow/final.def 40"
+command = "make spares-check"
+says = "cluster 40 of the plan is missing"
+needs = ["build/spares/flow/final.def", "build/spares/flow/final.odb", "build/spares/flow/reports/spare_plan.txt"]
+
+[[fault]]
+name = "spare_input_floating"
+build = "python3 tests/faults/float_spare_input.py build/spares/flow/final.def spare_c040_nand0 A"
+command = "make spares-check"
+says = "spare_c040_nand0/A is floating"
+needs = ["build/spares/flow/final.def", "build/spares/flow/final.odb", "build/spares/flow/reports/spare_plan.txt"]
+
+# Scan shift
+[[fault]]
+name = "scan_inputs_swapped"
+build = "python3 tests/faults/swap_scan_inputs.py build/spares/flow/final.v build/spares/flow/reports/scan_chains.txt --chain 0"
+command = "make spares-scan"
+says = "flops are on no chain"
+needs = ["build/spares/flow/final.v"]
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/faults/tie_scan_enable.py build/spares/flow/final.v build/spares/flow/reports/scan_chains.txt --chain 0"
+command = "make spares-scan"
+says = "shift run failed"
+needs = ["build/spares/flow/final.v"]
+
+# Unknowns after reset
+[[fault]]
+name = "bist_dout_without_reset"
+build = "patch -p1 -i tests/faults/bist_dout_reset.patch"
+command = "make spares-xcheck"
+says = "bist_dout is xxxxxxxxxxxxxxxx"
+
+# Floorplan and scan targets
+[[fault]]
+name = "output_pin_on_west_edge"
+build = "python3 tests/faults/move_pin.py build/spares/flow/6_detail_place.def out_tvalid"
+command = "make spares-floorplan-check"
+says = "out_tvalid (west)"
+needs = ["build/spares/flow/6_detail_place.def", "build/spares/flow/1_floorplan.def", "build/spares/flow/6_detail_place.odb"]
+
+# Clock report
+[[fault]]
+name = "clock_delay_chain"
+build = "make -f tests/faults/faults.mk clock-delay-chain FLOW=build/spares/flow"
+command = "make spares-clocks"
+says = "FAIL slow clk skew"
+needs = ["build/spares/flow/final.odb", "build/spares/flow/final.spef"]
+
+# Lattice region
+[[fault]]
+name = "register_file_flop_outside_region"
+build = "python3 tests/faults/move_cell.py build/spares/flow/final.def 'u_lattice.u_rf.gen_entry[0].value[0]' 1500 279.72"
+command = "make spares-region"
+says = "cells outside the lattice region"
+needs = ["build/spares/flow/final.def", "build/spares/flow/final.spef", "build/spares/flow/1_floorplan.def"]
+
+# Path report between units
+[[fault]]
+name = "path_report_negative_slack"
+build = "python3 tests/faults/scale_spef.py build/spares/flow/final.spef build/spares/flow/final_scaled.spef 20"
+command = "make spares-paths SPARES_PATHS_SPEF=build/spares/flow/final_scaled.spef"
+says = "worst slack -"
+needs = ["build/spares/flow/final.def", "build/spares/flow/final.spef"]
+
+# Hand-off views
+[[fault]]
+name = "handoff_dropped_arc"
+build = "python3 tests/faults/drop_lib_arc.py build/spares/handoff/kirriemuir_ec_typical.lib rx_tvalid"
+command = "make spares-handoff-check"
+says = "typical view has no setup arc at rx_tvalid"
+needs = ["build/spares/handoff/kirriemuir_ec.lef", "build/spares/handoff/kirriemuir_ec.v", "build/spares/handoff/kirriemuir_ec_slow.lib", "build/spares/handoff/kirriemuir_ec_typical.lib", "build/spares/handoff/kirriemuir_ec_fast.lib", "build/spares/handoff/kirriemuir_ec_slow.spef", "build/spares/handoff/kirriemuir_ec_typical.spef", "build/spares/handoff/kirriemuir_ec_fast.spef", "build/spares/handoff/kirriemuir_ec_func.sdc", "build/spares/handoff/kirriemuir_ec_shift.sdc", "build/spares/handoff/constraints.sdc", "build/spares/handoff/check/kirriemuir_ec_slow.ports", "build/spares/handoff/check/kirriemuir_ec_typical.ports", "build/spares/handoff/check/kirriemuir_ec_fast.ports", "build/spares/flow/final.def"]
