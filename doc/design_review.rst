@@ -371,3 +371,90 @@ lane count.
      - Sign-off's lock check and its ``die_area_um2`` goal; ``make
        3lane-floorplan-check`` (utilization 51.85%, aspect, pin sides,
        SRAM places and orientations).
+
+Release 2.1 spare cells
+-----------------------
+
+The spare plan (specification, section Release 2.1 spare cells) was
+reviewed against the requirements before the first placement with spares,
+by working cases through it, and the review stopped at five faults. The
+plan was then fixed as below, and the first placement ran from the fixed
+plan. The figures in the last column come from runs of the fixed plan
+(Layout runs, record 16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The plan put the lattice region at 62.9% with spares, from the
+       first floorplan's estimate. The final layout of release 2.0 already
+       fills 70.7% of it, and the 38 clusters bring it to about 72%. A
+       cluster needs about 80 um of row, and dropped into a full bin it
+       would push the register file's cells aside by 14 to 28 um, in the
+       block's hardest timing area.
+     - high
+     - The plan now starts from the final density. Spares are fixed where
+       they are packed, and the design's cells are legalized around them.
+       Against release 2.0, whose global placement is the same, the mean
+       move in detailed placement went from 2.3 to 2.4 um and the total
+       by 8.6%. A cluster stays inside the register file, because the
+       file's middle is more than 150 um from anything outside it. The
+       alternative of placing the spares before global placement was not
+       taken, since the job asks for spares created after it.
+     - Detailed placement's displacement report; ``make spares-region``
+       (the register file's slack on the final layout); sign-off's slack
+       and route checks.
+   * - 2
+     - Each register bit needs a flop and two multiplexers, and each
+       cluster held two multiplexers, so the six ring clusters could not
+       build the 8-bit field that the plan claimed. The worked decode
+       needed nine gates, not seven.
+     - high
+     - A register group beside the ring node holds one 8-bit field: eight
+       ``ring_clk`` flops, eight ``clk`` flops for the copy in the core,
+       24 multiplexers and twelve decode gates, 1,655 um2. The worked
+       example now counts nine decode gates. The plan states the field a
+       general cluster can serve.
+     - The spare check's counts of the group's kinds; the worked change
+       in the plan. No trial change was made on the routed database.
+   * - 3
+     - The worked example let a ``ring_clk`` flop drive a control net on
+       ``clk`` directly, an unsynchronized crossing, and ignored the
+       830 um or more from the ring strip to lane 2.
+     - high
+     - The new bit crosses like STEP and FLOOR: its copy in a ``clk`` flop
+       of the group loads on the publish's existing enable. The long wire
+       runs on ``clk`` from that copy, buffered by the clusters along its
+       path, which now hold two buffers each. The plan names the channel
+       it takes and that the next release must list the crossing.
+     - The worked change in the plan. The channel's free tracks were not
+       measured for such a wire.
+   * - 4
+     - The spare clock gate's recipe left its scan enable tied low, so a
+       flop moved behind it would stop its chain in shift mode, and its
+       delay and the hold it costs were guessed.
+     - medium
+     - The spare clock gate was dropped. Every new enable is a hold
+       multiplexer in front of D, and no change touches the clock tree.
+     - The spare check's counts (no clock gate in the mix).
+   * - 5
+     - Coverage was shown only from the planned places, in straight-line
+       distance through the SRAMs, with about 10 um left for a kind's
+       offset inside the cluster and for legalization. A cell beside the
+       middle of lane 1's SRAM was counted as covered by a cluster on the
+       other side, 875 um away by wire.
+     - medium
+     - The plan and the spare check both measure on a 5 um grid round the
+       SRAMs, with 10 um added for the grid. Every row point, the channel
+       blockages included, lies within 130 um of a cluster, and fixed
+       spares add no legalization, so each kind lies within about
+       149 um. The check measures every standard cell against every kind
+       on the final layout and fails above 150 um.
+     - ``make spares-check`` on the final layout, and in CI on the placed
+       one; its planted faults.

@@ -1414,40 +1414,47 @@ the core, so that a fix after tape-out can be made in the metal and via
 layers alone. The RTL, the function, the testbench, the outline, the pins
 and their order, the clocks and the budgets are those of release 2.0, and
 only the layout differs. The build copies the derivative's sources, adds
-the files of ``spares/`` and runs the same flow with one more stage, the
-spares, between global placement and the scan stitch. The configuration is
+the files of ``spares/`` and runs the same flow from the derivative's
+synthesized netlist, with one more stage, the spares, between global
+placement and the scan stitch. The configuration is
 ``signoff/kirriemuir_ec_3lane_spares.toml``, which includes the three-lane
 limits.
 
 The requirements ask that every cell serve the function. Spare cells are
 the one exception that a block owner expects: they serve no function of
 this release and are there only for a later change in metal. They take
-about 2.7% of the standard-cell area (table below).
+about 2.7% of the standard-cell area (Count and places below).
+
+This plan was reviewed before the first placement with spares (Design
+review, section Release 2.1 spare cells). The review found five faults,
+and the plan below is the fixed one.
 
 Changes the spares serve
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A change in metal can only rewire cells that are already there. We size
-the spares for the changes that the block's history suggests, each of a
-few bits:
+the spares for changes of a few bits:
 
-* a ring register bit or a small field, with its address decode, its
-  write enable and its read-back;
-* an enable or a polarity on a control signal (a gate or an inverter on
-  one net);
+* a ring register field of up to eight bits, with its address decode, its
+  write enable, its read-back and its copy on ``clk``;
+* an enable or a polarity on a control signal (a gate, a multiplexer or
+  an inverter on one net);
 * a gate or a multiplexer on a few datapath bits, such as a saturation or
   a bypass;
 * a counter bit (a flop, an exclusive OR and an AND for the carry).
 
-A change that needs more than the spares of two or three clusters near
-its logic needs new base layers.
+Every new enable is a hold multiplexer in front of a flop's D, so that no
+change touches the clock tree. A datapath or control change takes the
+cells of one to three clusters near its logic. A ring field takes the
+register group beside the ring node. Buffers for a long new wire may come
+from any cluster along its path, and are counted apart from that rule.
+A change beyond this needs new base layers.
 
 Cluster contents
 ~~~~~~~~~~~~~~~~
 
-Every cluster holds the same mix. Clusters near the ring node add two
-flops on ``ring_clk``, because a new ring register must sit in the ring
-clock's domain.
+Every cluster holds the same mix. The seven clusters that are the nearest
+cluster of some ``ring_clk`` flop add two flops on ``ring_clk``.
 
 ==================== ===================== ===== ==========================
 Kind                 Cell                  Count Inputs
@@ -1460,22 +1467,32 @@ OR                   ``sg13g2_or2_1``      1     tied low
 XOR                  ``sg13g2_xor2_1``     1     tied low
 multiplexer          ``sg13g2_mux2_1``     2     tied low
 inverter             ``sg13g2_inv_1``      2     tied low
-buffer               ``sg13g2_buf_2``      1     tied low
-clock gate           ``sg13g2_slgcp_1``    1     tied low, CLK too
-tie low              ``sg13g2_tielo``      4     (drives up to 8 inputs)
-tie high             ``sg13g2_tiehi``      1     (drives RESET_B)
+buffer               ``sg13g2_buf_2``      2     tied low
+tie low              ``sg13g2_tielo``      4     (up to 8 inputs each)
+tie high             ``sg13g2_tiehi``      1     (RESET_B)
 flop on ``ring_clk`` ``sg13g2_sdfrbpq_1``  2     ring clusters only
 ==================== ===================== ===== ==========================
 
-A cluster takes 312.1 um2 (82.6 um of row), and a ring cluster 439.1 um2.
+A cluster takes 290.3 um2 (76.8 um of row), and a ring cluster 417.3 um2.
 The flop is the scan flop that the design's own registers use, with an
 asynchronous reset, so a new register is made exactly like an old one:
-its RESET_B moves from the tie to the unit's reset net. The buffer is a
-size 2 so that it can also drive a new wire of a few hundred microns.
+its RESET_B moves from the tie to the unit's reset net. The buffers are a
+size 2 so that each can drive a new wire of a few hundred microns. There
+is no spare clock gate. A gate off the tree would need its scan enable,
+its delay and the skew of its flops settled by the change itself, and a
+hold multiplexer does the same job on the data side.
 
-Every input of a gate is tied through the cluster's own tie cells, no tie
-cell drives more than eight inputs (the library's fanout limit), and no
-gate output has a load. Gates, clock gates and tie cells are marked
+The register group sits at the centre of the ``ring_clk`` flops after
+global placement, in the strip north of lattice B. It holds one 8-bit
+field: eight flops on ``ring_clk`` for the register, eight flops on
+``clk`` for its copy in the core, 24 multiplexers (write enable, load
+enable of the copy and read-back for each bit), four NANDs, four NORs, two
+ANDs and two inverters for the decode, 14 tie-low and two tie-high cells,
+1,655 um2 in all.
+
+Every input of a gate is tied through its own cluster's tie cells, and no
+tie cell drives more than eight inputs (the library's fanout limit). No
+gate output has a load. Gates and tie cells, and the tie nets, are marked
 dont_touch, so that no repair resizes, buffers or removes them. The spare
 flops are left free: the clock tree builder stops on a dont_touch flop, and
 the flops must be on the tree and in the scan chains so that a flop taken
@@ -1483,97 +1500,97 @@ later already has its clock and its test access. Their scan input and
 output are therefore the only wires that a spare has besides its ties, and
 repairs may buffer or resize them like any other flop's.
 
-The spare clock gate is not on the tree, because the tree builder would
-either balance a gate with no sinks or stop on it. A change that needs a
-gated clock connects its CLK to the leaf net of a spare flop in the same
-cluster and moves that flop's CLK to the gate's output. Its skew is that
-of one more leaf sink and one cell delay, about 0.1 ns at the slow corner
-against 0.25 ns of the limit still free (Clock tree below).
-
 Count and places
 ~~~~~~~~~~~~~~~~
 
 The places come from release 2.0's floorplan by ``spares/plan.py``, which
-reads the floorplan's rows and soft blockages. Clusters sit on a lattice of
-rows 120 um apart, with 240 um between clusters in a row and every other
-row shifted by 120 um. A point of the core then lies within 120 um
-(Manhattan) of a lattice point. A lattice point that falls inside an SRAM,
-its halo or a channel blockage moves to the nearest free row point, and
-any row point that is then more than 120 um from every cluster gets a
-cluster of its own, the farthest first. The 30 um between this pitch and
-the 150 um that a change may take covers the cluster's own spread (about
-15 um across and 6 um up) and legalization. On the 2.0 floorplan the plan
-gives 101 clusters, 84 from the lattice and 17 added beside the SRAMs'
-ends, with the farthest row point 120.6 um from a cluster.
+reads the floorplan's rows, soft blockages and SRAMs. Distances are
+measured on a 5 um grid that goes round the SRAMs, because no wire below
+Metal5 crosses one, and each end may be off by one square, so 10 um is
+added to every grid distance. Clusters sit on a lattice of rows 120 um
+apart, with 240 um between clusters in a row and every other row shifted
+by 120 um, so a point of the core lies within 120 um (Manhattan) of a
+lattice point. A lattice point inside an SRAM, its halo or a channel
+blockage moves to the nearest free row point. Then every row point, in
+the blockages too because repairs may put cells there, must lie within
+130 um of a cluster by the grid, and the farthest point that does not gets
+a cluster at the nearest free point, until none is left. The lattice is
+shifted by 40 um along the rows, which of the offsets tried in 40 um steps
+needed the fewest added clusters.
 
-============== ======== ============================================
-Region         Clusters Spare area (um2)
-============== ======== ============================================
-lattice        38       11,859 (1.46% of the region's rows)
-lane 1         16       4,993
-lane 2         19       5,929
-rest of core   28       8,738, and the ring clusters' flops
-total          101      about 32,300 with about six ring clusters
-============== ======== ============================================
+The spares are fixed where they are packed, three rows of about 26 um
+around the place, so no spare moves in legalization. A cell of a cluster
+then lies at most about 19 um from its place, and the farthest standard
+cell is at most 130 + 19 um from each kind, within the 150 um that a
+change may take. The spare check measures it again on the final layout,
+the same way.
 
-The ring clusters are those that are the nearest cluster of some
-``ring_clk`` flop after global placement. On the 2.0 placement the ring
-node lies in the strip north of lattice B (x 273 to 862 um, y 1213 to
-1312 um), where the plan places six clusters, so about twelve ``ring_clk``
-spare flops, enough for a new 8-bit field.
+On the 2.0 floorplan the plan gives 110 clusters, 88 from the lattice and
+22 added at the SRAMs' ends and beside the channel blockages.
 
-Against release 2.0's final standard-cell area of 1,183,448 um2, the
-spares take 2.7%, inside the 1.5% to 3% that a change of this size asks.
+============== ======== =============================================
+Region         Clusters Spare area (um2), at placement
+============== ======== =============================================
+lattice        38       11,229, with 770 cells
+lane 1         17
+lane 2         26
+rest of core   29       the register group and the ring clusters too
+total          110      34,477, 2.77% of the standard-cell area
+============== ======== =============================================
+
+The share falls as the clock tree and the repairs add cells, so the final
+layout's figure is a little lower.
 
 Insertion
 ~~~~~~~~~
 
-The spares are created after global placement, at their cluster's place,
-packed in three rows of about 28 um around it, and joined to the region
-whose box holds the cluster centre (lattice, lane 1 or lane 2), as the
-repairs join any new cell. The regions keep their single box, and no
-blockage is added inside them, so each region stays one rectangle. The
-released scan stitch then takes the spare flops in location order with the
-others, and detailed placement legalizes the spares with everything else.
-Nothing else in the flow changes.
+The spares are created after global placement, packed at their places
+and fixed, and each joins the region whose box holds its place (lattice,
+lane 1 or lane 2), as the repairs join any new cell. The regions keep
+their single box and no blockage is added inside them, so each region
+stays one rectangle. The released scan stitch then takes the spare flops
+in location order with the others, and detailed placement legalizes the
+design's cells around the fixed spares. Nothing else in the flow changes.
 
 Lattice region
 ~~~~~~~~~~~~~~
 
-The lattice region is the densest part of the core: 61.4% of its rows
-with scan flops counted, and 100% in the fullest 20 um bin of the 2.0
-placement. Its 38 clusters raise the average to 62.9%. A cluster lands
-where the lattice puts it and does not avoid the full bins, because the
-legalizer moves the cells that it displaces by a few microns at most at
-this density. The spare check gives the region's density on the final
-layout, and the region report gives the register file's slack.
+The lattice region is the densest part of the core: 70.7% of its rows on
+release 2.0's final layout and 100% in the fullest 20 um bin. Its 38
+clusters add 11,229 um2, 1.4% of its rows, so it ends near 72%. A cluster
+lands where the lattice puts it, inside the register file too, because
+the file is about 350 x 375 um and its middle is more than 150 um from any
+point outside it. The legalizer moves the design's cells around each fixed
+cluster. Against release 2.0, whose global placement is the same, the
+design's cells moved 2.4 um on average in detailed placement, against
+2.3 um, and 209,222 um in all, against 192,578 um (8.6% more). The region
+report gives the register file's slack on the final layout.
 
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` tree gains 202 sinks, from 7,546 to 7,748, about 26 leaf
-clusters of eight. They are spread over the core, so the insertion delay
-should not change much: release 2.0 read 1.444 ns and 0.347 ns of skew at
-the slow corner, against the limits of 2.7 ns and 0.6 ns. ``ring_clk``
-gains about twelve sinks. The targets are those of release 2.0 over every
-sink, spare flops and the ten SRAM clock pins included.
+The ``clk`` tree gains 228 sinks, from 7,546 to 7,774, and ``ring_clk``
+22, from 199 to 221. They are spread over the core, so the insertion delay
+changes little. The tree builder read 1.251 to 1.445 ns over the ``clk``
+sinks with spares, against 1.197 to 1.466 ns in release 2.0. The targets
+are those of release 2.0 over every sink, spare flops and the ten SRAM
+clock pins included: at most 2.7 ns of insertion and 0.6 ns of skew.
 
 Scan
 ~~~~
 
 The spare flops join the chains by location, like any flop. The eight
-``clk`` chains grow from 942 to about 968 flops and chain 8 on
-``ring_clk`` from 199 to about 211. The shift run of the project's scan
-check then covers the spare flops too.
+``clk`` chains grow from 942 to 970 or 971 flops and chain 8 on
+``ring_clk`` from 199 to 221. The shift run of the project's scan check
+covers the spare flops too.
 
 Power
 ~~~~~
 
-Spare gates have constant inputs and draw only leakage, a few microwatts
-in all. The spare flops draw clock power: 214 flop clock pins and their
-share of the tree, about 2.7% more sinks, so we expect about 1 mW more
-than release 2.0's 108.9 mW at the workload, mostly in the tree. The
-static drop stays far within the 3% limit.
+Spare gates have constant inputs and draw only leakage. The spare flops
+draw clock power: 250 more clock pins, about 3% more sinks, so we expect
+about 1 mW more than release 2.0's 108.9 mW at the workload, mostly in
+the tree. The static drop stays far within the 3% limit.
 
 Equivalence and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1590,24 +1607,39 @@ A change on paper
 ~~~~~~~~~~~~~~~~~
 
 As an example, take a new one-bit ring register at address 0x0C, bit 0,
-written and read like STEP, whose output later drives some control net.
-It needs:
+written and read like STEP, whose value must reach an enable in lane 2.
+The ring node writes STEP and FLOOR in ``ring_clk`` and the core takes
+their values in ``clk`` through the publish handshake, whose request and
+acknowledge are synchronized while the data stand still. The new bit
+crosses the same way:
 
-* one ``ring_clk`` spare flop for the bit, its RESET_B moved from the tie
-  to the ring node's reset net and its D to a multiplexer;
-* one multiplexer as the write enable (S from the decode, A0 from the
-  flop's Q, A1 from ``ring_in_data[0]``'s net);
+* the register: a ``ring_clk`` flop of the register group, its RESET_B
+  moved from the tie to the ring node's reset net, with a multiplexer as
+  its write enable (S from the decode, A0 from its own Q, A1 from
+  ``ring_in_data[0]``);
 * the decode of ``write_last`` and ``reg_addr == 0x0C``: three NORs for
-  the zero bits in pairs, an AND for bits 3 and 2, then NANDs and an
-  inverter to combine the five terms, about seven gates;
-* a second multiplexer that puts the flop's Q on bit 0 of the read value
-  when the address is 0x0C, ahead of the read register.
+  the zero bits in pairs (7 and 6, 5 and 4, 1 and 0), an AND for bits 3
+  and 2, then two NANDs, a NOR, a NAND and an inverter to combine the five
+  terms, nine gates of the group's twelve;
+* the copy in the core: a ``clk`` flop of the group, with a multiplexer
+  whose select is the existing load enable of the published configuration
+  registers, so that the copy changes exactly when ``cfg_valid`` does;
+* the read-back: a multiplexer that puts the register's Q on bit 0 of the
+  read value when the address is 0x0C, ahead of the read register.
 
-That is one ring flop, two multiplexers and about seven gates: more gates
-than one cluster holds, so the change takes two neighbouring ring
-clusters. Its new wires run from ``reg_addr``, ``write_last`` and the
-read value's bit 0 in the ring node to the two clusters, within about
-150 um in the strip north of lattice B, which is outside the lattice
-region and its crowded channels. The old connections of the moved pins
-are cut on their lowest layers, and the tie cells of the taken inputs
-keep driving the inputs left behind.
+The group holds eight such bits and one decode, and bits beyond the first
+need no gates of their own besides their three multiplexers. The new
+wires inside the ring strip stay within about 150 um. The copy's output
+then runs on ``clk`` from the strip to lane 2, about 830 um at the least,
+south past lattice B's east end and west of lane 1's SRAM, through the
+channel that lane 2's hand-in already uses. It takes three or four
+buffers from the clusters along the way and is timed as any ``clk`` path.
+The new data crossing must be listed in the next release's crossing table
+beside the publish's. The old connections of the moved pins are cut on
+their lowest layers, and the tie cells of the taken inputs keep driving
+the inputs left behind.
+
+The general clusters serve a field of one bit in each cluster (two flops
+and two multiplexers hold one register bit and its copy, with the decode
+from a second cluster), so a field of more than two or three bits away
+from the ring node needs the register group's cells carried over.

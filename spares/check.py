@@ -7,10 +7,12 @@ import sys
 
 import numpy
 
+from grid import Grid, macro_boxes
+
 REACH_UM = 150.0
 AREA_SHARE = (0.015, 0.030)
 TIE_FANOUT = 8
-MIX = {
+CLUSTER = {
     "flop": ("sg13g2_sdfrbpq_1", 2),
     "nand": ("sg13g2_nand2_1", 2),
     "nor": ("sg13g2_nor2_1", 2),
@@ -19,15 +21,25 @@ MIX = {
     "xor": ("sg13g2_xor2_1", 1),
     "mux": ("sg13g2_mux2_1", 2),
     "inv": ("sg13g2_inv_1", 2),
-    "buf": ("sg13g2_buf_2", 1),
-    "gate": ("sg13g2_slgcp_1", 1),
+    "buf": ("sg13g2_buf_2", 2),
     "tie_low": ("sg13g2_tielo", 4),
     "tie_high": ("sg13g2_tiehi", 1),
 }
 RING = ("ring_flop", "sg13g2_sdfrbpq_1", 2)
+GROUP = {
+    "ring_flop": ("sg13g2_sdfrbpq_1", 8),
+    "flop": ("sg13g2_sdfrbpq_1", 8),
+    "mux": ("sg13g2_mux2_1", 24),
+    "nand": ("sg13g2_nand2_1", 4),
+    "nor": ("sg13g2_nor2_1", 4),
+    "and": ("sg13g2_and2_1", 2),
+    "inv": ("sg13g2_inv_1", 2),
+    "tie_low": ("sg13g2_tielo", 14),
+    "tie_high": ("sg13g2_tiehi", 2),
+}
 FLOPS = ("flop", "ring_flop")
 TIES = ("tie_low", "tie_high")
-SPARE_NAME = re.compile(r"^spare_c(\d+)_([a-z_]+?)(\d+)$")
+SPARE_NAME = re.compile(r"^spare_(c\d+|g0)_([a-z_]+?)(\d+)$")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap)")
 
 
@@ -157,14 +169,15 @@ def main():
     for name, (master, x, y) in components.items():
         match = SPARE_NAME.match(name)
         if match:
-            spares[name] = (int(match.group(1)), match.group(2), master, x, y)
+            spares[name] = (match.group(1), match.group(2), master, x, y)
     if not spares:
         failures.add("the layout has no spare cells")
 
     # Counts
     by_cluster = collections.defaultdict(collections.Counter)
     for name, (cluster, kind, master, x, y) in spares.items():
-        expected = RING[1] if kind == RING[0] else MIX.get(kind, (None,))[0]
+        table = GROUP if cluster == "g0" else dict(CLUSTER, **{RING[0]: RING[1:]})
+        expected = table.get(kind, (None,))[0]
         if expected is None:
             failures.add("%s is of no known kind" % name)
         elif master != expected:
@@ -173,18 +186,24 @@ def main():
     planned = []
     for line in open(args.plan):
         if line.strip() and not line.startswith("#"):
-            planned.append(int(line.split()[0]))
+            planned.append("c%03d" % int(line.split()[0]))
     for cluster in planned:
         if cluster not in by_cluster:
-            failures.add("cluster %d of the plan is missing" % cluster)
+            failures.add("cluster %d of the plan is missing" % int(cluster[1:]))
+    if "g0" not in by_cluster:
+        failures.add("the register group is missing")
     for cluster, counts in sorted(by_cluster.items()):
-        if cluster not in planned:
-            failures.add("cluster %d is not in the plan" % cluster)
-        for kind, (master, count) in MIX.items():
+        if cluster == "g0":
+            table = GROUP
+        else:
+            table = CLUSTER
+            if cluster not in planned:
+                failures.add("cluster %s is not in the plan" % cluster)
+            if counts[RING[0]] not in (0, RING[2]):
+                failures.add("cluster %s holds %d ring flops" % (cluster, counts[RING[0]]))
+        for kind, (master, count) in table.items():
             if counts[kind] != count:
-                failures.add("cluster %d holds %d %s, not %d" % (cluster, counts[kind], kind, count))
-        if counts[RING[0]] not in (0, RING[2]):
-            failures.add("cluster %d holds %d ring flops" % (cluster, counts[RING[0]]))
+                failures.add("%s holds %d %s, not %d" % (cluster, counts[kind], kind, count))
 
     # Centres of the cells
     def centre(name):
@@ -200,23 +219,21 @@ def main():
         failures.add("no LEF view of %s" % ", ".join(missing_masters))
     cells = numpy.array([centre(name) for name in standard]) if standard else numpy.zeros((0, 2))
 
+    text = open(args.def_file).read()
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    grid = Grid(tuple(int(value) / units for value in die.groups()), macro_boxes(text, args.lef))
+    del text
+
     def reach(points, targets):
+        # The farthest point from the nearest target, round the SRAMs
         if not len(points):
             return 0.0, None
         if not len(targets):
             return float("inf"), None
-        worst = 0.0
-        where = None
-        targets = numpy.array(targets)
-        for start in range(0, len(points), 4096):
-            chunk = points[start:start + 4096]
-            distance = (numpy.abs(chunk[:, None, 0] - targets[None, :, 0])
-                        + numpy.abs(chunk[:, None, 1] - targets[None, :, 1])).min(axis=1)
-            index = int(distance.argmax())
-            if distance[index] > worst:
-                worst = float(distance[index])
-                where = tuple(chunk[index])
-        return worst, where
+        distance = grid.reach_um(grid.distances(targets), points)
+        index = int(distance.argmax())
+        return float(distance[index]), tuple(points[index])
 
     # Clock domains of the design's flops
     ring_sinks = []
@@ -230,7 +247,7 @@ def main():
         failures.add("no design flop is clocked by ring_clk")
 
     rows = []
-    for kind in list(MIX) + [RING[0]]:
+    for kind in list(CLUSTER) + [RING[0]]:
         targets = [centre(name) for name, spare in spares.items() if spare[1] == kind]
         points = numpy.array(ring_sinks) if kind == RING[0] else cells
         worst, where = reach(points, targets)
@@ -274,7 +291,7 @@ def main():
     tie_loads = collections.Counter()
     for name, (cluster, kind, master, x, y) in sorted(spares.items()):
         pins = masters[master][2]
-        tag = "spare_c%03d_" % cluster
+        tag = "spare_%s_" % cluster
         if kind not in FLOPS and name not in marked:
             failures.add("%s is not dont_touch" % name)
         for pin, direction in sorted(pins.items()):

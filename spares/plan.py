@@ -6,12 +6,17 @@ import sys
 
 import numpy
 
+from grid import Grid, macro_boxes
+
 CLUSTER_PITCH_UM = 120.0
+LATTICE_OFFSET_UM = (40.0, 0.0)
+COVER_UM = 130.0
 SAMPLE_UM = 5.0
 
 
-def read_floorplan(path):
+def read_floorplan(path, lefs):
     text = open(path).read()
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     sites = {}
     rows = []
@@ -31,7 +36,8 @@ def read_floorplan(path):
         for match in re.finditer(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section.group(1)):
             name, *box = match.groups()
             regions.append((name, tuple(int(value) / units for value in box)))
-    return rows, blockages, regions
+    die = tuple(int(value) / units for value in die.groups())
+    return rows, blockages, regions, die, macro_boxes(text, lefs)
 
 
 def inside(box, x, y):
@@ -42,21 +48,27 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("floorplan")
     parser.add_argument("plan")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the macros")
     parser.add_argument("--pitch", type=float, default=CLUSTER_PITCH_UM)
-    parser.add_argument("--offset", type=float, nargs=2, default=(0.0, 0.0))
+    parser.add_argument("--offset", type=float, nargs=2, default=LATTICE_OFFSET_UM)
     args = parser.parse_args()
-    rows, blockages, regions = read_floorplan(args.floorplan)
+    rows, blockages, regions, die, boxes = read_floorplan(args.floorplan, args.lef)
+    grid = Grid(die, boxes)
     row_height = min(abs(b[1] - a[1]) for a, b in zip(rows, rows[1:]) if b[1] != a[1])
 
-    # Free row points
-    # Every row is sampled along its centre line, outside the soft blockages.
+    # Row points
+    # Every row is sampled along its centre line. Clusters go only on points
+    # outside the soft blockages, but cells can land in them too, so those
+    # points must be covered as well.
     points = []
+    free_points = []
     for x0, y0, x1 in rows:
         y = y0 + row_height / 2
         x = x0 + SAMPLE_UM / 2
         while x < x1:
+            points.append((x, y))
             if not any(inside(box, x, y) for box in blockages):
-                points.append((x, y))
+                free_points.append((x, y))
             x += SAMPLE_UM
     x_min = min(point[0] for point in points)
     x_max = max(point[0] for point in points)
@@ -69,7 +81,7 @@ def main():
     # (Manhattan) of a cluster. A lattice point on no free row moves to the
     # nearest free one.
     pitch = args.pitch
-    free = numpy.array(points)
+    free = numpy.array(free_points)
     clusters = []
     row_index = 0
     y = y_min + pitch / 2 + args.offset[1]
@@ -84,21 +96,23 @@ def main():
         y += pitch
         row_index += 1
 
-    # Points that the moved clusters left uncovered get a cluster of their
-    # own, the worst first. A micron of slack absorbs the sampling's rounding.
-    def reach():
-        centres = numpy.array(clusters)
-        return (numpy.abs(free[:, None, 0] - centres[None, :, 0])
-                + numpy.abs(free[:, None, 1] - centres[None, :, 1])).min(axis=1)
-
+    # Points that the moved clusters left uncovered get a cluster at the
+    # nearest free point, the farthest first. Distances go round the SRAMs, because no
+    # wire below Metal5 crosses one.
+    steps = grid.distances(clusters)
     added = 0
     while True:
-        distance = reach()
-        if distance.max() <= pitch + 1.0:
+        distance = grid.reach_um(steps, points)
+        if distance.max() <= COVER_UM:
             break
-        clusters.append(tuple(free[numpy.argmax(distance)]))
+        x, y = points[int(numpy.argmax(distance))]
+        nearest = tuple(free[numpy.argmin(numpy.abs(free[:, 0] - x) + numpy.abs(free[:, 1] - y))])
+        if nearest in clusters:
+            raise SystemExit("plan: no free point covers (%.1f, %.1f)" % (x, y))
+        clusters.append(nearest)
+        steps = numpy.minimum(steps, grid.distances([clusters[-1]]))
         added += 1
-    worst = reach().max()
+    worst = grid.reach_um(steps, points).max()
 
     clusters = sorted((float(x), float(y)) for x, y in clusters)
     clusters.sort(key=lambda point: (point[1], point[0]))
@@ -111,8 +125,8 @@ def main():
     for x, y in clusters:
         region = next((name for name, box in regions if inside(box, x, y)), "-")
         counts[region] = counts.get(region, 0) + 1
-    print("plan: %d clusters (%d added for cover), pitch %.0f um, worst row point %.1f um from a cluster, %d row points"
-          % (len(clusters), added, pitch, worst, len(points)))
+    print("plan: %d clusters (%d added for cover), pitch %.0f um, worst row point %.1f um from a cluster"
+          " round the SRAMs (limit %.0f), %d row points" % (len(clusters), added, pitch, worst, COVER_UM, len(points)))
     print("plan: clusters by region " + " ".join("%s %d" % item for item in sorted(counts.items())))
 
 

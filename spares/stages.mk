@@ -1,9 +1,9 @@
 # The spare stage and the spare check, in the release 2.1 copy's make
 
-$(FLOW)/stamps/spare_plan: $(FLOW)/1_floorplan.odb spares/plan.py FORCE
+$(FLOW)/stamps/spare_plan: $(FLOW)/1_floorplan.odb spares/plan.py spares/grid.py FORCE
 	$(stamp)
 $(FLOW)/reports/spare_plan.txt: $(FLOW)/stamps/spare_plan
-	python3 spares/plan.py $(FLOW)/1_floorplan.def $@ | tee $(FLOW)/logs/spare_plan.log
+	python3 spares/plan.py $(FLOW)/1_floorplan.def $@ --lef $(SPARES_LEFS) | tee $(FLOW)/logs/spare_plan.log
 
 $(FLOW)/stamps/spares: $(FLOW)/4_global_place.odb $(FLOW)/reports/spare_plan.txt flow/spares.tcl $(FLOW_COMMON) $(SDC) FORCE
 	$(stamp)
