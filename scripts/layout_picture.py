@@ -3,6 +3,7 @@
 With a third argument, the cell list of an earlier layout (one cell a line,
 its name first, as an ECO stage writes it), every cell that the list lacks
 is marked on top of the others, enlarged so that it shows at this scale.
+Spare cells are marked the same way.
 """
 
 import os
@@ -34,6 +35,8 @@ GROUPS = [
 ]
 ADDED = ("added", "#00c8ff", "cells added by the ECO")
 ADDED_MARK = 8
+SPARE = ("spare", "#00c8ff", "spare cells")
+SPARE_PREFIX = "spare_"
 
 
 # Image and legend sizes in pixels, margin and pin marks in microns
@@ -77,6 +80,9 @@ def read_base(path):
 def main(def_file, png, base_file=None):
     groups = GROUPS + [ADDED] if base_file else GROUPS
     base = read_base(base_file) if base_file else None
+    with open(def_file) as file:
+        if re.search(r"^\s*- %s" % SPARE_PREFIX, file.read(), re.M):
+            groups = groups + [SPARE]
     # Macros come from their LEF alone, so that every cell has an outline.
     options = db.LoadLayoutOptions()
     lefdef = options.lefdef_config
@@ -115,6 +121,10 @@ def main(def_file, png, base_file=None):
             sys.exit(f"layout_picture: no colour for {group} ({name})")
         cell.shapes(layers[group]).insert(box)
         counts[group] += 1
+        if SPARE in groups and plain(name).startswith(SPARE_PREFIX):
+            spare = round(ADDED_MARK / 2 / layout.dbu)
+            cell.shapes(layers["spare"]).insert(db.Box(box.center(), box.center()).enlarged(spare, spare))
+            counts["spare"] += 1
         if base is not None and plain(name) not in base:
             added = round(ADDED_MARK / 2 / layout.dbu)
             cell.shapes(layers["added"]).insert(db.Box(box.center(), box.center()).enlarged(added, added))
@@ -169,7 +179,7 @@ def main(def_file, png, base_file=None):
     view.clear_layers()
     # Other cells go underneath, so that they hide none of the units, and
     # added cells on top.
-    order = sorted(groups, key=lambda group: (group[0] != "other", group[0] == "added"))
+    order = sorted(groups, key=lambda group: (group[0] != "other", group[0] in ("added", "spare")))
     styles = [(layers[key], colour, 0) for key, colour, _ in order]
     styles += [(die_layer, "#000000", 1), (core_layer, "#808080", 1), (text_layer, "#000000", 1)]
     for layer, colour, dither in styles:

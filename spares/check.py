@@ -142,24 +142,30 @@ def main():
 
     def trace_back(net, through):
         # The port or cell that drives a net, through buffers (and inverters
-        # and clock gates where asked)
+        # and clock gates where asked), with the number of cells passed and
+        # of inverters among them
         hops = 0
+        inversions = 0
         while True:
             source = drivers.get(net, [])
             if len(source) != 1:
-                return None, hops
+                return None, hops, inversions
             inst, pin = source[0]
             if inst == "PIN":
-                return pin, hops
+                return pin, hops, inversions
             master = components[inst][0]
             if not through(master):
-                return inst, hops
+                return inst, hops, inversions
             inputs = [name for name, direction in masters[master][2].items() if direction == "INPUT"]
             data = "CLK" if "CLK" in inputs else ("A" if "A" in inputs else None)
             if data is None or (inst, data) not in pin_net:
-                return None, hops
+                return None, hops, inversions
             net = pin_net[(inst, data)]
             hops += 1
+            inversions += master.startswith("sg13g2_inv")
+
+    def signal_through(master):
+        return is_buffer(master) or master.startswith("sg13g2_inv")
 
     def clock_through(master):
         return is_buffer(master) or re.match(r"sg13g2_(inv|slgcp)", master) is not None
@@ -240,7 +246,7 @@ def main():
     for name in standard:
         master = components[name][0]
         if (name, "CLK") in pin_net and re.match(r"sg13g2_s?dfrbp", master):
-            source, _ = trace_back(pin_net[(name, "CLK")], clock_through)
+            source = trace_back(pin_net[(name, "CLK")], clock_through)[0]
             if source == "ring_clk":
                 ring_sinks.append(centre(name))
     if not ring_sinks:
@@ -313,8 +319,8 @@ def main():
             if kind in FLOPS and pin in ("CLK", "SCD"):
                 continue
             if kind in FLOPS and pin == "SCE":
-                source, _ = trace_back(net, is_buffer)
-                if source != "scan_en":
+                source, _, inversions = trace_back(net, signal_through)
+                if source != "scan_en" or inversions % 2:
                     failures.add("%s/SCE is not on scan_en" % name)
                 continue
             wanted = "tie_high" if kind in FLOPS and pin == "RESET_B" else "tie_low"
@@ -381,11 +387,11 @@ def main():
         net = pin_net.get((name, "Q"))
         if net:
             for inst, pin in loads(net):
-                if not (pin == "SCD" or inst == "PIN" or is_buffer(components.get(inst, ("",))[0])):
+                if not (pin == "SCD" or inst == "PIN" or signal_through(components.get(inst, ("",))[0])):
                     failures.add("%s/Q drives %s/%s" % (name, inst, pin))
         clock = "ring_clk" if kind == RING[0] else "clk"
         net = pin_net.get((name, "CLK"))
-        source, hops = trace_back(net, clock_through) if net else (None, 0)
+        source, hops, _ = trace_back(net, clock_through) if net else (None, 0, 0)
         if source != clock:
             failures.add("%s/CLK is not on %s" % (name, clock))
         elif args.tree and hops == 0:
