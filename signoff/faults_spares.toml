@@ -4,9 +4,10 @@
 # Spare check
 [[fault]]
 name = "spares_on_release_2_0_layout"
-command = "make spares-check SPARES_CHECK_DEF=build/3lane/flow/final.def SPARES_CHECK_LAYOUT=build/3lane/flow/final.odb"
+build = "cp build/3lane/flow/final.def build/spares/flow/final.def && cp build/3lane/flow/final.odb build/spares/flow/final.odb"
+command = "make spares-check"
 says = "the layout has no spare cells"
-needs = ["build/3lane/flow/final.def", "build/3lane/flow/final.odb", "build/spares/flow/reports/spare_plan.txt"]
+needs = ["build/3lane/flow/final.def", "build/3lane/flow/final.odb", "build/spares/flow/final.def", "build/spares/flow/final.odb", "build/spares/flow/reports/spare_plan.txt"]
 
 [[fault]]
 name = "spare_cluster_removed"
@@ -71,8 +72,8 @@ needs = ["build/spares/flow/final.def", "build/spares/flow/final.spef", "build/s
 # Path report between units
 [[fault]]
 name = "path_report_negative_slack"
-build = "python3 tests/faults/scale_spef.py build/spares/flow/final.spef build/spares/flow/final_scaled.spef 20"
-command = "make spares-paths SPARES_PATHS_SPEF=build/spares/flow/final_scaled.spef"
+build = "python3 tests/faults/scale_spef.py build/spares/flow/final.spef build/spares/flow/final.spef 20"
+command = "make spares-paths SPARES_PATHS_SPEF=build/spares/flow/final.spef"
 says = "worst slack -"
 needs = ["build/spares/flow/final.def", "build/spares/flow/final.spef"]
 

@@ -82,35 +82,43 @@ spares-gds: spares-final
 spares-handoff: spares-gds
 	$(SPARES_MAKE) handoff HANDOFF=build/handoff ECO_PARASITICS=$(SPARES_PARASITICS)
 spares-handoff-check: spares-source
-	$(SPARES_MAKE) handoff-check HANDOFF=build/handoff
+	$(SPARES_MAKE) handoff-check FLOW=$(CURDIR)/$(SPARES_FLOW) HANDOFF=$(CURDIR)/$(SPARES)/handoff
 ifeq ($(FLOW),build/flow)
 handoff: spares-handoff
 endif
 
 # Sign-off and the project's own checks
-# The checks read the files that the layout left and rebuild nothing, so
-# that sign-off's planted faults reach them unchanged.
+# The checks read the files that the layout left, by their paths from the
+# project's root, and rebuild nothing, so that sign-off's planted faults
+# reach them unchanged in its copy of the project.
 spares-signoff-run: spares-gds
 	signoff run $(SPARES_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_3lane_spares
 
+SPARES_ABS_FLOW := $(CURDIR)/$(SPARES_FLOW)
 SPARES_CHECK_DEF ?= $(SPARES_FLOW)/final.def
 SPARES_CHECK_LAYOUT ?= $(SPARES_FLOW)/final.odb
 spares-check: spares-source
-	$(SPARES_MAKE) spare-check SPARES_DEF=$(CURDIR)/$(SPARES_CHECK_DEF) SPARES_LAYOUT=$(CURDIR)/$(SPARES_CHECK_LAYOUT)
+	$(SPARES_MAKE) spare-check FLOW=$(SPARES_ABS_FLOW) SPARES_DEF=$(CURDIR)/$(SPARES_CHECK_DEF) \
+		SPARES_LAYOUT=$(CURDIR)/$(SPARES_CHECK_LAYOUT)
 spares-check-placed: spares-place
-	$(SPARES_MAKE) spare-check SPARES_DEF=build/flow/6_detail_place.def SPARES_LAYOUT=build/flow/6_detail_place.odb \
-		SPARES_TREE= SPARES_REPORT=build/flow/reports/spares_placed.txt
+	$(SPARES_MAKE) spare-check FLOW=$(SPARES_ABS_FLOW) SPARES_DEF=$(SPARES_ABS_FLOW)/6_detail_place.def \
+		SPARES_LAYOUT=$(SPARES_ABS_FLOW)/6_detail_place.odb SPARES_TREE= \
+		SPARES_REPORT=$(SPARES_ABS_FLOW)/reports/spares_placed.txt
 
 spares-scan: spares-source
-	$(SPARES_MAKE) scan-shift NETLIST=build/flow/final.v SCAN_REPORT=build/flow/reports/scan_chains.txt
+	$(SPARES_MAKE) scan-shift NETLIST=$(SPARES_ABS_FLOW)/final.v SCAN_REPORT=$(SPARES_ABS_FLOW)/reports/scan_chains.txt
 spares-xcheck: spares-source
 	$(SPARES_MAKE) xcheck
 spares-clocks: spares-source
-	CLOCK_SPEF=build/flow/final.spef $(SPARES_MAKE) clock-report CLOCK_LAYOUT=build/flow/final.odb
+	CLOCK_SPEF=$(SPARES_ABS_FLOW)/final.spef $(SPARES_MAKE) clock-report FLOW=$(SPARES_ABS_FLOW) \
+		CLOCK_LAYOUT=$(SPARES_ABS_FLOW)/final.odb
 spares-region: spares-source
-	$(SPARES_MAKE) region-report PLACED_DEF=build/flow/final.def REGION_PARASITICS=REGION_SPEF=build/flow/final.spef
+	cd $(SPARES_SRC) && FLOW_BUILD=$(SPARES_ABS_FLOW) PLACED_DEF=$(SPARES_ABS_FLOW)/final.def \
+		FLOOR_DEF=$(SPARES_ABS_FLOW)/1_floorplan.def REGION_SPEF=$(SPARES_ABS_FLOW)/final.spef \
+		$(OPENROAD) scripts/region_report.tcl
 spares-floorplan-check: spares-source
-	$(SPARES_MAKE) check-floorplan
+	cd $(SPARES_SRC) && FLOW_BUILD=$(SPARES_ABS_FLOW) FLOOR_DEF=$(SPARES_ABS_FLOW)/1_floorplan.def \
+		PLACED_DEF=$(SPARES_ABS_FLOW)/6_detail_place.def $(OPENROAD) scripts/check_floorplan.tcl
 spares-equivalence: spares-source
 	$(SPARES_MAKE) equivalence-final ECO_PARASITICS=$(SPARES_PARASITICS)
 spares-equivalence-placed: spares-place
@@ -119,7 +127,8 @@ spares-equivalence-placed: spares-place
 # The path report reads sign-off's slow-corner parasitics unless given others
 SPARES_PATHS_SPEF ?= build/signoff/$(TOP)_3lane_spares/parasitics/slow_1p08V_125C.spef
 spares-paths: spares-source
-	cd $(SPARES_SRC) && FLOW_BUILD=build/flow PATHS_SPEF=$(CURDIR)/$(SPARES_PATHS_SPEF) $(OPENROAD) scripts/path_groups.tcl
+	cd $(SPARES_SRC) && FLOW_BUILD=$(SPARES_ABS_FLOW) PATHS_SPEF=$(CURDIR)/$(SPARES_PATHS_SPEF) \
+		$(OPENROAD) scripts/path_groups.tcl
 spares-ir: spares-global-route
 	$(SPARES_MAKE) ir-report
 spares-picture: spares-final
