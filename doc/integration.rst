@@ -550,3 +550,81 @@ derate applied (17, ``make 3lane-paths``). What would be tried first if
 that margin had to grow is a hand-in register in lane 2, with lane 2's
 slot one cycle behind the others (specification, section Lane schedule
 and hand-off).
+
+Release 2.1 with spare cells
+----------------------------
+
+Release 2.1 is a drop-in for release 2.0: the same RTL and function, the
+same outline, pins, pin order, layers, clocks, budgets, resets and modes,
+laid out again with 2,282 spare cells for later changes in metal only
+(specification, section Release 2.1 spare cells). Run numbers in this
+section are rows of the table in Layout runs: run 19 is release 2.1.
+
+What changes for the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins. Sign-off's frozen check holds the ports, the pin
+shapes, the pin order and the outline of the final layout against release
+2.0's, so the LEF's pins and size are 2.0's, and a chip floorplanned round
+2.0 takes 2.1 without a change. Inside, the standard-cell area grows by
+the spares, and the clocks and supply see more load:
+
+=================================== ============== ============== =====
+Figure                              Release 2.0    Release 2.1    Run
+=================================== ============== ============== =====
+``clk`` sinks (SRAM clock pins)     7,546 (10)     7,774 (10)     19
+``ring_clk`` sinks                  199            221            19
+``clk`` insertion, slow/typ/fast    1.444, 0.934,  1.452, 0.940,  19
+(ns)                                0.633          0.639
+``clk`` skew, slow/typ/fast (ns)    0.347, 0.218,  0.255, 0.166,  19
+                                    0.137          0.104
+Power at the workload               108.9 mW       111.0 mW       19
+Static drop, VDD and VSS            0.10%, 0.11%   0.12%, 0.11%   19
+Scan chains                         8 x 942 + 199  8 x 970 or 971 19
+                                                   + 221
+Setup, func, slow                   +0.604 ns      +0.587 ns      19
+Hold, fast                          +0.084 ns      +0.089 ns      19
+=================================== ============== ============== =====
+
+A full scan load takes 971 shift cycles, 38.8 us at 25 MHz. The hand-off
+views are built by ``make spares-handoff`` into ``build/spares/handoff/``
+and checked as those of the other releases. The timing views differ from
+2.0's only by what the new tree and routing give at the ports. The cell
+name is ``kirriemuir_ec`` as in every release, and the netlist's
+``spare_*`` instances tell 2.1 apart.
+
+Making a change in metal only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change on 2.1 starts from its routed database (``final.odb`` of the
+build in ``build/spares/flow``) and goes into a release of its own, as a
+scripted stage like the FREEZE ECO of release 1.1:
+
+1. Pick the spares from the spare check's report
+   (``build/spares/flow/reports/spares.txt``) and the plan
+   (``spare_plan.txt`` beside it). Clusters are named ``spare_cNNN_``, the
+   register group ``spare_g0_``, and a cell by its kind and number, such as
+   ``spare_c067_mux1``. A datapath or control change takes one to three
+   clusters next to its logic, a ring field the register group.
+2. Clear dont_touch on the cells taken and on the tie nets that they
+   leave, move each taken input from its tie net to its new net, and
+   connect the outputs. A taken flop keeps its clock and its scan wiring.
+   Its RESET_B moves from the tie to the unit's reset net, and its D to
+   the new logic.
+3. Route in an incremental session: ``global_route -start_incremental``,
+   the edits, ``odb::dbWire_destroy`` on every net whose pins changed,
+   ``global_route -end_incremental`` and ``detailed_route``. Run no
+   placement and insert no cell, not even a buffer or a diode: a long new
+   wire takes a spare buffer of a cluster on its way, and an antenna is
+   mended by a jump to a higher layer near the gate.
+4. Sign it off with a configuration whose ``[frozen]`` table keeps
+   ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``
+   against 2.1's final layout. ``base_layers`` fails on any cell added,
+   removed or moved, so that the change is proved to need masks in metal
+   and vias alone.
+5. List any new crossing between ``ring_clk`` and ``clk`` in that
+   configuration's crossing table, beside the publish's.
+
+The spares leave the clock tree alone: there is no spare clock gate, and
+every new enable is a multiplexer in front of a flop's D. A new flop that
+must be gated or reset differently from the spares needs new base layers.

@@ -551,3 +551,24 @@ ring, the publish or the stream ports, none of which the lane count
 touches. The combine stage adds three partial sums in the same cycle in
 which it added two, so the cancelled beat still leaves 27 cycles after the
 received one.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 laid out again with spare cells. Its ports,
+their timing, the ring frame, the register map, BIST and every outcome on
+this page are release 2.0's. The one difference that a port can see is
+the length of the scan chains, because the spare flops are scanned:
+
+========= ============= ==================
+Chains    Release 2.0   Release 2.1
+========= ============= ==================
+0 to 7    942 flops     970 or 971 flops
+8         199 flops     221 flops
+========= ============= ==================
+
+A test program that loads the chains of 2.0 must shift 971 cycles on
+``clk`` and 221 on ``ring_clk`` for 2.1. The spare flops have no reset,
+since their RESET_B is tied high. Their D is tied low, so each holds 0
+from the first clock edge in function, and a scan pattern sets them like
+any other flop.

@@ -247,3 +247,91 @@ so do the two surviving mutants of 1.0. These are added:
 * The derivative's configuration plants no faults of its own. The
   project's checks that run on it are 1.0's scripts, shown to fail by
   1.0's faults.
+* The cancellation depth of ``converge`` is 30.8 dB, 0.8 dB above the
+  requirement, and rests on the draw of its echo: the 24-tap filter's
+  larger misadjustment costs about 1.3 dB against 16 taps, and the
+  derivative's echo, 1.8 dB stronger, gives 0.7 dB back. Over 40 seeds,
+  10 cases fall below 30 dB (Verification, section Results of the
+  derivative). Whether the default step or the requirement should change
+  for 24 taps is not settled.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 laid out again with spare cells, so that a fix
+after tape-out can be made in metal and vias alone (specification,
+section Release 2.1 spare cells). Its RTL, bench, function, outline, pins
+and pin order, clocks and budgets are release 2.0's, and it starts from
+2.0's synthesized netlist and floorplan. It is run 19 of Layout runs
+(record 16). Releases 1.0, 1.1 and 2.0 keep their files, and their
+layouts rebuild as before. Release 2.1 consists of:
+
+* ``spares/``: the cluster planner, the spare stage that the flow runs
+  after global placement, the spare check with its reader of dont_touch
+  marks, and the make rules that build its copy under
+  ``build/spares/src`` from the derivative's;
+* the sign-off configuration ``signoff/kirriemuir_ec_3lane_spares.toml``,
+  which includes the specification's three-lane limits, holds the ports,
+  pins, pin order and outline against 2.0's final layout by its
+  ``[frozen]`` table, and plants the faults of
+  ``signoff/faults_spares.toml``;
+* the hand-off views that ``make handoff`` builds into
+  ``build/spares/handoff``. None of them is committed.
+
+The spares are 110 clusters of 20 cells, seven of them with two ring
+flops, and a register group for one 8-bit ring field beside the ring
+node: 2,282 cells and 34,477 um2, 2.65% of the standard-cell area. They
+serve no function of this release, the one exception to the rule that
+every cell serves the function.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/kirriemuir_ec_3lane_spares.toml --record`` on run 19
+ended ``SIGNOFF PASS kirriemuir_ec_3lane_spares: 31 passed; not applicable:
+rebuilt, levels, record`` with nothing pending. Its frozen check found no
+change of ports, pins, pin order or outline against 2.0's final layout,
+its planted faults were caught 11 of 11, and every project check on its
+layout passed (record 16).
+
+================================ ============================================
+Figure                           Release 2.1
+================================ ============================================
+Setup slack, slow corner         +0.587 ns (func), +20.01 ns (shift)
+Hold slack, fast corner          +0.089 ns
+Clock insertion and skew, clk    1.452 ns and 0.255 ns at the slow corner,
+                                 7,774 sinks
+Power at the workload            111.0 mW (typical corner)
+Static drop                      VDD 0.12%, VSS 0.11%
+Latency, sample interval         27 cycles, 28 cycles
+Die                              2049.60 x 1368.36 um (2,804,591 um2)
+Cells                            75,141 synthesized, 71,664 logic cells,
+                                 2,282 spare cells
+Scan                             7,985 flops in 9 chains (8 x 970 or 971,
+                                 and 221)
+Spares                           every kind within 140 um of every
+                                 standard cell, 250 spare flops in chains
+================================ ============================================
+
+Known limits
+~~~~~~~~~~~~
+
+Every limit of release 2.0 stands for 2.1. These are added:
+
+* The global route leaves two gcell edges in the lattice region, above
+  cluster 67, one track each over the capacity that the flow keeps in
+  reserve, with free tracks under the real capacity. Release 2.0 used none
+  of the reserve. The detailed route has no violation. A trial that spread
+  the design's cells round the spares made it three tracks and cost
+  0.12 ns (run 20).
+* No change was made on the routed database yet. The worked change and
+  the procedure in the integration notes are on paper, and the free tracks
+  in the channels that a long new wire would take were not measured.
+* The general clusters serve a field of a bit or two each. A wider field
+  away from the ring node needs the register group's cells carried over
+  the core, or new base layers.
+* A new flop can take only the spares' reset and clock: there is no spare
+  clock gate and no flop without reset.
+* The lattice region fills 72.5% of its rows, against 70.7% in 2.0. The
+  register file's worst slack is +1.582 ns against +1.372 ns.
+* Only the spares' own configuration plants faults: 2.0's plants none.

@@ -1563,8 +1563,10 @@ the file is about 350 x 375 um and its middle is more than 150 um from any
 point outside it. The legalizer moves the design's cells around each fixed
 cluster. Against release 2.0, whose global placement is the same, the
 design's cells moved 2.4 um on average in detailed placement, against
-2.3 um, and 209,222 um in all, against 192,578 um (8.6% more). The region
-report gives the register file's slack on the final layout.
+2.3 um, and 209,222 um in all, against 192,578 um (8.6% more). On the
+final layout of run 19 the region is 72.5% full with its peak bin at 100%,
+and the region report gives +1.582 ns on the register file's worst path,
+against +1.372 ns in release 2.0.
 
 Clock tree
 ~~~~~~~~~~
@@ -1574,7 +1576,9 @@ The ``clk`` tree gains 228 sinks, from 7,546 to 7,774, and ``ring_clk``
 changes little. The tree builder read 1.251 to 1.445 ns over the ``clk``
 sinks with spares, against 1.197 to 1.466 ns in release 2.0. The targets
 are those of release 2.0 over every sink, spare flops and the ten SRAM
-clock pins included: at most 2.7 ns of insertion and 0.6 ns of skew.
+clock pins included: at most 2.7 ns of insertion and 0.6 ns of skew. The
+project's clock report on run 19 read 1.452 ns of insertion and 0.255 ns
+of skew at the slow corner.
 
 Scan
 ~~~~
@@ -1590,7 +1594,8 @@ Power
 Spare gates have constant inputs and draw only leakage. The spare flops
 draw clock power: 250 more clock pins, about 3% more sinks, so we expect
 about 1 mW more than release 2.0's 108.9 mW at the workload, mostly in
-the tree. The static drop stays far within the 3% limit.
+the tree. The static drop stays far within the 3% limit. Sign-off measured
+111.0 mW on run 19, 2.1 mW more than release 2.0, and 0.12% of drop.
 
 Equivalence and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~

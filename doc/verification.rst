@@ -515,3 +515,89 @@ Known limits of the derivative
   and, for the far echo, failing on the copy with lane 2's hand-in u tied
   to zero. No copy was made in which a write to select 3 reaches lane 2's
   SRAM.
+* The cancellation depth of ``converge`` rests on the draw of its echo:
+  over seeds 202 to 241, 10 of 40 derivative cases fall below 30 dB, and
+  on its own echo the filter settles at 29.5 dB after sample 512 (section
+  Results of the derivative).
+
+Release 2.1
+-----------
+
+Release 2.1 has release 2.0's RTL, bench, model and cases, so sign-off's
+function checks on it repeat those of 2.0 and give the same figures: all
+twelve runs pass, 30.8 dB in ``converge``, 100% of lines and 99.8% of
+branches, mutants 28 of 30 and 20 of 20 in control logic (run 19). What is
+new is the layout, and the checks on it are the project's own checks of
+2.0 and the spare check.
+
+Spare check
+~~~~~~~~~~~
+
+``make spares-check`` (``spares/check.py``) reads the final DEF, the LEF
+views and the list of cells that the database marks dont_touch, and
+fails on any of these:
+
+* a cluster of the plan or the register group missing, or a kind whose
+  count or master differs from the mix;
+* a standard cell farther than 150 um from the nearest spare of any kind
+  of the mix, or a ``ring_clk`` flop farther than that from a ring flop,
+  measured on a 5 um grid round the SRAMs with 10 um added;
+* spares outside 1.5% to 3% of the standard-cell area;
+* a spare input that floats or that is not tied by its own cluster's tie
+  cell of the right kind, a tie cell with more than eight loads or a load
+  outside its cluster;
+* a gate output with a load, or a flop output that reaches anything but
+  scan inputs, through buffers and inverter pairs;
+* a gate or tie cell without dont_touch;
+* a spare flop on no scan chain (each chain is walked from ``scan_in`` to
+  ``scan_out``), with its scan enable off ``scan_en``, or with its clock
+  off ``clk`` (``ring_clk`` for ring flops) or, once the tree is built, on
+  the clock net with no tree buffer.
+
+On run 19 it passed with every kind within 140 um, 2.65% of the area and
+250 of 250 spare flops in chains. CI runs it on the placed layout, where
+the tree is not yet built.
+
+Planted faults of 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/faults_spares.toml`` plants eleven faults in sign-off's copy of
+the project, and each must turn a passing check into a failing one with
+the message given:
+
+================================== ================================ ==================================
+Fault                              Check                            Message
+================================== ================================ ==================================
+2.0's final layout in 2.1's place  spare check                      the layout has no spare cells
+cluster 40 removed                 spare check                      cluster 40 of the plan is missing
+``spare_c040_nand0/A`` off its net spare check                      ``spare_c040_nand0/A`` is floating
+two scan inputs swapped            scan shift                       flops are on no chain
+scan enable of a chain tied low    scan shift                       shift run failed
+BIST output without reset          unknowns after reset             ``bist_dout`` is x
+``out_tvalid`` on the west edge    floorplan and scan check         ``out_tvalid`` (west)
+delay chain on a clock leaf        clock report                     FAIL slow clk skew
+register file flop moved out       region report                    cells outside the lattice region
+parasitics scaled by 20            path report                      worst slack -
+an arc dropped from a view         hand-off check                   no setup arc at ``rx_tvalid``
+================================== ================================ ==================================
+
+A faults run of sign-off caught all eleven, and so did the whole runs
+after it (Layout runs, record 16). The path report's branch for a negative
+slack, never exercised on 2.0, is the tenth: with every resistance and
+capacitance of the final SPEF scaled by 20 it printed, among others,
+``FAIL lanes_to_combine  worst slack -58.619 ns`` on 2.0's layout in a run
+by hand, and the fault does the same on 2.1's.
+
+Known limits of 2.1
+~~~~~~~~~~~~~~~~~~~
+
+* No change was made on the routed database. The worked change of the
+  specification and the procedure of the integration notes are on paper,
+  and the channels that a long new wire would take were not measured for
+  free tracks.
+* The spare check allows buffers and inverters on a spare flop's output
+  and relies on the chain walk for where they lead. It does not prove that
+  such a buffer feeds nothing else.
+* Coverage is measured to cell centres on a 5 um grid that treats an SRAM
+  as a wall on every layer, so a wire over an SRAM on Metal5 is not
+  counted as a way.

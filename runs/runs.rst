@@ -65,6 +65,21 @@ Run Layout                   Stage         WNS (ns)  TNS (ns) Hold     Overflow 
     parasitics
 17  Same, antenna repair     antenna       +0.604    0.00     +0.084   --         0     1,511,828
     (release 2.0)
+18  Spares, plan without     detailed      --        --       --       --         --    --
+    the channel blockages'   placement
+    points (spare check
+    failed)
+19  Spares, 110 clusters     global route  +0.60     0.00     +0.10    2          --    1,552,155
+    and the register group,
+    fixed
+19  Same                     detailed      +0.587    0.00     +0.056   --         0     --
+                             route
+19  Same, ECO on sign-off's  ECO and       +0.587    0.00     +0.089   --         0     1,552,810
+    parasitics, antenna      antenna
+    (release 2.1)
+20  Run 19 with incremental  global route  +0.48     0.00     +0.10    3          --    1,545,841
+    global placement after   (stopped)
+    the spares
 === ======================== ============= ========= ======== ======== ========== ===== ============
 
 Records:
@@ -98,6 +113,8 @@ Records:
   floorplan, its antenna stage, its sign-off and the project's checks.
 * ``15_release_2_0.rst``: ``make signoff`` with the release bars from a
   clean checkout, which rebuilt the three releases and signed off each.
+* ``16_spares.rst``: runs 18 to 20, release 2.1 with spare cells, its
+  sign-off and the project's checks.
 
 Area is that of all cells and SRAMs as the stage reports it. Hold has no
 value before the clock tree, which repairs it. The slacks of runs 8
@@ -109,4 +126,6 @@ and 15 are sign-off's, before and after the ECO's repair, and run 15's
 overflow is what its incremental global route left after its rerouting
 passes. Runs 16 and 17 are the three-lane derivative, on four threads. Their
 global-route slacks are the flow's, and those of run 17 from
-detailed route on are sign-off's.
+detailed route on are sign-off's. Runs 18 to 20 are release 2.1, the same
+way. Run 19's two tracks over the adjusted capacity lie on two gcell edges
+that each keep free tracks under the real capacity.

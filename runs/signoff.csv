@@ -31,6 +31,22 @@ kirriemuir_ec_3lane,setup_slack_ns,0.604014
 kirriemuir_ec_3lane,synth_cells,75141
 kirriemuir_ec_3lane,timed_endpoints,48464
 kirriemuir_ec_3lane,wire_length_um,4.78383e+06
+kirriemuir_ec_3lane_spares,bench_cancellation_depth_db,30.8
+kirriemuir_ec_3lane_spares,bench_latency_cycles,27
+kirriemuir_ec_3lane_spares,bench_sample_interval_cycles,28
+kirriemuir_ec_3lane_spares,cell_area_um2,1.30036e+06
+kirriemuir_ec_3lane_spares,core_area_um2,2.38404e+06
+kirriemuir_ec_3lane_spares,die_area_um2,2.80459e+06
+kirriemuir_ec_3lane_spares,excepted_endpoints,15740
+kirriemuir_ec_3lane_spares,exceptions,14
+kirriemuir_ec_3lane_spares,hold_slack_ns,0.088514
+kirriemuir_ec_3lane_spares,max_delays_ns,47.142
+kirriemuir_ec_3lane_spares,period_ns,7.142
+kirriemuir_ec_3lane_spares,power_mw,111.038
+kirriemuir_ec_3lane_spares,setup_slack_ns,0.58711
+kirriemuir_ec_3lane_spares,synth_cells,75141
+kirriemuir_ec_3lane_spares,timed_endpoints,48964
+kirriemuir_ec_3lane_spares,wire_length_um,4.83852e+06
 kirriemuir_ec_freeze,bench_cancellation_depth_db,31.2
 kirriemuir_ec_freeze,bench_latency_cycles,27
 kirriemuir_ec_freeze,bench_sample_interval_cycles,28
