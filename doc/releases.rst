@@ -335,3 +335,7 @@ Every limit of release 2.0 stands for 2.1. These are added:
 * The lattice region fills 72.5% of its rows, against 70.7% in 2.0. The
   register file's worst slack is +1.582 ns against +1.372 ns.
 * Only the spares' own configuration plants faults: 2.0's plants none.
+* Whole sign-off runs leave out the kit's extra DRC rules, as for 1.0. A
+  drc-only run with them passed on 2.1's GDS (record 6), and the strict
+  antenna reading found no marker (record 9). The density rules were not
+  run, and the block has no fill.

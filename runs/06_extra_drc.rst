@@ -63,3 +63,18 @@ the layout that commit 820799b builds), passed in 1,805 s::
 
 Every marker database (front end, back end, wells and the six parts of the
 extra rules) is empty.
+
+Release 2.1
+-----------
+
+The same drc-only run, from a copy of the 2.1 configuration whose setup
+file lacks the ``[decks]`` table, on the GDS of run 19 (release 2.1, the
+layout that commit 98eaf39 builds), passed in 1,992 s::
+
+    PASS  drc          3 of 3 items passed, 1992 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Every marker database (front end, back end, wells and the six parts of the
+extra rules) is empty, so the spare clusters and their tie cells add no
+rule that the main deck leaves out.
