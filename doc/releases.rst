@@ -294,6 +294,13 @@ change of ports, pins, pin order or outline against 2.0's final layout,
 its planted faults were caught 11 of 11, and every project check on its
 layout passed (record 16).
 
+``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
+12935dd, beside the locked copy of the specification's files, rebuilt the
+four releases with the same final DEFs as the working build and ended
+``SIGNOFF PASS kirriemuir_ec_3lane_spares: 32 passed; not applicable:
+rebuilt, levels``, with 1.0, 1.1 and 2.0 at SIGNOFF PASS too and
+``signoff: 34 passed, 0 failed`` (Layout runs, record 17).
+
 ================================ ============================================
 Figure                           Release 2.1
 ================================ ============================================

@@ -581,8 +581,9 @@ parasitics scaled by 20            path report                      worst slack 
 an arc dropped from a view         hand-off check                   no setup arc at ``rx_tvalid``
 ================================== ================================ ==================================
 
-A faults run of sign-off caught all eleven, and so did the whole runs
-after it (Layout runs, record 16). The path report's branch for a negative
+A faults run of sign-off caught all eleven, and so did the whole
+``--record`` run and the release run from a clean checkout after it
+(Layout runs, records 16 and 17). The path report's branch for a negative
 slack, never exercised on 2.0, is the tenth: with every resistance and
 capacitance of the final SPEF scaled by 20 it printed, among others,
 ``FAIL lanes_to_combine  worst slack -58.619 ns`` on 2.0's layout in a run

@@ -115,6 +115,8 @@ Records:
   clean checkout, which rebuilt the three releases and signed off each.
 * ``16_spares.rst``: runs 18 to 20, release 2.1 with spare cells, its
   sign-off and the project's checks.
+* ``17_release_2_1.rst``: ``make signoff`` with the release bars from a
+  clean checkout, which rebuilt the four releases and signed off each.
 
 Area is that of all cells and SRAMs as the stage reports it. Hold has no
 value before the clock tree, which repairs it. The slacks of runs 8
