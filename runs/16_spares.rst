@@ -71,7 +71,9 @@ Both edges lie above cluster 67, (643, 833), in the lattice region, and
 the nets on them are the lattice's and its first complex multiplier's, not
 the spares'. The global placement density at the cluster's place was not
 high (about 55% over 60 x 60 um), so the cluster was left where the plan
-puts it. The detailed route ended with no violation.
+puts it. The incremental reroute had stopped early, after 3 passes. A
+global route with the reroute given 50 passes left the same two tracks,
+so that setting was not kept. The detailed route ended with no violation.
 
 Sign-off's timing on the routed layout before the ECO gave +0.587 ns of
 setup and +0.056 ns of hold. The ECO stage added 99 hold buffers and the
