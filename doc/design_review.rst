@@ -406,7 +406,8 @@ plan. The figures in the last column come from runs of the fixed plan
        by 8.6%. A cluster stays inside the register file, because the
        file's middle is more than 150 um from anything outside it. The
        alternative of placing the spares before global placement was not
-       taken, since the job asks for spares created after it.
+       taken, so that 2.1 keeps 2.0's global placement as its start and
+       the spares are created after it.
      - Detailed placement's displacement report; ``make spares-region``
        (the register file's slack on the final layout); sign-off's slack
        and route checks.
