@@ -561,3 +561,93 @@ run 21). The figures in the last column come from the fixed plan's runs.
      - The pre-route equivalence run (Layout runs, record 18); sign-off's
        equivalence and gate-level checks on the final layout;
        ``make hold-scan``.
+
+Release 2.3 power
+-----------------
+
+The plan of the power release (specification, section Release 2.3 power)
+was reviewed against the requirements by working cases through it before
+the RTL changed, and the review stopped at five faults. The plan was fixed
+as below. A draft of the RTL patch was written while the review ran and
+was changed to the fixed plan before it was committed (fault 4). The last
+column names the test or run that covers each fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The savings used a per-flop figure (6.0 uW idle, 2 uW of clock
+       tree) that, over all 7,700 flops, exceeded the flop and clock
+       groups of the same 111.1 mW, so the 15% rested on an inconsistent
+       basis, and no check measured 2.3's power.
+     - high
+     - Each group's saving is now its flop power in the 2.2 breakdown
+       (same corner and workload as the 111.1 mW) times the share of
+       cycles its gate is closed. The gates' cost is a line of its own,
+       and the balance and hold buffers are named as unestimated costs
+       that the margin must cover. 2.3 is measured by the breakdown at
+       global route and on the final layout, and by sign-off's power check
+       with a goal of 94.4 mW.
+     - The breakdown of 2.3 (runs, record 20); sign-off's ``power_mw``
+       goal in 2.3's configuration.
+   * - 2
+     - The plan said the BIST per-SRAM registers load with ``men_p``, so
+       written as stated, they would load at the edge at which the SRAM
+       samples them. Two back-to-back writes would then write a stale word
+       and lose the first, and every BIST read would return the previous
+       access's address.
+     - high as worded
+     - The enable is ``hit``, the D input of ``men_p``, so the registers
+       and ``men_p`` load at the same edge and the SRAM samples them one
+       edge later, as in 2.2. The plan lists every reader of the BIST
+       registers and states that the SRAM clear does not use them.
+     - The locked bench's BIST run (writes, reads back and the clear);
+       the lockstep comparison of 2.2 and 2.3, which compares the BIST
+       registers in the cycles in which an SRAM takes them.
+   * - 3
+     - The planned assertion that no gated register misses a 2.2 load was
+       a tautology for the exact groups and inapplicable to the taken
+       ones, and it could not see an extra load, such as a shared gate
+       that loads another carrier's register with the wrong word. The
+       taken groups' readers were not listed, and nothing compared 2.2 and
+       2.3.
+     - medium
+     - Registers that load on different conditions get different gates,
+       and a register keeps its 2.2 multiplexer wherever its gate is wider
+       than its own load. A lockstep comparison of the 2.2 and 2.3 RTL on
+       the bench's stimuli compares the exact groups in every cycle, the
+       taken groups when read, and every output. The plan lists the
+       readers of each taken group and why each read follows a load.
+     - ``make power-lockstep``; mutants of the new lines, which add and
+       drop enable terms.
+   * - 4
+     - The gate on ``k_value`` and ``p_value`` would have put its
+       insertion delay on the launch side of the register file to
+       multiplier paths, the mission's main timing risk, with no bound
+       but the 0.6 ns skew limit, for 1.3 mW.
+     - medium
+     - ``k_value`` and ``p_value`` stay on the free clock. No gate is on
+       the data path or the launch clock of the register file's read or a
+       multiplier operand. The draft RTL had gated them, and this was
+       removed before the patch was committed.
+     - Sign-off's setup check at the slow corner, against 2.2's: the
+       worst path, from the sequencer through the register file's read
+       into multiplier 0's operand, has +0.353 ns on run 24 (record 21).
+   * - 5
+     - The enables driven by ports were not named. ``bist_en`` comes from
+       its port with 2.857 ns of arrival, and the stream accepts could
+       have been port-driven, each with 0.5 ns less than a flop once the
+       gate's early clock is counted.
+     - medium if pin-driven
+     - The plan states where each enable starts. ``rx_accept`` and
+       ``ref_accept`` come from the input stage's registered beats and
+       counters. ``bist_en`` is the one port-driven enable, with about
+       3.4 ns of its period left after its budget.
+     - ``make power-gates``, which times every gate's enable (worst
+       +1.759 ns on run 24); sign-off's setup check.

@@ -1950,3 +1950,207 @@ with the name of what it did not find, and the connection stage stops on
 the first map line that the database does not hold. The map is then
 written again from what is there, and the spare-use report fails on a
 taken spare whose input floats or a spare that two functions take.
+
+Release 2.3 power
+-----------------
+
+Release 2.3 is release 2.2's function from a new synthesis and a new
+layout, with the power on the sustained workload cut by at least 15%, from
+111.1 mW to 94.4 mW or less, on the workload, corner (typical, 1.2 V,
+25 C) and settings of sign-off's power check. Ports, pins, the register
+map and every output stay as in 2.2, so 2.3 is a drop-in for it. The RTL
+is 2.2's with ``power/rtl.patch``, and the model does not change.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown of 2.2 (``power/breakdown.py``, runs, record 20) gives the
+power by group and by unit from a gate-level run of the workload on the
+final netlist. Every figure in this section is on that basis. Flops take
+41% of the 111.1 mW and the clock tree 16%. The clocks of about 7,200
+``clk`` flops toggle in every cycle, but the workload changes the content
+of most of them once in a sample period (28 cycles) or never. A flop that
+is clocked and never changes, such as a BIST data register, takes 6.0 uW,
+nearly all of it at its clock pin, and a flop of the lanes' write-back
+buffer, which changes once a period, 4.7 uW.
+
+The SRAM macros take 15%. Each lane's SRAM is enabled in 25 of the 28
+cycles of a sample period (16 reads, the history write and eight
+coefficient writes), and each read feeds a product or the hand-off. The
+lattice SRAMs are enabled in 17 of 28 cycles. Every access carries data
+that the schedule uses, so the SRAMs are left as they are. Skipping the
+rewrite of an unchanged coefficient would help only a frozen or held
+carrier, which the workload does not have.
+
+The changes
+~~~~~~~~~~~
+
+Every change is a clock gate, ``kirriemuir_ec_clock_gate`` (the
+latch-based ``sg13g2_slgcp_1``, with ``scan_en`` as its test enable), on a
+group of registers. A gate's enable is high in the cycles in which its
+registers load, and the registers keep the rest of their 2.2 code. Two
+kinds are used:
+
+* Exact. The enable is the registers' own load condition in 2.2,
+  synchronous clears included, and every register behind the gate loads
+  the same value at the same edge as in 2.2. A register with two load
+  conditions keeps its 2.2 multiplexer for the choice between them, and
+  registers that load on different conditions get different gates.
+* Taken. The registers loaded in every cycle in 2.2. They now load only in
+  the cycles whose result some register takes at the next edge, and hold
+  a stale value otherwise.
+
+The table gives each gate's enable and the saving, which is the group's
+flop power in the 2.2 breakdown times the share of cycles in which its
+gate is closed on the workload.
+
+===== ============================================= ===== ===== ==================================================== =======
+Group Registers, and gates                          Flops Kind  Enable                                               Saving
+===== ============================================= ===== ===== ==================================================== =======
+G1    lane write-back buffer, a gate per entry (24) 1,152 exact ``m1_update & (w_new_index == entry)``               5.3 mW
+G2    BIST port registers ``addr_q``, ``din_q``,    134   taken ``bist_en`` (port)                                   4.9 mW
+      ``bm_q`` (1)
+G2    BIST per-SRAM registers ``addr_p``,           670   taken ``hit``, the D input of ``men_p``
+      ``din_p``, ``bm_p`` (5)
+G3    lane ``dout_q``                               192   exact ``read_issued | bist_mode``                          5.0 mW
+G3    lane ``new_word``                             168   exact ``at_cycle2``
+G3    lane ``x_early``                              72    exact ``update_issue``
+G3    lane ``u_newest``; ``u_middle`` and           288   exact ``u_load``; ``u_shift``
+      ``u_oldest``
+G3    lane ``w_last_hi``                            96    exact ``m1_update``
+G3    lane ``s_acc_i``, ``s_acc_q``                 216   exact ``slot_start | datapath_clear | m1_whitened``
+G3    lane ``y_acc_i``; ``y_acc_q``                 192   exact ``slot_start | datapath_clear | m2_real``;
+                                                                the same with ``m2_imag``
+G4    lane ``m1_ii``, ``m1_qq``, ``m1_iq``,         384   taken ``update_issue | whitened_issue``                    2.0 mW
+      ``m1_qi``
+G4    lane ``m2_first``, ``m2_second``              168   taken ``output_issue``
+G5    input, each carrier's reference word          96    exact ``datapath_clear | ref_accept & (ref_carrier == c)`` 2.2 mW
+G5    input, each carrier's ``u`` and step          256   exact ``datapath_clear | ub_valid & (ub_carrier == c)``
+G5    input slot registers (all but                 117   exact ``datapath_clear | rx_accept``
+      ``slot_start``)
+G6    lattice ``s_value`` and ``w0_value``,         256   exact ``datapath_clear | hb_valid & (hb_carrier == c)``    1.2 mW
+      each carrier
+G7    lattice ``sram_a_q``; ``sram_b_q``            128   exact ``a_read_done | bist_mode``; the same                0.3 mW
+                                                                with ``b_read_done``
+total 78 gates                                      4,541                                                            20.9 mW
+===== ============================================= ===== ===== ==================================================== =======
+
+The 78 gates cost 0.35 mW (4.5 uW each, as the register file's gates in
+the breakdown), which leaves 20.6 mW, or 90.5 mW in all (-18.5%). The
+leaf buffers behind a closed gate stop as well, which the table leaves
+out. Against that, the tree builder may add buffers to balance gated
+branches with free ones, and hold repair may add more. Neither is
+estimated here, and the 4.1 mW of margin must cover them. The breakdown
+of 2.3 at global route, then on the final layout, checks the sum and each
+row.
+
+The readers of the taken groups are:
+
+* ``m1_*``: the update sum, read by the write-back buffer and ``w_last_hi``
+  when ``m1_update`` is set, and ``s_acc`` when ``m1_whitened`` is set.
+  Both flags load ``update_issue & ~datapath_clear`` and
+  ``whitened_issue & ~datapath_clear`` at the same edge as the products,
+  so a flag is never set without the products having loaded with it.
+* ``m2_*``: ``y_acc_i`` and ``y_acc_q``, when ``m2_real`` or ``m2_imag``
+  is set, which load ``output_issue & (even or odd) & ~datapath_clear`` at
+  the same edge as the products.
+* ``addr_q``, ``din_q``, ``bm_q``: the per-SRAM registers, at an edge at
+  which ``hit`` is high, which needs ``bist_en_q`` high, loaded from
+  ``bist_en`` at the edge at which the port registers loaded.
+* ``addr_p``, ``din_p``, ``bm_p``: their SRAM's BIST port, which samples
+  them at the edge after ``men_p`` rose. They load at the same edge as
+  ``men_p`` from the same ``hit``, so the SRAM sees the access's address
+  and data, as in 2.2. The SRAM clear after a session writes through the
+  owners' functional ports and not through these registers.
+
+Nothing else is gated. In particular:
+
+* The lattice's stage values ``k_value`` and ``p_value`` feed the
+  multiplier operands, and a gate there would add insertion delay on the
+  launch side of the register file to multiplier paths (the mission's
+  main timing risk). They stay on the free clock, at a cost of 1.2 mW.
+* There is no operand isolation. In the cycles in which no product is
+  taken, a lane's full-rate multiplier sees ``w_last_hi`` and
+  ``u_oldest`` and the output multiplier ``w_last_hi`` and ``x_late``, all
+  of which change only when they load. An isolating gate in front of the
+  lattice's multipliers would sit on the one-cycle read.
+* The register file's read addresses are left as they are, because a held
+  address would put a multiplexer on the one-cycle read.
+* The layout keeps 2.1's clock-tree settings and repairs. Sizing recovers
+  nothing beyond the flow's own repairs, and the release keeps at least
+  +0.2 ns of setup slack at the slow corner in func.
+
+Timing
+~~~~~~
+
+A gate's enable must settle before the rising edge at the gate's latch,
+which the tree reaches about 0.5 ns before the flops behind it. Every
+enable but one is decoded from registers of its own unit within a few
+gate levels, with about 6 ns of the 7.142 ns period to spare. ``rx_accept``
+and ``ref_accept`` come from the input stage's registered stream beats and
+counters, not from the pins. The exception is ``bist_en``, which comes
+from its port with the BIST budget of sign-off's settings (arrival
+2.857 ns after the clock, 40% of the period), which leaves about 3.4 ns.
+``make power-gates`` times every gate's enable at the slow corner on
+sign-off's parasitics, and each must have at least +0.2 ns.
+
+No gate is on the data path of the register file's one-cycle read or of a
+multiplier operand, since ``k_value`` and ``p_value`` stay free. The
+gates are placed by the placer with their flops, and the tree builder
+balances the gated branches with the free ones within the 0.6 ns skew
+limit. Hold at the gated flops is repaired as for any flop.
+
+Scan
+~~~~
+
+Every gate takes ``scan_en`` as its test enable, so in shift every gated
+flop is clocked in every cycle and every flop stays in its chain. In
+capture the enables come from the scan state. The chains are stitched
+after the gates exist, as for the register file's gates in 2.2.
+``test_mode`` is not used by the gates.
+
+Mode changes
+~~~~~~~~~~~~
+
+* Core reset and ring reset act on the flops asynchronously and need no
+  clock. A gate's latch is transparent only while the clock is low, so an
+  enable that changes with a reset does not glitch the gated clock, and at
+  reset release the latch holds the enable computed from the reset
+  values, which is what 2.2's multiplexer saw.
+* The datapath clear after a core reset is in the enables of every exact
+  group whose registers it clears (G3's accumulators, G5, G6). The SRAM
+  clear after a core reset or a BIST session runs through the owners'
+  functional ports and clears no gated register.
+* In the first cycle after each reset the exact enables follow the same
+  conditions as 2.2's loads, and the stream and BIST enables follow their
+  ports, so a beat or an access in that cycle loads as in 2.2.
+* ``FREEZE`` and ``LANE_HOLD`` change what the lanes compute and write, not
+  when a register loads. A held lane still loads its write-back buffer,
+  and its SRAM's write strobes stay low as in 2.2. The taken groups'
+  readers above do not depend on either.
+* A publish changes only the core's configuration registers, which are not
+  gated.
+* BIST: each access reaches its SRAM with the address and data of 2.2 (see
+  the readers above). The lane's ``dout_q`` and the lattice's SRAM read
+  registers keep ``bist_mode`` in their enables, so BIST reads land as
+  before.
+
+Checks
+~~~~~~
+
+* The locked bench runs unchanged on the 2.3 RTL, in two-state and
+  four-state simulation and on the netlist as sign-off runs it.
+* A lockstep comparison runs the 2.2 and 2.3 RTL on the bench's stimuli
+  and compares every register of the exact groups in every cycle, the
+  taken groups in every cycle in which a reader takes them, and every
+  output in every cycle.
+* Assertions in the test patch of 2.3 check the access schedule: each
+  SRAM's enables and writes in a sample period, the taken groups held in
+  the cycles in which their gates close, and a reader never taking a taken
+  register that did not load at that edge.
+* Mutants of the new lines run against the bench, the lockstep comparison
+  and the assertions.
+* Power: the breakdown of 2.3 at global route and on the final layout, and
+  sign-off's power check, whose goal in 2.3's configuration is 94.4 mW.
+  There is no proof of equivalence between the 2.2 and 2.3 RTL, since the
+  taken groups hold different values.
