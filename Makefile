@@ -17,6 +17,9 @@ include eco/freeze/verify.mk
 include derivative/three_lane.mk
 include spares/spares.mk
 include hold/hold.mk
+include power/power.mk
+include tools/lockstep.mk
+include tools/power.mk
 
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
@@ -211,12 +214,16 @@ unit:
 # function, layout, equivalence, early and floorplan steps, and release
 # 2.1 its placement with spares, the spare check on it and the early
 # checks. Release 2.2 adds its bench, the mutants of its new logic and the
-# check of its register map. Every step runs, and the summary line counts
+# check of its register map. Release 2.3 adds its bench with the
+# assertions of its clock gating, in both simulators, the lockstep
+# comparison with 2.2, the mutants of its new lines and the timing of
+# LANE_HOLD at the lane. Every step runs, and the summary line counts
 # them.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_STEPS := ci-function ci-freeze-function ci-unit ci-four-state ci-xcheck ci-layout ci-equivalence ci-early ci-floorplan \
 	ci-3lane-function ci-3lane-layout ci-3lane-equivalence ci-3lane-early ci-3lane-floorplan \
-	ci-spares-layout ci-spares-check ci-spares-early ci-hold-function ci-hold-mutants ci-hold-registers
+	ci-spares-layout ci-spares-check ci-spares-early ci-hold-function ci-hold-mutants ci-hold-registers \
+	ci-power-function ci-power-four-state ci-power-lockstep ci-power-mutants ci-power-hold-timing
 
 ci:
 	@passed=0; failed=0; \
@@ -254,9 +261,10 @@ ci-floorplan: check-floorplan
 # them), then the sign-off command and the project's own checks on the final
 # layout. Release 1.1 follows in the same steps, from its FREEZE ECO on
 # that layout, then the three-lane derivative from its own synthesis,
-# release 2.1 from the derivative's netlist with spares, and release 2.2
-# from 2.1's routed layout. Every step runs, and the summary line counts
-# them.
+# release 2.1 from the derivative's netlist with spares, release 2.2 from
+# 2.1's routed layout, and release 2.3 from its own synthesis with the
+# spares, with its power breakdown. Every step runs, and the summary line
+# counts them.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-handoff signoff-run signoff-scan signoff-xcheck signoff-clocks signoff-region \
 	signoff-floorplan signoff-equivalence \
@@ -267,7 +275,9 @@ SIGNOFF_STEPS := signoff-handoff signoff-run signoff-scan signoff-xcheck signoff
 	spares-handoff spares-signoff-run spares-check spares-scan spares-xcheck spares-clocks spares-region \
 	spares-floorplan-check spares-equivalence spares-paths \
 	hold-handoff hold-signoff-run hold-check hold-use hold-map-check hold-tracks hold-scan hold-xcheck \
-	hold-clocks hold-region hold-floorplan-check hold-equivalence hold-paths hold-new-paths
+	hold-clocks hold-region hold-floorplan-check hold-equivalence hold-paths hold-new-paths hold-timing \
+	power-handoff power-signoff-run power-check power-scan power-xcheck power-clocks power-region \
+	power-floorplan-check power-equivalence power-paths power-hold-timing power-lockstep power-gates power-breakdown
 
 signoff:
 	@passed=0; failed=0; \
