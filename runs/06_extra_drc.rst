@@ -94,3 +94,18 @@ run 22 (release 2.2, the layout that commit 449b92b builds), passed in
 Every marker database (front end, back end, wells and the six parts of the
 extra rules) is empty, so the new wires of the change add no rule that the
 main deck leaves out.
+
+Release 2.3
+-----------
+
+The same drc-only run, from a copy of the 2.3 configuration whose setup
+file lacks the ``[decks]`` table and which plants no faults, on the GDS of
+run 24 (release 2.3, the layout that commit 4010b9d builds), passed in
+2,388 s::
+
+    PASS  drc          3 of 3 items passed, 2388 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Every marker database (front end, back end, wells and the six parts of the
+extra rules) is empty.

@@ -73,6 +73,12 @@ check (``make hold-check``) on the final DEF::
     grid edges pushed over the real capacity by the change: 0
     PASS eco check: wiring only, clean
 
+Sign-off's ``nets_rerouted`` on the same layouts is 276. The ECO check
+counts a net as rerouted when its routing text in the DEF differs, and
+sign-off when its wires do: one net, ``net70136``, has the same wire
+segments as in 2.1, written in another order, and only the ECO check
+counts it.
+
 The 26 neighbours that the router moved include one clock leaf,
 ``clknet_leaf_621_clk_tree84142``. The count of grid edges over the
 adjusted capacity is taken from the detailed wires of both layouts on the

@@ -88,6 +88,17 @@ Run Layout                   Stage         WNS (ns)  TNS (ns) Hold     Overflow 
     reviewed map             global route
 22  Same (release 2.2)       detailed      +0.56     0.00     +0.09    --         0     1,552,810
                              route
+23  Clock gates, pins by the ECO and         --        --       --       --         0     --
+    the pin placer (frozen   antenna,
+    check failed)            sign-off
+24  Clock gates, 2.2's pins  global route  +0.51     0.00     +0.10    8          --    1,516,117
+24  Same (release 2.3)       ECO and       +0.353    0.00     +0.089   --         0     1,518,010
+                             antenna,
+                             sign-off
+25  Run 24 at place density  global route  +0.56     --       --       3          --    --
+    0.58 (trial)
+26  Run 24 at place density  global route  +0.42     --       --       5          --    --
+    0.55 (trial)
 === ======================== ============= ========= ======== ======== ========== ===== ============
 
 Records:
@@ -129,6 +140,12 @@ Records:
   run 19's database, the trial before the review and the reviewed map.
 * ``19_release_2_2.rst``: ``make signoff`` with the release bars from a
   clean checkout, which rebuilt the five releases and signed off each.
+* ``20_power_breakdown.rst``: the power breakdown of releases 2.2 and 2.3
+  side by side, by group, unit, SRAM, clock gating and operands.
+* ``21_power_layout.rst``: runs 23 to 26, release 2.3's synthesis and
+  layouts, its sign-off and two global-route trials.
+* ``22_release_2_3.rst``: ``make signoff`` with the release bars from a
+  clean checkout, which rebuilt the six releases and signed off each.
 
 Area is that of all cells and SRAMs as the stage reports it. Hold has no
 value before the clock tree, which repairs it. The slacks of runs 8
@@ -147,4 +164,9 @@ release 2.2, which adds no cell, so their area is run 19's. Run 21's slack
 is sign-off's at the slow corner. Run 22's overflow is that of the
 change's own incremental global route, which added none to run 19's two
 tracks, and its slacks are the flow's on the final layout's extracted
-parasitics.
+parasitics. Runs 23 to 26 are release 2.3, on four threads. Their
+global-route slacks are the flow's, their final slacks sign-off's, and
+their overflow the tracks over the adjusted capacity that the global
+route reports after the repairs, each on an edge with real tracks free.
+Run 23's sign-off run was stopped before DRC, so its router count is the
+flow's.

@@ -49,6 +49,24 @@ kirriemuir_ec_3lane_hold,setup_slack_ns,0.584754
 kirriemuir_ec_3lane_hold,synth_cells,74584
 kirriemuir_ec_3lane_hold,timed_endpoints,49006
 kirriemuir_ec_3lane_hold,wire_length_um,4.85023e+06
+kirriemuir_ec_3lane_power,bench_cancellation_depth_db,30.8
+kirriemuir_ec_3lane_power,bench_hold_depth_free_db,30.8
+kirriemuir_ec_3lane_power,bench_hold_depth_held_db,31.1
+kirriemuir_ec_3lane_power,bench_latency_cycles,27
+kirriemuir_ec_3lane_power,bench_sample_interval_cycles,28
+kirriemuir_ec_3lane_power,cell_area_um2,1.26556e+06
+kirriemuir_ec_3lane_power,core_area_um2,2.38404e+06
+kirriemuir_ec_3lane_power,die_area_um2,2.80459e+06
+kirriemuir_ec_3lane_power,excepted_endpoints,15770
+kirriemuir_ec_3lane_power,exceptions,14
+kirriemuir_ec_3lane_power,hold_slack_ns,0.088781
+kirriemuir_ec_3lane_power,max_delays_ns,47.142
+kirriemuir_ec_3lane_power,period_ns,7.142
+kirriemuir_ec_3lane_power,power_mw,88.0996
+kirriemuir_ec_3lane_power,setup_slack_ns,0.352721
+kirriemuir_ec_3lane_power,synth_cells,67917
+kirriemuir_ec_3lane_power,timed_endpoints,49182
+kirriemuir_ec_3lane_power,wire_length_um,4.6083e+06
 kirriemuir_ec_3lane_spares,bench_cancellation_depth_db,30.8
 kirriemuir_ec_3lane_spares,bench_latency_cycles,27
 kirriemuir_ec_3lane_spares,bench_sample_interval_cycles,28
