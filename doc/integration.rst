@@ -709,3 +709,54 @@ hand-built logic ran on the connected netlist before routing. The first
 connection map had failed sign-off's fanout and setup checks on a trial
 route, by taking resets and the clear from single points of their trees
 (Layout runs, record 18).
+
+Release 2.3 with clock gates
+----------------------------
+
+Release 2.3 is a drop-in for release 2.2: the same ports, pin shapes, pin
+order, outline, layers, clocks, budgets, resets, modes, scan chains and
+ring register map, with release 2.2's function. Its RTL adds clock gates
+(specification, section Release 2.3 power), so it is a new synthesis and
+a new layout, and its netlist, timing views and parasitics are new. Run
+numbers in this section are rows of the table in Layout runs: run 24 is
+release 2.3.
+
+What changes for the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins. Sign-off's frozen check holds the ports, the pin
+shapes, the pin order and the outline against 2.2's final layout, so a
+chip that holds 2.2 takes 2.3 in the same place. The base layers are new,
+so the masks are all new. The hand-off views are those of a new block and
+must replace 2.2's wholly: the timing views give new arcs at every port,
+and the register map (``kirriemuir_ec_registers.csv``) is 2.2's, checked
+against 2.3's ring node by ``make power-handoff``.
+
+The power at the sustained workload falls from 111.1 mW to 88.1 mW at the
+typical corner (sign-off's power check), and the static drop with it.
+The clock tree now runs through 94 clock gates, which the chip's clock
+planning need not know of, since the block's clock ports stay those of
+2.2 with their insertion delays within the specification's limits.
+
+=================================== ============== ============== =====
+Figure                              Release 2.2    Release 2.3    Run
+=================================== ============== ============== =====
+``clk`` sinks (SRAM clock pins)     7,774 (10)     7,780 (10)     24
+``clk`` insertion, slow/typ/fast    1.452, 0.940,  1.675, 1.075,  24
+(ns)                                0.639          0.729
+``clk`` skew, slow/typ/fast (ns)    0.255, 0.166,  0.357, 0.215,  24
+                                    0.104          0.146
+Clock gates                         16             94             24
+Scan chains                         8 x 970 or 971 8 x 971 or 972 24
+                                    + 221          + 227
+Power, workload, typical corner     111.1 mW       88.1 mW        24
+Cells after synthesis               74,584         67,293         24
+=================================== ============== ============== =====
+
+The insertion delay grows by 0.22 ns at the slow corner, because the
+gated registers sit one gate deeper in the tree, and the skew by 0.10 ns,
+as the tree builder balances gated branches against free ones. Both stay
+within the specification's 2.7 ns and 0.6 ns. The hand-off views are
+built by ``make power-handoff`` into ``build/power/handoff/`` and checked
+as those of the other releases. The cell name is ``kirriemuir_ec`` as in
+every release.

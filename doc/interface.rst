@@ -668,3 +668,16 @@ Write to 0x0C in release 2.1 or earlier   Forwarded and ignored, and 0x0C
 Whether holding lane 2 helps depends on the site. On the bench's draws
 with a 16-tap echo path it gained 0.4 dB on average (Verification,
 section Depth with lane 2 held).
+
+Release 2.3
+-----------
+
+Release 2.3 has release 2.2's ports, port timing budgets, ring frames,
+register map, BIST timing and every outcome on this page, cycle for cycle:
+the lockstep comparison of the two RTLs finds no difference at any output
+on the bench's runs (Verification, section Release 2.3). It is a new
+layout with clock gates, and its scan chains hold 971 or 972 flops on
+``clk`` and 227 on ``ring_clk``. Between BIST accesses the registers of
+the BIST pipeline now keep the last access's address and data, where 2.2's
+followed the port in every cycle. An SRAM sees them only with its enable,
+so no access differs.

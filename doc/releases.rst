@@ -441,3 +441,106 @@ in metal, which this release makes. These are added:
   among them. The clock figures are unchanged at the reported precision.
 * The 2.2 copy's design file and bench name their files by the copy's
   place, ``build/hold/src``, which the build writes over the derivative's.
+
+Release 2.3
+-----------
+
+Release 2.3 cuts the power of the three-lane block at the sustained
+workload from 111.1 mW to 88.1 mW (-20.7%), below the 94.4 mW that the
+release asks, with release 2.2's function at every port and register
+(interface description, section Release 2.3). Its RTL is 2.2's with 94
+clock gates in place of 16 (specification, section Release 2.3 power), and
+it is a new synthesis and a new layout on 2.0's floorplan and outline,
+with 2.1's spare stage and 2.2's pins. It is run 24 of Layout runs
+(record 21), and its breakdown against 2.2 is record 20. Releases 1.0 to
+2.2 keep their files, and their layouts rebuild as before. Release 2.3
+consists of:
+
+* ``power/``: the RTL and test patches, the pin list of 2.2 with its
+  generator and the floorplan step that places it, the layout settings,
+  the power breakdown (``breakdown.py``, its activity reader and timer
+  script, the unit table and the operand list), the side-by-side
+  comparison, the lockstep comparison with 2.2, the mutants of the new
+  lines, the gate-enable timing report, and the make rules that build its
+  copy under ``build/power/src``;
+* ``tests/unit/lane_hold_tb.sv``, the timing of LANE_HOLD at the lane, on
+  2.2's lane and 2.3's;
+* the sign-off configuration ``signoff/kirriemuir_ec_3lane_power.toml``,
+  which includes the specification's three-lane limits, holds the ports,
+  pins, pin order and outline against 2.2's final layout by its
+  ``[frozen]`` table, sets a goal of at most 94.4 mW on the power check,
+  and plants the faults of ``signoff/faults_power.toml``;
+* the hand-off views and the ring register map that ``make handoff``
+  builds into ``build/power/handoff``. None of them is committed.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/kirriemuir_ec_3lane_power.toml --record`` on run 24
+ended ``SIGNOFF PASS kirriemuir_ec_3lane_power: 31 passed; not applicable:
+rebuilt, levels, record`` with nothing pending, the power goal met and its
+planted faults caught 12 of 12, and the project's own checks on its layout
+passed (record 21). The fault on the gate-enable report was added after
+that run.
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
+b3c3ec5, beside the locked copy of the specification's files, rebuilt the
+six releases with the same final DEFs as the working build, ended
+``SIGNOFF PASS kirriemuir_ec_3lane_power: 32 passed; not applicable:
+rebuilt, levels`` with the record (20 of 20) and 13 of 13 faults, gave
+SIGNOFF PASS on 1.0 to 2.2 too, and passed all 63 of its steps in 159
+minutes (Layout runs, record 22).
+
+================================ ============================================
+Figure                           Release 2.3
+================================ ============================================
+Power at the workload            88.1 mW (typical corner), goal 94.4 mW;
+                                 the breakdown gives 88.08 mW
+Setup slack, slow corner         +0.353 ns (func)
+Hold slack, fast corner          +0.089 ns
+Clock insertion and skew, clk    1.675 ns and 0.357 ns at the slow corner,
+                                 7,780 sinks, 94 clock gates (project's
+                                 clock report)
+Clock gate enables               worst setup slack +1.759 ns
+Static drop                      VDD 0.09%, VSS 0.07%
+Cells                            67,293 after synthesis (2.2: 74,584)
+Latency, sample interval         27 cycles, 28 cycles
+Depth                            30.8 dB in ``converge``; 30.8 dB free and
+                                 31.1 dB with lane 2 held (seed 202)
+Function                         12 runs pass with the assertions, 100% of
+                                 lines, 99.8% of branches, sign-off's
+                                 mutants 29 of 30 and 20 of 20 in control
+                                 logic, 25 of 26 mutants of the new lines,
+                                 lockstep with 2.2 on all twelve runs
+================================ ============================================
+
+Known limits
+~~~~~~~~~~~~
+
+Every limit of release 2.2 stands for 2.3, apart from those on the change
+in metal, which this release does not make. These are added:
+
+* Global route leaves eight gcell edges over the lattice's multipliers one
+  track over the capacity that the flow's adjustment keeps, each with real
+  tracks free; two trials at a lower placement density did not clear them
+  (record 21). The detailed route is clean.
+* The worst setup path, the register file's read into multiplier 0's
+  operand, has +0.353 ns against 2.2's +0.585 ns.
+* The timer, and sign-off's power check with it, prices the SRAMs' clock
+  pins as if their enables were independent. Counted cycle by cycle, the
+  five SRAMs draw about 7.6 mW more in both releases (record 20).
+* No operand isolation was added. The lattice's second multiplier and the
+  reciprocal spend 35% and 53% of their operand toggles in cycles whose
+  result no register takes, and lane 2 reads its oldest history word in
+  every slot for a hand-off that goes nowhere (record 20).
+* Mutant 16 of the new lines, the BIST port's gate on ``bist_en_q``,
+  survives: it differs only at the edge after ``bist_en`` rises, when no
+  access can follow within the SRAMs' switch delay, and at the edge after
+  it falls, when no access is sent (Verification, section Mutants of 2.3).
+* The lockstep comparison does not compare SRAM contents, and ``scan_en``
+  is low in every bench run, so the gates' test enable is exercised only by
+  the scan shift check.
+* The spare flops (250) are clocked in every cycle, 1.4 mW, as in 2.1 and
+  2.2.
+* CI takes 30.1 minutes with 2.3's steps, more than the 25 minutes asked
+  of it.

@@ -732,3 +732,116 @@ the take to within three edges, and every window that contains edge
 ``t+2`` also contains a legal take that gives the mutant's output. Killing
 it needs a fixed publish latency, which the interface does not state.
 
+
+Since release 2.3, mutant 20 is killed by a unit bench of the lane,
+``tests/unit/lane_hold_tb.sv`` (``make hold-timing`` on 2.2's lane,
+``make power-hold-timing`` on 2.3's). It drives the lane directly, so it
+knows the slot start to the edge. After 16 slots of warm-up it changes
+LANE_HOLD at every offset from 8 cycles before a slot start to 27 cycles
+after it, both ways, and checks in each slot that the SRAM's write strobes
+come in cycle 16 alone (held) or in cycles 16 to 24 (not held), and that a
+held slot leaves its carrier's coefficient words unchanged. The slot must
+be held exactly when LANE_HOLD was 1 at the edge at which ``slot_start``
+is high. On 2.2's lane it checks 233 slots, 108 of them held, and passes.
+With mutant 20's edit it fails at offset +1 both ways (three errors), with
+the hold taken one edge early at offset 0 both ways, and with the hold
+taken in every cycle in 54 cases. Mutant 20's edit is a planted fault of
+2.3's configuration (``lane_hold_taken_late``).
+
+Release 2.3
+-----------
+
+Release 2.3 is checked on its own patched copy under ``build/power/src``:
+release 2.2's sources with ``power/rtl.patch`` and ``power/test.patch``.
+The model and the cases are 2.2's, and the bench is 2.2's, word for word.
+The test patch adds assertions to the RTL alone, and the checks below
+were written from the plan (specification, section Release 2.3 power),
+not from the RTL.
+
+Bench and assertions
+~~~~~~~~~~~~~~~~~~~~
+
+The locked bench's twelve runs pass on the 2.3 RTL in Verilator (``make
+power-sim``, 4.3 s with the assertions) and in four-state simulation
+(``make power-sim-four-state``, 6.2 s), and sign-off's bench, coverage
+and gate-level checks pass on it. ``power/test.patch`` adds concurrent
+assertions, with no register or wire of their own, so the synthesized
+netlist is the same with and without them:
+
+* each lane SRAM is enabled in exactly the slot cycles of the schedule
+  (reads in cycles 0 to 15, the history write in 16, the coefficient
+  writes in 17 to 24 unless the slot is held, idle in 25 to 27), outside
+  the SRAM clear and BIST;
+* each lattice SRAM access matches the sequencer's request at the edge
+  before, a read or a write and never both;
+* a reader never takes a taken register that did not load at that edge
+  (the gate's own enable, not the plan's expression, so that a wrong
+  enable fires it), and a taken register holds while its gate is closed
+  and ``scan_en`` is low;
+* each register of an exact group changes only at an edge at which its
+  2.2 load condition held.
+
+Five planted faults fire them in both simulators: a lane SRAM enabled in
+cycle 25 (which the bench alone passes, since the write repeats cycle
+17's), the products' gate without ``whitened_issue``, the wrong write-back
+entry, the hand-back gate also opened by the reference, and the BIST
+per-SRAM gate on ``men_p`` (``tests/faults/power_*.patch``).
+
+Lockstep comparison with 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-lockstep`` (``power/lockstep.py``) runs the 2.2 and the 2.3
+RTL on each of the twelve runs with the same seed and compares them at
+every edge of their clock once reset has acted: the 7 outputs, the 396
+registers that both have, with the renamed input-stage words matched
+slice by slice, in every cycle, and the 36 registers of the taken groups
+in each cycle that ends at an edge at which a reader takes them. It passes
+on the twelve runs in 26 s, with no mismatch. It fails on a write-back
+gate of the wrong entry, on a products' gate without ``whitened_issue``
+and on a hand-back gate that also opens for the carrier's reference,
+which loads another carrier's ``u`` word. It does not compare the SRAM
+contents, and ``scan_en`` is never high in the bench, so the gates' test
+enable is not exercised there (``make power-scan`` shifts every chain on
+the netlist).
+
+Mutants of 2.3
+~~~~~~~~~~~~~~
+
+Sign-off's mutants on the 2.3 RTL catch 29 of 30 and 20 of 20 in control
+logic. ``make power-mutants`` (``power/mutants.py``) applies 26 edits of the
+gates' enables, one at a time: terms dropped, terms added, the wrong
+entry, carrier or cycle, and gates held open. Each runs the twelve runs
+with the assertions, and a mutant that passes them runs the lockstep
+comparison.
+
+=========== ============================================================ =============================
+Mutant      Change                                                       Outcome
+=========== ============================================================ =============================
+1, 25       read data gates without ``bist_mode``                        killed by bist
+2, 4, 5, 12 lane gates on the wrong strobe                               killed by every run
+3           ``x_early``'s gate also open on ``whitened_issue``           killed by every run
+6, 7        write-back gates with the wrong entry or strobe                killed by the assertions
+8, 11, 15   product and sum gates missing a strobe                       killed by the assertions
+9, 10       product gates held open                                      killed by the assertions
+13          whitened sum's gate without ``slot_start``                   killed by 11 runs
+14, 19, 22, datapath clear left out of a gate                            killed by the lockstep
+23                                                                       comparison
+16          BIST port gate on ``bist_en_q``                              survives
+17, 18      BIST per-SRAM gate on ``men_p``, or held open                killed by the assertions
+20, 21, 24  hand-back gates opened for another carrier or by the         killed by the assertions
+            reference
+26          SRAM B's read register gate on SRAM A's strobe               killed by the assertions
+=========== ============================================================ =============================
+
+Mutant 16 loads the BIST port registers one edge late, on ``bist_en_q``
+instead of ``bist_en``. It differs from 2.3 only at the edge after
+``bist_en`` rises, when the SRAMs are still switching into BIST and no
+access can be sent, and at the edge after it falls, when an access needs
+``bist_en_q`` at the following edge, which is then low. In between both
+load in every cycle. No port can see it, and ``make power-mutants`` fails
+unless exactly mutant 16 survives. Mutants 3, 9 and 10 survived a first
+version of the list and the assertions. Mutant 3 then added a strobe that
+was already inside the enable, and was replaced by one that is not. The
+gates held open (9 and 10) behave as 2.2, and the assertions now hold the
+product registers in the cycles that the plan leaves out rather than in
+those that the gate leaves out, which kills them.
