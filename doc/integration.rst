@@ -750,7 +750,7 @@ Clock gates                         16             94             24
 Scan chains                         8 x 970 or 971 8 x 971 or 972 24
                                     + 221          + 227
 Power, workload, typical corner     111.1 mW       88.1 mW        24
-Cells after synthesis               74,584         67,293         24
+Cells after synthesis (sign-off)    74,584         67,917         24
 =================================== ============== ============== =====
 
 The insertion delay grows by 0.22 ns at the slow corner, because the

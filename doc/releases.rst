@@ -484,11 +484,11 @@ passed (record 21). The fault on the gate-enable report was added after
 that run.
 
 ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
-b3c3ec5, beside the locked copy of the specification's files, rebuilt the
+12ea055, beside the locked copy of the specification's files, rebuilt the
 six releases with the same final DEFs as the working build, ended
 ``SIGNOFF PASS kirriemuir_ec_3lane_power: 32 passed; not applicable:
 rebuilt, levels`` with the record (20 of 20) and 13 of 13 faults, gave
-SIGNOFF PASS on 1.0 to 2.2 too, and passed all 63 of its steps in 159
+SIGNOFF PASS on 1.0 to 2.2 too, and passed all 63 of its steps in 158
 minutes (Layout runs, record 22).
 
 ================================ ============================================
@@ -503,7 +503,9 @@ Clock insertion and skew, clk    1.675 ns and 0.357 ns at the slow corner,
                                  clock report)
 Clock gate enables               worst setup slack +1.759 ns
 Static drop                      VDD 0.09%, VSS 0.07%
-Cells                            67,293 after synthesis (2.2: 74,584)
+Cells                            67,917 after synthesis by sign-off's
+                                 count (2.2: 74,584); 67,293 by
+                                 synthesis' own (2.2: 74,589)
 Latency, sample interval         27 cycles, 28 cycles
 Depth                            30.8 dB in ``converge``; 30.8 dB free and
                                  31.1 dB with lane 2 held (seed 202)
@@ -542,5 +544,6 @@ in metal, which this release does not make. These are added:
   the scan shift check.
 * The spare flops (250) are clocked in every cycle, 1.4 mW, as in 2.1 and
   2.2.
-* CI takes 30.1 minutes with 2.3's steps, more than the 25 minutes asked
-  of it.
+* CI takes 22.4 minutes with 2.3's steps beside a whole sign-off run,
+  within the 25 minutes asked of it, but an earlier run beside a sign-off
+  run and two DRC readings took 30.1 minutes (record 22).

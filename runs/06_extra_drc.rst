@@ -100,8 +100,8 @@ Release 2.3
 
 The same drc-only run, from a copy of the 2.3 configuration whose setup
 file lacks the ``[decks]`` table and which plants no faults, on the GDS of
-run 24 (release 2.3, the layout that commit 4010b9d builds), passed in
-2,388 s::
+run 24 (release 2.3, final DEF 516094d8, which commit 12ea055 rebuilds),
+passed in 2,388 s::
 
     PASS  drc          3 of 3 items passed, 2388 s
             note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)

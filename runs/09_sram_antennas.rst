@@ -46,7 +46,7 @@ run 15, release 1.1 (90a995c)      0          strict reading, 24 min
 run 17, release 2.0 (820799b)      0          strict reading, 22 min
 run 19, release 2.1 (98eaf39)      0          strict reading, 25 min
 run 22, release 2.2 (449b92b)      0          strict reading, 23 min
-run 24, release 2.3 (4010b9d)      0          strict reading, 26 min
+run 24, release 2.3 (12ea055)      0          strict reading, 26 min
 ================================== ========== ==========================
 
 With no marker left on any of these layouts there was nothing to repair, and no

@@ -1,7 +1,7 @@
 Release 2.3 from a clean checkout
 =================================
 
-``make signoff`` was run in a fresh clone of commit b3c3ec5, placed where
+``make signoff`` was run in a fresh clone of commit 12ea055, placed where
 the locked copy of the specification's files lies beside it, with an empty
 build folder, its own HOME and the release bars::
 
@@ -12,7 +12,9 @@ own synthesis through its layout with spares, its ECO and antenna stages
 and the final stage. It built the hand-off views of all six, with the ring
 register map of 2.2 and 2.3, ran sign-off on each configuration and the
 project's own checks on each layout, and ended with 2.3's power
-breakdown. It took 159 minutes (9,533 s).
+breakdown. It took 158 minutes (9,499 s). An earlier clean run of the
+same files, from a commit that is not in this history, took 159 minutes
+and gave the same results and the same final DEFs.
 
 ::
 
@@ -61,6 +63,11 @@ The project's checks on 2.3 in this run printed, among others::
     breakdown: 88.08 mW, sign-off 88.10 mW (-0.0%)
 
 CI (``.ci/run`` with an empty HOME) passed 25 of 25 steps in a clean
-checkout of commit b3c3ec5 in 30.1 minutes, beside this run, the
-extra-rule DRC and the strict antenna reading of 2.3. Later commits change
+checkout of commit 12ea055 in 22.4 minutes, beside this run; release
+2.3's five steps took 7.0 minutes of it::
+
+    ci: 25 passed, 0 failed
+
+The CI run beside the earlier clean run, the extra-rule DRC and the
+strict antenna reading of 2.3 took 30.1 minutes. Later commits change
 documents only.
