@@ -7,8 +7,9 @@ SLOW_LIB := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB := $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # Synthesis: $(1) is the output folder, $(2) the RTL files
+SYNTH_SCRIPT ?= tools/synth.tcl
 synthesize = SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(SDC) RTL_FILES="$(2)" \
-	gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	gatesyn $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
 # A layout stage: $(1) is the stage's script in flow/
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
