@@ -18,7 +18,9 @@ include derivative/three_lane.mk
 include spares/spares.mk
 include hold/hold.mk
 include power/power.mk
+include speed/speed.mk
 include tools/lockstep.mk
+include tools/samples.mk
 include tools/power.mk
 
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
@@ -53,7 +55,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(FLOW)/stamps/synth: $(RTL) $(SDC) tools/synth.tcl FORCE
+$(FLOW)/stamps/synth: $(RTL) $(SDC) $(SYNTH_SCRIPT) FORCE
 	$(stamp)
 $(FLOW)/synth/$(TOP).v: $(FLOW)/stamps/synth
 	@rm -rf $(@D) && mkdir -p $(@D) $(FLOW)/logs
@@ -217,13 +219,16 @@ unit:
 # check of its register map. Release 2.3 adds its bench with the
 # assertions of its clock gating, in both simulators, the lockstep
 # comparison with 2.2, the mutants of its new lines and the timing of
-# LANE_HOLD at the lane. Every step runs, and the summary line counts
+# LANE_HOLD at the lane. Release 2.4 adds sign-off's function checks at
+# 6.25 ns, its bench in four-state simulation at 6.25 ns and its output
+# samples against 2.3's. Every step runs, and the summary line counts
 # them.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_STEPS := ci-function ci-freeze-function ci-unit ci-four-state ci-xcheck ci-layout ci-equivalence ci-early ci-floorplan \
 	ci-3lane-function ci-3lane-layout ci-3lane-equivalence ci-3lane-early ci-3lane-floorplan \
 	ci-spares-layout ci-spares-check ci-spares-early ci-hold-function ci-hold-mutants ci-hold-registers \
-	ci-power-function ci-power-four-state ci-power-lockstep ci-power-mutants ci-power-hold-timing
+	ci-power-function ci-power-four-state ci-power-lockstep ci-power-mutants ci-power-hold-timing \
+	ci-speed-function ci-speed-four-state ci-speed-samples
 
 ci:
 	@passed=0; failed=0; \
@@ -263,8 +268,9 @@ ci-floorplan: check-floorplan
 # that layout, then the three-lane derivative from its own synthesis,
 # release 2.1 from the derivative's netlist with spares, release 2.2 from
 # 2.1's routed layout, and release 2.3 from its own synthesis with the
-# spares, with its power breakdown. Every step runs, and the summary line
-# counts them.
+# spares, with its power breakdown, and release 2.4 from its own synthesis
+# at 6.25 ns, after 2.3's layout timed at 6.25 ns and sorted by class.
+# Every step runs, and the summary line counts them.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-handoff signoff-run signoff-scan signoff-xcheck signoff-clocks signoff-region \
 	signoff-floorplan signoff-equivalence \
@@ -277,7 +283,9 @@ SIGNOFF_STEPS := signoff-handoff signoff-run signoff-scan signoff-xcheck signoff
 	hold-handoff hold-signoff-run hold-check hold-use hold-map-check hold-tracks hold-scan hold-xcheck \
 	hold-clocks hold-region hold-floorplan-check hold-equivalence hold-paths hold-new-paths hold-timing \
 	power-handoff power-signoff-run power-check power-scan power-xcheck power-clocks power-region \
-	power-floorplan-check power-equivalence power-paths power-hold-timing power-lockstep power-gates power-breakdown
+	power-floorplan-check power-equivalence power-paths power-hold-timing power-lockstep power-gates power-breakdown \
+	speed-base-timing speed-base-classes speed-handoff speed-signoff-run speed-check speed-scan speed-xcheck \
+	speed-clocks speed-region speed-floorplan-check speed-equivalence speed-paths speed-gates speed-classes speed-breakdown
 
 signoff:
 	@passed=0; failed=0; \
