@@ -428,7 +428,8 @@ def pin_activities(activity_dir, summary, netlist, cells, work):
 
 def layout_power(args, activity_file, work):
     environment = dict(os.environ, POWER_DEF=os.path.abspath(args.def_file),
-                       POWER_SPEF=os.path.abspath(args.spef), POWER_ACTIVITY=activity_file, POWER_OUT=work)
+                       POWER_SPEF=os.path.abspath(args.spef), POWER_ACTIVITY=activity_file, POWER_OUT=work,
+                       POWER_SDC=args.sdc)
     environment.setdefault("PDK_ROOT", "/opt/pdk")
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
     log = os.path.join(work, "openroad.log")
@@ -1272,6 +1273,8 @@ def main():
     parser.add_argument("--units", default=os.path.join(HERE, "units.txt"))
     parser.add_argument("--out", required=True)
     parser.add_argument("--signoff-report")
+    parser.add_argument("--sdc", default="constraints/kirriemuir_ec.sdc",
+                        help="constraints, from the project's root, whose clocks price the clock pins")
     parser.add_argument("--title", default="Power breakdown")
     args = parser.parse_args()
     try:

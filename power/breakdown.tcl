@@ -26,9 +26,11 @@ read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $platform/lib/${sram_master}_typ_1p20V_25C.lib
 read_def $def_file
 
+# The clocks of the release's own constraints set the clock pins'
+# activity, whatever the annotation gives them.
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
-source constraints/kirriemuir_ec.sdc
+source [require POWER_SDC]
 read_spef $spef_file
 
 # Pin activities

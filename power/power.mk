@@ -185,7 +185,7 @@ define power_breakdown
 	$(MAKE) --no-print-directory breakdown-activity breakdown-rtl-activity BREAKDOWN_NETLIST=$(1)/final.v \
 		BREAKDOWN_BENCH=$(2)/tb BREAKDOWN_RTL="$(sort $(wildcard $(2)/rtl/*.v))" BREAKDOWN_OUT=$(3)
 	python3 power/breakdown.py --def $(1)/final.def --netlist $(1)/final.v --spef $(1)/final.spef \
-		--activity $(3)/gate.vcd --rtl-activity $(3)/rtl.vcd --out $(3) --title "$(4)" \
+		--activity $(3)/gate.vcd --rtl-activity $(3)/rtl.vcd --out $(3) --title "$(4)" --sdc $(or $(BREAKDOWN_SDC),$(SDC)) \
 		$(if $(wildcard $(5)),--signoff-report $(5))
 	@rm -f $(3)/gate.vcd
 endef

@@ -47,6 +47,10 @@ $(SPEED_SRC)/design.json: $(SPEED)/stamps/source $(POWER_SRC)/design.json
 	@cp -r speed $(SPEED)/src.new/
 	@cp $(SPEED_SDC) $(SPEED)/src.new/$(SPEED_SDC)
 	@cp speed/global_place.tcl $(SPEED)/src.new/flow/global_place.tcl
+	@sed -i 's#^global_route -start_incremental$$#&\nsource speed/region_return.tcl#' $(SPEED)/src.new/flow/eco.tcl
+	@grep -q '^source speed/region_return.tcl$$' $(SPEED)/src.new/flow/eco.tcl
+	@sed -i 's#"sdc": \["constraints/kirriemuir_ec.sdc"\]#"sdc": ["$(SPEED_SDC)"]#' $(SPEED)/src.new/design.json
+	@grep -q '"sdc": \["$(SPEED_SDC)"\]' $(SPEED)/src.new/design.json
 	@{ echo; echo "# Release 2.4 (speed/settings.tcl)"; cat speed/settings.tcl; } >> $(SPEED)/src.new/flow/settings.tcl
 	@mkdir -p $(SPEED_SRC) && rsync -a --delete --checksum $(SPEED)/src.new/ $(SPEED_SRC)/ && rm -rf $(SPEED)/src.new
 	@echo "patched copy in $(SPEED_SRC): release 2.3's, $(notdir $(SPEED_PATCHES)) and speed/"
@@ -154,9 +158,10 @@ speed-locked-config: speed-sim
 	grep -E 'LANE_HOLD write requested|BENCH' $(SPEED)/verify/logs/locked_config.log | tail -n 3; \
 	tail -n 1 $(SPEED)/verify/logs/locked_config.log | grep -q '^BENCH PASS$$'
 
-# The power breakdown at 6.25 ns, beside 2.3's at 7.142 ns
+# The power breakdown at 6.25 ns, with the clocks of the 160 MHz
+# constraints, beside 2.3's at 7.142 ns
 speed-breakdown: speed-source
-	@$(MAKE) --no-print-directory speed-breakdown-run BREAKDOWN_PERIOD_NS=$(SPEED_PERIOD_NS)
+	@$(MAKE) --no-print-directory speed-breakdown-run BREAKDOWN_PERIOD_NS=$(SPEED_PERIOD_NS) BREAKDOWN_SDC=$(SPEED_SDC)
 speed-breakdown-run:
 	$(call power_breakdown,$(SPEED_FLOW),$(SPEED_SRC),$(SPEED)/breakdown,Release 2.4,build/signoff/$(TOP)_3lane_160/report.json)
 
