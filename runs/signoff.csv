@@ -31,6 +31,24 @@ kirriemuir_ec_3lane,setup_slack_ns,0.604014
 kirriemuir_ec_3lane,synth_cells,75141
 kirriemuir_ec_3lane,timed_endpoints,48464
 kirriemuir_ec_3lane,wire_length_um,4.78383e+06
+kirriemuir_ec_3lane_160,bench_cancellation_depth_db,30.8
+kirriemuir_ec_3lane_160,bench_hold_depth_free_db,30.8
+kirriemuir_ec_3lane_160,bench_hold_depth_held_db,31.1
+kirriemuir_ec_3lane_160,bench_latency_cycles,27
+kirriemuir_ec_3lane_160,bench_sample_interval_cycles,28
+kirriemuir_ec_3lane_160,cell_area_um2,1.29271e+06
+kirriemuir_ec_3lane_160,core_area_um2,2.38404e+06
+kirriemuir_ec_3lane_160,die_area_um2,2.80459e+06
+kirriemuir_ec_3lane_160,excepted_endpoints,15770
+kirriemuir_ec_3lane_160,exceptions,14
+kirriemuir_ec_3lane_160,hold_slack_ns,0.086349
+kirriemuir_ec_3lane_160,max_delays_ns,46.25
+kirriemuir_ec_3lane_160,period_ns,6.25
+kirriemuir_ec_3lane_160,power_mw,101.844
+kirriemuir_ec_3lane_160,setup_slack_ns,0.124944
+kirriemuir_ec_3lane_160,synth_cells,68729
+kirriemuir_ec_3lane_160,timed_endpoints,49182
+kirriemuir_ec_3lane_160,wire_length_um,4.89794e+06
 kirriemuir_ec_3lane_hold,bench_cancellation_depth_db,30.8
 kirriemuir_ec_3lane_hold,bench_hold_depth_free_db,30.8
 kirriemuir_ec_3lane_hold,bench_hold_depth_held_db,31.1
