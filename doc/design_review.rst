@@ -651,3 +651,108 @@ column names the test or run that covers each fault.
        3.4 ns of its period left after its budget.
      - ``make power-gates``, which times every gate's enable (worst
        +1.759 ns on run 24); sign-off's setup check.
+
+Release 2.4 160 MHz
+-------------------
+
+The plan of the 160 MHz release (specification, section Release 2.4
+160 MHz) was reviewed against the requirements by working cases through
+it, after the first trial layout (run 27) and before the layout that was
+released. The review stopped at five faults, and the plan was fixed as
+below. A sixth fault was found afterwards by the comparison of output
+samples, and is listed last. The RTL does not change in 2.4, so no RTL
+was written before or during the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The released build (synthesis at high effort, a new placement)
+       had never been laid out. The choice of effort rested on
+       synthesis' estimate, which was 0.3 to 0.6 ns away from sign-off on
+       both 2.3 and run 27, and run 27's hold figure named no corner.
+     - high
+     - Each candidate that is routed is judged by sign-off's timing, at
+       every corner in both modes, and the candidate that is released is
+       the one with the best sign-off setup at a clean global route.
+       Ideas are judged at global route first, and a candidate that
+       overflows there is not routed.
+     - Records 24 and 25, with sign-off's setup and hold at every corner
+       for runs 27 and 29, and the global route of run 28.
+   * - 2
+     - ``out_*`` has 6.25 - 3.2 - 0.2 = 2.85 ns. Counted from the block's
+       clock pin, about 1.6 ns of it is insertion delay, and the path
+       would miss by about 0.4 ns, where at 7.142 ns it passed either
+       way.
+     - high
+     - The limits count port budgets from the mean clock arrival at the
+       block's registers, which is sign-off's port check, as in every
+       release. The integration guide now says plainly that at 160 MHz
+       the chip must deliver its clock to the neighbour's registers with
+       the block's insertion delay, and gives that delay and the slack
+       from the clock pin.
+     - Sign-off's port checks on 2.4; the slack of ``out_*`` from the
+       clock pin in record 25.
+   * - 3
+     - The first congestion fix (routability-driven placement) swelled
+       the cluster around the register file's read and the multiplier
+       operands, the paths that wire decides, and had no demonstrated
+       effect: run 28 still overflowed on seven edges, and setup at
+       global route fell from +0.18 to +0.09 ns. The early capture clock
+       of the read was given to synthesis, which can't move the tree.
+     - high
+     - Routability-driven placement is dropped. One site of padding goes
+       on the cells of the two multipliers and the power accumulator
+       only, and the register file's read multiplexers stay packed. The
+       skew of the read path is reported in the path split of each class.
+     - Global route of run 29 (no edge over capacity); the region report
+       (area, peak density, register-file worst slack); the class report
+       of 2.4 with launch and capture latencies.
+   * - 4
+     - The 2.4 targets seemed to sit in files that the project writes:
+       its own constraints at 6.25 ns, the BIST and scan budgets at
+       2.5 ns, no check of 111.1 mW, and a static drop that grows with
+       the current.
+     - medium
+     - The plan names the locked limits of the 160 MHz block (core clock
+       6.25 ns, ``power_mw`` at most 111.1 on the sustained workload at
+       6.25 ns, drop within 3% on each rail, every stream and ring port
+       budget in ns). Sign-off checks the constraints against them. The
+       BIST and core scan budgets are the project's, at 40% of the
+       period, and the integration guide gives 2.5 ns. 2.3's drop was
+       0.09%, so the growth with current is far inside 3%.
+     - Sign-off's sdc, power and ir checks on 2.4.
+   * - 5
+     - The function checks could not see what changed: the RTL lockstep
+       compared 2.3 with itself, the faster netlist might merge or drop
+       registers, and only the 28-cycle cadence ran.
+     - medium
+     - Synthesis keeps every register under its own name, as for 2.3 (the
+       register count is 7,747 in both), and equivalence is proved on the
+       final netlist. The RTL lockstep is replaced by a comparison of the
+       output samples of 2.3 at 7.142 ns and 2.4 at 6.25 ns. Scan shift
+       runs through all nine chains. The bench's ``jitter`` run has gaps
+       between beats. No netlist run with delays was made, since sign-off
+       times every path at every corner, and this is listed.
+     - ``make speed-samples``; sign-off's equivalence and gate-level
+       bench; ``make speed-equivalence``; ``make speed-scan``.
+   * - 6
+     - Found by the comparison of output samples, after the review: the
+       locked bench's ``config`` run fails at 6.25 ns on 2.3's RTL as on
+       2.4's. Its ``hold_phase`` case expects the LANE_HOLD publish
+       request 31 to 36 clk cycles after the ring write starts, which is
+       5.5 to 6.5 ring periods at 7.142 ns only. At 6.25 ns the request
+       comes 36 to 41 cycles after it.
+     - high
+     - ``speed/test.patch`` gives the case generator the clk period and
+       derives the window from the ring period (31 to 36 at 7.142 ns, as
+       locked, and 36 to 41 at 6.25 ns). 2.4's copy writes its ``config``
+       case for 6.25 ns. The locked case at 6.25 ns stays a listed miss.
+     - Sign-off's bench on 2.4; ``make speed-locked-config``, which runs
+       the locked case at 6.25 ns and shows the miss.

@@ -634,7 +634,7 @@ Release 2.2 with LANE_HOLD
 
 Release 2.2 is a drop-in for release 2.1 and release 2.0: the same outline,
 pins, pin order, layers, clocks, budgets, resets, modes and scan chains,
-with one more ring register, LANE_HOLD at 0x0C (interface description,
+with one more ring register, LANE_+0.086 ns at 0x0C (interface description,
 section Release 2.2). It was made on 2.1's routed database by wiring 97 of
 its spare cells, with every cell in its place (specification, section
 Release 2.2 LANE_HOLD). Run numbers in this section are rows of the table
@@ -760,3 +760,65 @@ within the specification's 2.7 ns and 0.6 ns. The hand-off views are
 built by ``make power-handoff`` into ``build/power/handoff/`` and checked
 as those of the other releases. The cell name is ``kirriemuir_ec`` as in
 every release.
+
+Release 2.4 at 160 MHz
+----------------------
+
+Release 2.4 is release 2.3 for a chip whose core clock runs at 160 MHz
+(6.25 ns). It has the same ports, pin shapes, pin order, outline, layers,
+resets, modes, scan chains and ring register map as 2.3, and 2.3's RTL
+and function, so it is a drop-in for 2.3. It is a new synthesis and a new
+layout (specification, section Release 2.4 160 MHz), so its netlist,
+timing views and parasitics are new, and 2.3's views must not be used
+with it. Run numbers in this section are rows of the table in Layout
+runs: run 29 is release 2.4.
+
+What changes for the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip changes three things:
+
+* The clock. ``clk`` runs at 160 MHz. ``ring_clk`` stays at 25 MHz and
+  scan shift at 40 ns on every clock.
+* The sample rate. The block still takes one carrier sample every 28
+  cycles and each carrier at most every 112 cycles, which at 160 MHz is
+  four carriers at up to 1.43 Msps each. The latency stays 27 cycles,
+  which is 169 ns from a beat at ``rx_*`` to its output.
+* The budgets. The stream and ring port budgets stay the same in ns
+  (``rx_*`` 2.9 ns, ``ref_*`` 3.6 ns and ``out_*`` 3.2 ns of input or
+  output delay, the ring 16 ns on ``ring_clk``), so the chip's paths to
+  and from the block have 0.89 ns less of the cycle. The BIST and core
+  scan ports keep 40% of the period, 2.5 ns in func mode (2.857 ns at
+  140 MHz), and the BIST controller must meet that.
+
+Port budgets count from the mean clock arrival at the block's registers,
+as in every release. At 160 MHz that matters more than before: counted
+from the block's ``clk`` pin, ``out_*`` would miss by about 0.4 ns at the
+slow corner, because the block's insertion delay (1.61 ns) is on the
+launch side. The chip's clock tree must therefore reach the registers
+that exchange data with the block's stream ports with the block's
+insertion delay, as the views give it at each corner.
+
+=================================== ============== ============== =====
+Figure                              Release 2.3    Release 2.4    Run
+=================================== ============== ============== =====
+Core clock                          7.142 ns       6.25 ns        29
+``clk`` sinks (SRAM clock pins)     7,780 (10)     7,780 (10)     29
+``clk`` insertion, slow/typ/fast    1.675, 1.075,  1.610, 1.039,  29
+(ns)                                0.729          0.704
+``clk`` skew, slow/typ/fast (ns)    0.357, 0.215,  0.294, 0.193,  29
+                                    0.146          0.129
+Setup, slow corner, func            +0.353 ns      +0.125 ns      29
+Hold, fast corner                   +0.089 ns      +0.086 ns      29
+Power, workload, typical corner     88.1 mW        101.8 mW       29
+Cells after synthesis (sign-off)    67,917         68,729         29
+=================================== ============== ============== =====
+
+The power rises by 15.6%, of which the clock accounts for 14.3% and the
+faster netlist the rest. The chip's budget for the block stays 2.2's
+111.1 mW at the same corner and workload. The hand-off views are built by
+``make speed-handoff`` into ``build/speed/handoff/``: Liberty at the slow,
+typical and fast corners, parasitics, the abstract, the netlist, the
+constraints of both modes at 6.25 ns and the ring register map. The cell
+name is ``kirriemuir_ec`` as in every release, so a chip holds either 2.3
+or 2.4, never both.

@@ -547,3 +547,111 @@ in metal, which this release does not make. These are added:
 * CI takes 22.4 minutes with 2.3's steps beside a whole sign-off run,
   within the 25 minutes asked of it, but an earlier run beside a sign-off
   run and two DRC readings took 30.1 minutes (record 22).
+
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3's function, clock gates included, closed at
+160 MHz (6.25 ns) in 2.3's outline and at 2.3's pins, as a drop-in for
+2.3 in a chip whose clock is 160 MHz (integration notes, section Release
+2.4 at 160 MHz). Its RTL is 2.3's, unchanged: 2.3's layout timed at
+6.25 ns missed only in logic that had been synthesized for 140 MHz
+(record 23), and a new synthesis at 6.25 ns met the clock (specification,
+section Release 2.4 160 MHz). It is run 29 of Layout runs (record 24).
+Releases 1.0 to 2.3 keep their files, and their layouts rebuild as
+before. Release 2.4 consists of:
+
+* ``speed/``: the layout settings, the global placement with padding on
+  the lattice multipliers and power accumulator, the step of the ECO stage
+  that returns stray register-file cells into the lattice region, the test
+  patch that writes the ``config`` case for a given clock period, the
+  slack-by-class report (``classes.py``, ``paths.tcl``), the comparison of
+  output samples with 2.3, and the make rules that build its copy under
+  ``build/speed/src``;
+* ``constraints/kirriemuir_ec_160.sdc``, release 1.0's constraints at
+  6.25 ns, and ``tools/synth_160.tcl``, synthesis at high effort;
+* the sign-off configuration ``signoff/kirriemuir_ec_3lane_160.toml``,
+  which includes the specification's 160 MHz limits
+  (``signoff/kirriemuir_ec_3lane_160.limits.toml``, with ``power_mw`` at
+  most 111.1) and the settings of ``signoff/kirriemuir_ec_160_setup.toml``
+  (BIST and core scan budgets at 2.5 ns), holds the ports, pins, pin order
+  and outline against 2.3's final layout by its ``[frozen]`` table, and
+  plants the faults of ``signoff/faults_160.toml``; and
+  ``signoff/kirriemuir_ec_3lane_160_base.toml``, which times 2.3's files
+  at 6.25 ns for record 23;
+* the hand-off views and the ring register map that ``make handoff``
+  builds into ``build/speed/handoff``. None of them is committed.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/kirriemuir_ec_3lane_160.toml --record`` on run 29
+ended ``SIGNOFF PASS kirriemuir_ec_3lane_160: 31 passed; not applicable:
+rebuilt, levels, record`` with nothing pending, the power limit met and
+its planted faults caught 12 of 12, and the project's own checks on its
+layout passed (record 25). An earlier run of the same layout failed two
+of the project's checks on the good layout, which the release fixed
+before the recorded run (record 25).
+
+================================ ============================================
+Figure                           Release 2.4
+================================ ============================================
+Power at the workload, 6.25 ns   101.8 mW (typical corner), limit 111.1 mW;
+                                 the breakdown gives 101.87 mW
+Setup slack, slow corner         +0.125 ns (func), +20.21 ns (shift)
+Hold slack, fast corner          +0.086 ns
+Clock insertion and skew, clk    1.610 ns and 0.294 ns at the slow
+                                 corner, 7,780 sinks, 94 clock gates
+                                 (project's clock report)
+Clock gate enables               worst setup slack +1.425 ns
+Static drop                      VDD 0.09%, VSS 0.09%
+Global route                     no edge over the adjusted capacity
+Cells                            68,729 after synthesis by sign-off's count
+                                 (2.3: 67,917); 68,734 by synthesis' own
+                                 (2.3: 67,293)
+Latency, sample interval         27 cycles (169 ns), 28 cycles
+Function                         12 runs pass at 6.25 ns with the assertions
+                                 and 2.4's ``config`` case, 100% of lines,
+                                 99.8% of branches, sign-off's mutants 29 of
+                                 30 and 20 of 20 in control logic; 9,166
+                                 output samples equal to 2.3's on nine runs
+================================ ============================================
+
+Known limits
+~~~~~~~~~~~~
+
+Every limit of release 2.3 stands for 2.4, apart from the eight edges of
+its global route, which 2.4 clears. These are added:
+
+* The locked bench's ``config`` case fails at 6.25 ns, on 2.3's RTL as on
+  2.4's: its ``hold_phase`` segments expect the LANE_HOLD publish request
+  31 to 36 clk cycles after the ring write starts, which is 5.5 to 6.5
+  ring periods at 7.142 ns only, and at 6.25 ns it comes after 40. It
+  stays a listed miss (``make speed-locked-config``). 2.4's sign-off runs
+  the case written for 6.25 ns by ``speed/test.patch``, whose window of 36
+  to 41 cycles comes from the ring period.
+* The comparison of output samples with 2.3 leaves out ``ring_reset``,
+  ``rules`` and ``config``, whose publishes land on a later sample at
+  6.25 ns than at 7.142 ns. Both benches accept those streams.
+* Setup is set by the lanes' SRAM read into ``dout_q``: the macro's
+  clock-to-output of 5.49 ns at the slow corner leaves +0.125 ns. Every
+  other class keeps at least +0.30 ns (record 25). Useful skew on
+  ``dout_q`` was not tried.
+* Port budgets count from the mean clock arrival at the block's
+  registers. Counted from the ``clk`` pin, ``out_*`` would miss by about
+  0.4 ns at 6.25 ns, so the chip must clock the neighbours of the stream
+  ports with the block's insertion delay.
+* Counted cycle by cycle, the SRAMs' clock pins draw 8.7 mW more than the
+  timer gives, which would put 2.4 at about 110.6 mW against the
+  111.1 mW budget, itself the timer's figure for 2.2.
+* The tree stage's repairs moved one register-file inverter, whose loads
+  are top-level gates by lane 1, out of the lattice region. The ECO stage
+  returns it (``speed/region_return.tcl``). Returned in the tree stage
+  instead, it changed the later repairs and left two global-route edges
+  over capacity (record 24).
+* No gate-level run with delays was made. Synthesis keeps every register,
+  equivalence is proved, and sign-off times every path at every corner.
+* The layout flow times with the kit's cell library (revision 0.1.4) and
+  sign-off with the flow platform's copy (revision 0.1.3). On 2.4 the ECO
+  stage read -0.09 ns where sign-off reads +0.125 ns on the same
+  parasitics. This holds for every release.

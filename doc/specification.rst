@@ -2154,3 +2154,211 @@ Checks
   sign-off's power check, whose goal in 2.3's configuration is 94.4 mW.
   There is no proof of equivalence between the 2.2 and 2.3 RTL, since the
   taken groups hold different values.
+
+Release 2.4 160 MHz
+-------------------
+
+Release 2.4 is release 2.3's function, clock gates included, closed at
+160 MHz (6.25 ns) in 2.3's outline and at 2.3's pins, so that it drops
+into 2.3's place in a chip whose clock is 160 MHz. The schedule stays one
+carrier sample every 28 cycles, which at 160 MHz carries four carriers at
+up to 1.43 Msps each. The power on the sustained workload, run at the
+6.25 ns period, must stay within the 111.1 mW that the chip holds for the
+three-lane block. The limits are the three-lane limits with the core
+clock at 6.25 ns. Port budgets in ns stay as they are, and the budgets
+that we derive from the period scale with it (BIST and core scan at 40%
+of it, 2.5 ns in func; the reset and crossing bounds at one period).
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+We timed 2.3's routed layout (run 24) at 6.25 ns with sign-off's timing,
+at the slow corner in func (runs, record 23). The worst setup slack is
+-0.539 ns, and 244 of 16,854 endpoints miss, by 32 ns in all. Hold, the
+ports and the ring are met. ``speed/classes.py`` sorts every endpoint into
+the classes below from sign-off's own endpoint list. The classes count
+every max-delay check (setup, recovery and output), so their endpoints
+add up to more than sign-off's count of setup endpoints.
+
+==================================== ========= ========= ========= =======
+Class                                Endpoints     Worst       TNS Failing
+                                                    (ns)      (ns)        
+==================================== ========= ========= ========= =======
+register-file read into operands           384    -0.539    -6.316      26
+multipliers, product and accumulate        466    -0.152    -3.253      42
+power, reciprocal, scaler                1,946    -0.145    -0.532       8
+lanes' MACs and updates                  8,898    -0.380   -19.634     136
+lane 1's hand-in to lane 2                  80    -0.106    -0.210       3
+SRAM pins                                1,346    -0.152    -0.924      11
+combine and rounding                       548    -0.180    -0.882      15
+input and output ports                     393     1.259     0.000       0
+clock-gate enables                          93     0.925     0.000       0
+ring, BIST and control                   3,696    -0.109    -0.245       3
+lattice schedule and input stage         6,742     0.057     0.000       0
+total                                   24,592    -0.539   -31.995     244
+==================================== ========= ========= ========= =======
+
+In the worst path of each class that misses, cells take 5.3 to 6.0 ns and
+wires under 0.2 ns (the load-dependent part of a wire's delay is counted
+in its driver), and the capture clock arrives 0.11 to 0.29 ns before the
+launch clock. The register-file read into multiplier 0's operand is the
+worst, with its capture clock 0.158 ns early. No class misses for a wire
+or for the tree alone.
+
+Every class that misses does so for one reason: the 2.3 netlist was
+synthesized for 7.142 ns. Its multipliers, the register file's read
+multiplexers and the lanes' operand multiplexers were built for area where
+they had slack at 140 MHz, and layout repair can size cells but cannot
+rebuild an adder tree. By synthesis' own estimate (``synth_estimate.txt``
+of 2.3), the latest path of 2.3's netlist, from the schedule registers
+into the reciprocal's power register, arrives 0.143 ns before its edge at
+7.142 ns, so 0.75 ns late at 6.25 ns. Synthesized again from 2.3's RTL
+with the 160 MHz constraints, the same paths are built for speed, and the
+estimate of the layout misses by 0.09 ns at medium effort and meets the
+clock, with 0.01 ns to spare, at high effort.
+
+Our first layout of 2.3's RTL synthesized at 6.25 ns (run 27, the released
+flow unchanged) met setup at sign-off with +0.196 ns after detailed
+routing, before any ECO, and hold with +0.076 ns at the fast corner. The
+register-file read into multiplier 0, the worst path of 2.3 at 6.25 ns,
+had +0.552 ns, and every class met. Its global route still left four
+edges over the adjusted capacity above the multipliers, which the layout
+changes below act on.
+
+The changes
+~~~~~~~~~~~
+
+No class needs a register stage, so the RTL stays 2.3's, unchanged, and
+the model with it. Each failing class is fixed as the table says:
+
+====================== ==================================================== ====================
+Class                  Cause at 6.25 ns                                     Fix
+====================== ==================================================== ====================
+register-file read     read multiplexer and write-through built for area;   synthesis at 6.25 ns
+into operands          capture clock 0.16 ns early in 2.3
+multipliers            partial-product trees built for area                 synthesis at 6.25 ns
+power, reciprocal,     reciprocal product and power accumulator adders      synthesis at 6.25 ns
+scaler                 built for area
+lanes                  operand multiplexer in front of the 16 x 16          synthesis at 6.25 ns
+                       multiplier, decoded from ``update_issue``
+lane hand-in           lane 1's hand-off word into lane 2's multiplier      synthesis at 6.25 ns
+                       operand, the same multiplexer
+combine                lane sums into ``hb_s``, adder built for area        synthesis at 6.25 ns
+SRAM pins              lanes' SRAM read data into ``dout_q``, behind the    sizing (the flow's
+                       SRAM's 5.49 ns clock-to-output at the slow corner    repairs at 6.25 ns)
+ring, BIST and control BIST read-back multiplexer into ``bist_dout``        synthesis at 6.25 ns
+====================== ==================================================== ====================
+
+Beside that, the layout changes where 2.3 missed a target of its own:
+
+* Synthesis runs at high effort (``tools/synth_160.tcl``). At medium it
+  missed the estimate by 0.09 ns. The high build met it with 2% fewer
+  cells. The estimate is 0.3 to 0.6 ns away from sign-off, so the
+  candidate that is released is chosen by sign-off's timing at every
+  corner in both modes, not by the estimate.
+* The cells of the lattice's two multipliers and power accumulator get
+  one site of padding on each side in global placement
+  (``speed/global_place.tcl``). The timing-driven placement packs them,
+  with the register file's read multiplexers, to 85-94% of 36 um bins,
+  against 70% over the lattice region, and global routing then overflows
+  by one track on a few edges across the middle of that cluster. 2.3's
+  eight edges lie there (between y = 670 and 857 um, x = 482 to 561 um),
+  and so did the four of run 27. Lower density targets in 2.3 (0.58 and
+  0.55) moved the whole core and left the cluster as dense, and
+  routability-driven placement (run 28) swelled the read multiplexers
+  with the rest and left seven edges. The padding leaves the read
+  multiplexers packed beside the register file, whose read is the path
+  that wire decides.
+* Everything else is 2.3's flow: 2.0's floorplan and outline, the lattice
+  region, 2.1's spare stage and plan, 2.2's pins from ``power/pins.txt``,
+  2.3's clock gates and settings, the clock tree builder's settings, the
+  ECO stage on sign-off's parasitics and the antenna stage.
+
+The released layout
+~~~~~~~~~~~~~~~~~~~
+
+Run 29 is the layout with both changes. Its global route leaves no edge
+over the adjusted capacity, and sign-off gives setup +0.125 ns at the
+slow corner in func and hold +0.086 ns at the fast corner. Every class
+but one keeps at least +0.30 ns. The exception is the lanes' SRAM read
+into ``dout_q``: the macro's clock-to-output of 5.49 ns at the slow
+corner, a setup time of 0.33 ns and the uncertainty leave about 0.2 ns
+for the two buffers and the skew, so this path sets the release's
+margin. The floor of +0.1 ns holds. A later release that needs more
+could capture ``dout_q`` on a later clock (useful skew), since its paths
+onward have 0.3 ns to spare.
+
+What stays
+~~~~~~~~~~
+
+* The RTL, the register map, the ports and the model are 2.3's. The
+  latency stays 27 cycles and the interval 28 cycles, so in time a sample
+  takes 169 ns from its beat at ``rx_*`` to its output, against 193 ns at
+  140 MHz.
+* The register file's one-cycle read with write-through, 2.3's clock
+  gates, 2.1's spare plan, 2.2's pins and the outline.
+* The locked constraints stay 1.0's. Release 2.4 has its own
+  (``constraints/kirriemuir_ec_160.sdc``), which are 1.0's with the core
+  period at 6.25 ns, and sign-off settings of its own
+  (``signoff/kirriemuir_ec_160_setup.toml``) with the BIST and core scan
+  budgets at 2.5 ns in func. Shift stays at 40 ns on every clock.
+* Since no register moves, nothing changes at a reset, in the first cycle
+  after one, at FREEZE, at LANE_HOLD, at a publish or at a BIST access.
+  Scan keeps 2.3's nine chains and the same flops, stitched again by
+  location.
+
+Ports at 6.25 ns
+~~~~~~~~~~~~~~~~
+
+The limits count port budgets from the mean clock arrival at the
+block's registers, as sign-off's port check does in every release, so
+the insertion delay of the tree is on both sides of a port path and
+cancels to within the registers' spread about the mean. The chip must
+therefore clock the neighbours of ``out_*`` and ``ref_*`` with the
+block's insertion delay (about 1.6 ns at the slow corner). Counted from
+the block's clock pin instead, ``out_*`` would miss by about 0.4 ns at
+6.25 ns, so the integration guide states the insertion delay at each
+corner. At 6.25 ns, ``out_*``
+leaves 6.25 - 3.2 - 0.2 = 2.85 ns for a flop's clock-to-output and the
+wire to its pin, and ``ref_*`` leaves 6.25 - 3.6 - 0.2 = 2.45 ns for the
+wire to the input stage's registers. 2.3's layout at 6.25 ns has +1.30 ns
+at ``out_*`` and +1.26 ns at ``ref_*``.
+
+Power
+~~~~~
+
+The clock and data power scale with the clock, so 2.3's 88.1 mW becomes
+about 100.5 mW at 160 MHz. The new synthesis changes the cell count by a
+few percent. The goal is 111.1 mW. ``power/breakdown.py`` runs on 2.4 at
+6.25 ns beside 2.3, by group and by unit.
+
+Checks
+~~~~~~
+
+* The locked bench and 2.3's assertions run on the RTL at 6.25 ns, in
+  two-state and four-state simulation, and on the netlist as sign-off
+  runs it, with 2.4's ``config`` case.
+* The RTL does not change, so a lockstep comparison of registers would
+  compare 2.3 with itself. Instead the output samples of 2.3 at 7.142 ns
+  and 2.4 at 6.25 ns are compared sample by sample, with the latency of
+  each in clk cycles (``speed/samples.py``). ``ring_reset``, ``rules``
+  and ``config`` publish over the 40 ns ring in mid-traffic, and at
+  6.25 ns a publish lands on a later sample than at 7.142 ns. Both
+  benches accept those streams, and they are left out of the comparison.
+* Synthesis keeps every register under its own name, as for 2.3, so the
+  netlist has 2.3's 7,747 registers, and scan shifts through all nine
+  chains.
+* The locked ``config`` case expects the LANE_HOLD publish request 31 to
+  36 clk cycles after its ring write starts, which is 5.5 to 6.5 ring
+  periods at 7.142 ns only. ``speed/test.patch`` gives the case
+  generator the clk period and derives the window from the ring period,
+  and 2.4's copy writes its ``config`` case for 6.25 ns (36 to 41
+  cycles). The same case at 7.142 ns is the locked one, byte for byte.
+  The locked case at 6.25 ns fails and is a listed miss
+  (``make speed-locked-config``).
+* Equivalence of the final netlist with the RTL.
+* No netlist run with delays is made, since sign-off times every path at
+  every corner in both modes.
+* Sign-off at 6.25 ns with every target of the limits, and the project's
+  own checks as on 2.3. The floor for setup slack at the slow corner in
+  func is +0.1 ns.

@@ -845,3 +845,73 @@ was already inside the enable, and was replaced by one that is not. The
 gates held open (9 and 10) behave as 2.2, and the assertions now hold the
 product registers in the cycles that the plan leaves out rather than in
 those that the gate leaves out, which kills them.
+
+Release 2.4
+-----------
+
+Release 2.4 is 2.3's RTL, unchanged, synthesized and laid out for
+6.25 ns. It is checked on its own copy under ``build/speed/src``: 2.3's
+sources, with ``speed/test.patch`` applied to the case generator and the
+``config`` case written again for 6.25 ns. The model, the bench and 2.3's
+assertions are 2.3's, word for word.
+
+Bench at 6.25 ns
+~~~~~~~~~~~~~~~~
+
+The twelve runs pass at 6.25 ns in Verilator (``make speed-sim``, 6.3 s)
+and in four-state simulation (``make speed-sim-four-state``, 8.7 s), with
+2.3's assertions, and sign-off's bench, coverage, mutants and gate-level
+checks pass on the 2.4 copy at the period of its design file. The clock
+period is the bench's ``+period_ns`` argument.
+
+The locked ``config`` case does not pass at 6.25 ns, on 2.3's RTL as on
+2.4's, and this stays a listed miss. Its ``hold_phase`` segments write
+LANE_HOLD over the ring at every clk offset of the sample period and
+expect the publish request 31 to 36 clk cycles after the write starts.
+The request rises at the sixth rising ``ring_clk`` edge after the first
+falling one, 5.5 to 6.5 ring periods (220 to 260 ns) after the start,
+which is 31 to 36 cycles only at 7.142 ns. At 6.25 ns the bench reports::
+
+    ERROR cycle 60451: LANE_HOLD write requested 40 cycles after its event, expected 31 to 36
+    BENCH FAIL
+
+``speed/test.patch`` gives the case generator the clk period and derives
+the window from the ring period, which gives 31 to 36 cycles at 7.142 ns
+(the locked case, byte for byte, which was checked) and 36 to 41 at
+6.25 ns. 2.4's copy writes its ``config`` case with ``--period 6.25``.
+``make speed-locked-config`` runs the locked case at 6.25 ns on 2.4's
+RTL and fails as above. Nothing else in the bench depends on the period.
+
+Output samples against 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL does not change, so a comparison of registers cycle by cycle
+would compare 2.3 with itself. ``make speed-samples``
+(``speed/samples.py``) instead runs 2.3's copy at 7.142 ns and 2.4's at
+6.25 ns on each run, dumps the stream ports, and compares every output
+sample (carrier and data) in order, with its latency in clk cycles from
+its received beat. On nine runs the 9,166 output samples are equal, and
+every latency is 27 cycles on both sides (offset 0). It fails on an
+inverted output bit, on a VCD without the stream ports and on a run at a
+period other than the one asked for, and reports an output register
+added in the copy as an offset of +1.
+
+``ring_reset``, ``rules`` and ``config`` are left out. Each publishes over
+the 40 ns ring in mid-traffic, and at 6.25 ns a publish lands on a later
+sample than at 7.142 ns, so the two streams differ on the carriers that
+switch (31, 18 and 24 samples). Both benches accept their stream, and
+2.3's RTL at 6.25 ns gives the same differences, so they come from the
+period, not from 2.4.
+
+Netlist
+~~~~~~~
+
+Synthesis keeps every register under its own name, so 2.4's netlist has
+2.3's 7,747 registers. Sign-off's equivalence check and ``make
+speed-equivalence`` prove the final netlist equal to the RTL, ``make
+speed-scan`` shifts all nine chains, and ``make speed-xcheck`` finds no
+unknown after reset. No gate-level run with delays was made. Sign-off
+times every path at every corner in both modes instead.
+
+No RTL line is new, so there are no mutants of new lines. Sign-off's own
+mutants run on the 2.4 copy as on 2.3's.

@@ -99,6 +99,18 @@ Run Layout                   Stage         WNS (ns)  TNS (ns) Hold     Overflow 
     0.58 (trial)
 26  Run 24 at place density  global route  +0.42     --       --       5          --    --
     0.55 (trial)
+27  2.3's RTL synthesized at global route  +0.18     --       +0.10    4          --    1,532,659
+    6.25 ns, released flow
+27  Same, for sign-off's     detailed      +0.196    0.00     +0.076   --         --    --
+    timing                   route
+28  Run 27 at high effort,   global route  +0.09     --       +0.10    7          --    1,568,599
+    routability-driven
+    placement (trial)
+29  High effort, padding on  global route  +0.11     --       +0.10    0          --    1,544,244
+    the multipliers
+29  Same (release 2.4)       ECO and       +0.125    0.00     +0.086   --         0     1,545,157
+                             antenna,
+                             sign-off
 === ======================== ============= ========= ======== ======== ========== ===== ============
 
 Records:
@@ -146,6 +158,14 @@ Records:
   layouts, its sign-off and two global-route trials.
 * ``22_release_2_3.rst``: ``make signoff`` with the release bars from a
   clean checkout, which rebuilt the six releases and signed off each.
+* ``23_speed_starting_point.rst``: release 2.3's routed layout timed at
+  6.25 ns by sign-off, with slack by class and the split of each class's
+  worst path.
+* ``24_speed_layout.rst``: runs 27 to 29, release 2.4's synthesis at
+  6.25 ns and three layouts, judged at global route and by sign-off.
+* ``25_release_2_4.rst``: release 2.4's sign-off, 2.3 and 2.4 side by side
+  by class and by power, the project's checks, and ``make signoff`` with
+  the release bars from a clean checkout of the seven releases.
 
 Area is that of all cells and SRAMs as the stage reports it. Hold has no
 value before the clock tree, which repairs it. The slacks of runs 8
@@ -169,4 +189,7 @@ global-route slacks are the flow's, their final slacks sign-off's, and
 their overflow the tracks over the adjusted capacity that the global
 route reports after the repairs, each on an edge with real tracks free.
 Run 23's sign-off run was stopped before DRC, so its router count is the
-flow's.
+flow's. Runs 27 to 29 are release 2.4 at 6.25 ns, on four threads, with
+their global-route slacks the flow's and their routed slacks sign-off's.
+Run 27 went to detailed routing only for sign-off's timing, without the
+ECO, and run 28 was judged at global route.
