@@ -748,7 +748,7 @@ Figure                              Release 2.2    Release 2.3    Run
                                     0.104          0.146
 Clock gates                         16             94             24
 Scan chains                         8 x 970 or 971 8 x 971 or 972 24
-                                    + 221          + 227
+                                    + 221          + 225
 Power, workload, typical corner     111.1 mW       88.1 mW        24
 Cells after synthesis (sign-off)    74,584         67,917         24
 =================================== ============== ============== =====
@@ -808,6 +808,8 @@ Core clock                          7.142 ns       6.25 ns        29
 (ns)                                0.729          0.704
 ``clk`` skew, slow/typ/fast (ns)    0.357, 0.215,  0.294, 0.193,  29
                                     0.146          0.129
+Scan chains                         8 x 971 or 972 8 x 971 or 972 29
+                                    + 225          + 225
 Setup, slow corner, func            +0.353 ns      +0.125 ns      29
 Hold, fast corner                   +0.089 ns      +0.086 ns      29
 Power, workload, typical corner     88.1 mW        101.8 mW       29

@@ -677,7 +677,29 @@ register map, BIST timing and every outcome on this page, cycle for cycle:
 the lockstep comparison of the two RTLs finds no difference at any output
 on the bench's runs (Verification, section Release 2.3). It is a new
 layout with clock gates, and its scan chains hold 971 or 972 flops on
-``clk`` and 227 on ``ring_clk``. Between BIST accesses the registers of
+``clk`` and 225 on ``ring_clk``. Between BIST accesses the registers of
 the BIST pipeline now keep the last access's address and data, where 2.2's
 followed the port in every cycle. An SRAM sees them only with its enable,
 so no access differs.
+
+Release 2.4
+-----------
+
+Release 2.4 has release 2.3's ports, ring frames, register map and every
+outcome on this page, cycle for cycle, with ``clk`` at 6.25 ns (160 MHz)
+in place of 7.142 ns. No register moves, so the latency stays 27 cycles
+and the interval 28 cycles, and the output samples on the bench's runs
+equal 2.3's (Verification, section Release 2.4). The stream and ring port
+budgets stay the same in ns, and the BIST and core scan ports keep 40% of
+the period, 2.5 ns in func mode. Its scan chains hold 971 or 972 flops on
+``clk`` and 225 on ``ring_clk``.
+
+The ring runs at 25 MHz in both releases, so a ring access takes the same
+time in ns and more ``clk`` cycles at 160 MHz. A write's publish request
+reaches the core 5.5 to 6.5 ring periods after the write starts, which is
+31 to 36 ``clk`` cycles at 7.142 ns and 36 to 41 at 6.25 ns, and the core
+takes it one to three ``clk`` edges later. Where a publish lands within
+the stream therefore depends on the clock, and a publish that landed
+between two samples at 140 MHz can land one sample later at 160 MHz.
+Software that times a configuration change to the stream must allow for
+that, as it must for the ring's phase in any release.
