@@ -109,3 +109,18 @@ passed in 2,388 s::
 
 Every marker database (front end, back end, wells and the six parts of the
 extra rules) is empty.
+
+Release 2.4
+-----------
+
+The same drc-only run, from a copy of the 2.4 configuration whose setup
+file lacks the ``[decks]`` table and which plants no faults, on the GDS of
+run 29 (release 2.4, final DEF 33cb75c9, which commit 7c1ff53 rebuilds),
+passed in 1,804 s::
+
+    PASS  drc          3 of 3 items passed, 1804 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Every marker database (front end, back end, wells and the six parts of the
+extra rules) is empty.

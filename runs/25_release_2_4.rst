@@ -178,8 +178,26 @@ Other readings
 --------------
 
 The kit's extra DRC rules, run as for the other releases from a copy of
-the configuration without ``[decks]`` and without faults, on run 29's
-GDS: running at the time of writing.
+the configuration without ``[decks]`` and without faults, on run 29's GDS
+(final DEF 33cb75c9), passed in 1,804 s, and every marker database (front
+end, back end, wells and the six parts of the extra rules) is empty::
+
+    PASS  drc          3 of 3 items passed, 1804 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The kit's antenna deck read strictly (``make antenna-strict
+ANTENNA_GDS=build/speed/flow/final.gds``) found no marker::
+
+    PASS strict antenna: 0 markers in 31 rules
+
+CI (``.ci/run`` with an empty HOME, from a clean checkout of commit
+7c1ff53) passed its 28 steps in 1,662 s (27.7 minutes), beside the clean
+sign-off run below, the extra DRC rules and the strict antenna reading.
+2.4's three steps are sign-off's function checks of the 2.4 copy (bench,
+coverage and mutants at 6.25 ns), the bench in four-state simulation at
+6.25 ns (all twelve runs in 7.9 s) and the comparison of output samples
+(9 runs, 9,166 samples, all equal).
 
 The clean build
 ---------------
