@@ -1872,14 +1872,14 @@ cluster 67 stay as they were.
 Crossings
 ~~~~~~~~~
 
-================================== ================================== =========== ==========================
-From (``ring_clk``)                To (``clk``)                       Scheme      Held by
-================================== ================================== =========== ==========================
+================================== ================================== ============ ==========================
+From (``ring_clk``)                To (``clk``)                       Scheme       Held by
+================================== ================================== ============ ==========================
 ``publish_req``                    ``u_publish_req_sync``             synchronizer two flops
-``publish_data[29:0]``             ``cfg_*``                          qualified   request and acknowledge
-``spare_g0_ring_flop3`` to ``5``   ``spare_g0_flop0`` to ``2``        qualified   request and acknowledge
+``publish_data[29:0]``             ``cfg_*``                          qualified    request and acknowledge
+``spare_g0_ring_flop3`` to ``5``   ``spare_g0_flop0`` to ``2``        qualified    request and acknowledge
 (publish bits 32 to 30)            (the core's ``LANE_HOLD``)
-================================== ================================== =========== ==========================
+================================== ================================== ============ ==========================
 
 The new bits are loaded with the rest of the publish register at
 ``publish_start``, before the request rises, and held until the
@@ -2180,23 +2180,22 @@ the classes below from sign-off's own endpoint list. The classes count
 every max-delay check (setup, recovery and output), so their endpoints
 add up to more than sign-off's count of setup endpoints.
 
-==================================== ========= ========= ========= =======
-Class                                Endpoints     Worst       TNS Failing
-                                                    (ns)      (ns)        
-==================================== ========= ========= ========= =======
-register-file read into operands           384    -0.539    -6.316      26
-multipliers, product and accumulate        466    -0.152    -3.253      42
-power, reciprocal, scaler                1,946    -0.145    -0.532       8
-lanes' MACs and updates                  8,898    -0.380   -19.634     136
-lane 1's hand-in to lane 2                  80    -0.106    -0.210       3
-SRAM pins                                1,346    -0.152    -0.924      11
-combine and rounding                       548    -0.180    -0.882      15
-input and output ports                     393     1.259     0.000       0
-clock-gate enables                          93     0.925     0.000       0
-ring, BIST and control                   3,696    -0.109    -0.245       3
-lattice schedule and input stage         6,742     0.057     0.000       0
-total                                   24,592    -0.539   -31.995     244
-==================================== ========= ========= ========= =======
+=================================== ========= ========== ======== =======
+Class                               Endpoints Worst (ns) TNS (ns) Failing
+=================================== ========= ========== ======== =======
+register-file read into operands    384       -0.539     -6.316   26
+multipliers, product and accumulate 466       -0.152     -3.253   42
+power, reciprocal, scaler           1,946     -0.145     -0.532   8
+lanes' MACs and updates             8,898     -0.380     -19.634  136
+lane 1's hand-in to lane 2          80        -0.106     -0.210   3
+SRAM pins                           1,346     -0.152     -0.924   11
+combine and rounding                548       -0.180     -0.882   15
+input and output ports              393       +1.259     0.000    0
+clock-gate enables                  93        +0.925     0.000    0
+ring, BIST and control              3,696     -0.109     -0.245   3
+lattice schedule and input stage    6,742     +0.057     0.000    0
+total                               24,592    -0.539     -31.995  244
+=================================== ========= ========== ======== =======
 
 In the worst path of each class that misses, cells take 5.3 to 6.0 ns and
 wires under 0.2 ns (the load-dependent part of a wire's delay is counted
