@@ -593,6 +593,14 @@ layout passed (record 25). An earlier run of the same layout failed two
 of the project's checks on the good layout, which the release fixed
 before the recorded run (record 25).
 
+``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
+259fba5, which differs from 7c1ff53 in documents only, rebuilt the seven
+releases with the same final DEFs as the working build. It ended
+``SIGNOFF PASS kirriemuir_ec_3lane_160: 32 passed; not applicable:
+rebuilt, levels`` with the record (20 of 20) and 12 of 12 faults, gave
+SIGNOFF PASS on 1.0 to 2.3 too, and passed all 78 of its steps in 180
+minutes (record 25).
+
 ================================ ============================================
 Figure                           Release 2.4
 ================================ ============================================

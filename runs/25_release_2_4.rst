@@ -192,8 +192,9 @@ ANTENNA_GDS=build/speed/flow/final.gds``) found no marker::
     PASS strict antenna: 0 markers in 31 rules
 
 CI (``.ci/run`` with an empty HOME, from a clean checkout of commit
-7c1ff53) passed its 28 steps in 1,662 s (27.7 minutes), beside the clean
-sign-off run below, the extra DRC rules and the strict antenna reading.
+7c1ff53) passed its 28 steps in 1,662 s (27.7 minutes), beside the first
+clean sign-off run of that commit (cut off later, see below), the extra
+DRC rules and the strict antenna reading.
 2.4's three steps are sign-off's function checks of the 2.4 copy (bench,
 coverage and mutants at 6.25 ns), the bench in four-state simulation at
 6.25 ns (all twelve runs in 7.9 s) and the comparison of output samples
@@ -202,5 +203,49 @@ coverage and mutants at 6.25 ns), the bench in four-state simulation at
 The clean build
 ---------------
 
-``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout: running at
-the time of writing.
+``make signoff SIGNOFF_FLAGS=--release`` ran in a clean checkout of commit
+259fba5, whose files other than documents are those of 7c1ff53, with an
+empty build folder and an empty HOME on a newly set up machine. It rebuilt
+releases 1.0 to 2.3 as in record 22, and release 2.4 from its synthesis
+at 6.25 ns through its layout, ECO and final stages. It timed 2.3's
+layout at 6.25 ns for record 23, built the hand-off views of all seven
+releases, ran sign-off on each configuration and the project's own checks
+on each layout, and ended with 2.4's power breakdown. It took 180 minutes
+(10,773 s). An earlier clean run of commit 7c1ff53 was cut off during
+2.4's sign-off when its machine was shut down. Releases 1.0 to 2.3 had
+given SIGNOFF PASS in it, and it is counted here as unfinished.
+
+::
+
+    SIGNOFF PASS kirriemuir_ec: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS kirriemuir_ec_freeze: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS kirriemuir_ec_3lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kirriemuir_ec_3lane_spares: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS kirriemuir_ec_3lane_hold: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS kirriemuir_ec_3lane_power: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS kirriemuir_ec_3lane_160: 32 passed; not applicable: rebuilt, levels
+    signoff: 78 passed, 0 failed
+
+All 78 steps passed. The run's log also has three SIGNOFF FAIL lines, and
+the make rules expect each one. Two are the timing-only runs on 1.1's and
+2.3's routed databases before their ECO stages (records 12 and 21). In
+2.3's run, one hold miss of 0.006 ns at the fast corner is repaired by
+the ECO stage on sign-off's parasitics. The third
+is 2.3's layout timed at 6.25 ns (``speed-base-timing``). It again reads
+-0.539 ns of setup slack, as in record 23. In 2.4's run, ``record``
+passed with 20 of 20 figures and ``faults`` with 12 of 12. Its figures
+equal those of the ``--record`` run of run 29: setup +0.125 ns, hold
++0.086 ns, 101.84 mW and 68,729 cells. The final DEFs have the same
+SHA-256 as those of the working build from which records 23 to 25 come:
+
+======== ================== ==========================================
+Release  Final DEF          SHA-256, first 16 digits
+======== ================== ==========================================
+1.0      run 13             2e0ed64ed8709f90
+1.1      run 15             2cd98beb6c28a4e2
+2.0      run 17             404445545ad2e798
+2.1      run 19             378461ad00ea7796
+2.2      run 22             e531e2cef503569a
+2.3      run 24             516094d8d9d25a72
+2.4      run 29             33cb75c96edee6c8
+======== ================== ==========================================
