@@ -200,6 +200,10 @@ coverage and mutants at 6.25 ns), the bench in four-state simulation at
 6.25 ns (all twelve runs in 7.9 s) and the comparison of output samples
 (9 runs, 9,166 samples, all equal).
 
+On a newly set up machine, CI passed its 28 steps again from a clean
+checkout of commit 647094e with an empty HOME, in 1,412 s (23.5
+minutes), with nothing beside it.
+
 The clean build
 ---------------
 
