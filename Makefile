@@ -19,6 +19,7 @@ include spares/spares.mk
 include hold/hold.mk
 include power/power.mk
 include speed/speed.mk
+include compact/compact.mk
 include tools/lockstep.mk
 include tools/samples.mk
 include tools/power.mk
@@ -221,14 +222,16 @@ unit:
 # comparison with 2.2, the mutants of its new lines and the timing of
 # LANE_HOLD at the lane. Release 2.4 adds sign-off's function checks at
 # 6.25 ns, its bench in four-state simulation at 6.25 ns and its output
-# samples against 2.3's. Every step runs, and the summary line counts
-# them.
+# samples against 2.3's. Release 2.5 adds its flow through placement on
+# the compact floorplan, sign-off's early run on it, the floorplan check
+# and equivalence. Every step runs, and the summary line counts them.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_STEPS := ci-function ci-freeze-function ci-unit ci-four-state ci-xcheck ci-layout ci-equivalence ci-early ci-floorplan \
 	ci-3lane-function ci-3lane-layout ci-3lane-equivalence ci-3lane-early ci-3lane-floorplan \
 	ci-spares-layout ci-spares-check ci-spares-early ci-hold-function ci-hold-mutants ci-hold-registers \
 	ci-power-function ci-power-four-state ci-power-lockstep ci-power-mutants ci-power-hold-timing \
-	ci-speed-function ci-speed-four-state ci-speed-samples
+	ci-speed-function ci-speed-four-state ci-speed-samples \
+	ci-compact-layout ci-compact-early ci-compact-floorplan ci-compact-equivalence
 
 ci:
 	@passed=0; failed=0; \
@@ -269,8 +272,10 @@ ci-floorplan: check-floorplan
 # release 2.1 from the derivative's netlist with spares, release 2.2 from
 # 2.1's routed layout, and release 2.3 from its own synthesis with the
 # spares, with its power breakdown, and release 2.4 from its own synthesis
-# at 6.25 ns, after 2.3's layout timed at 6.25 ns and sorted by class.
-# Every step runs, and the summary line counts them.
+# at 6.25 ns, after 2.3's layout timed at 6.25 ns and sorted by class,
+# and release 2.5 from 2.4's netlist in the compact outline, after 2.4's
+# layout timed by OpenROAD against sign-off and split by area and routing
+# use. Every step runs, and the summary line counts them.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-handoff signoff-run signoff-scan signoff-xcheck signoff-clocks signoff-region \
 	signoff-floorplan signoff-equivalence \
@@ -285,7 +290,10 @@ SIGNOFF_STEPS := signoff-handoff signoff-run signoff-scan signoff-xcheck signoff
 	power-handoff power-signoff-run power-check power-scan power-xcheck power-clocks power-region \
 	power-floorplan-check power-equivalence power-paths power-hold-timing power-lockstep power-gates power-breakdown \
 	speed-base-timing speed-base-classes speed-handoff speed-signoff-run speed-check speed-scan speed-xcheck \
-	speed-clocks speed-region speed-floorplan-check speed-equivalence speed-paths speed-gates speed-classes speed-breakdown
+	speed-clocks speed-region speed-floorplan-check speed-equivalence speed-paths speed-gates speed-classes speed-breakdown \
+	speed-timing compact-timer-compare compact-area-budget compact-headroom compact-pins-check \
+	compact-handoff compact-signoff-run compact-check compact-scan compact-xcheck compact-clocks compact-region \
+	compact-floorplan-check compact-equivalence compact-paths compact-gates compact-classes compact-breakdown
 
 signoff:
 	@passed=0; failed=0; \
