@@ -40,6 +40,8 @@ $(COMPACT_SRC)/design.json: $(COMPACT)/stamps/source $(SPEED_SRC)/design.json
 	@cp compact/global_place.tcl $(COMPACT)/src.new/flow/global_place.tcl
 	@sed -i 's#^repair_timing -setup -setup_margin $$setup_margin$$#source compact/eco_setup.tcl#' $(COMPACT)/src.new/flow/eco.tcl
 	@grep -q '^source compact/eco_setup.tcl$$' $(COMPACT)/src.new/flow/eco.tcl
+	@sed -i 's#^repair_timing -hold -hold_margin 0.03$$#source compact/eco_hold.tcl#' $(COMPACT)/src.new/flow/eco.tcl
+	@grep -q '^source compact/eco_hold.tcl$$' $(COMPACT)/src.new/flow/eco.tcl
 	@sed -i 's#^source power/pins.tcl$$#source compact/pins.tcl#' $(COMPACT)/src.new/flow/floorplan.tcl
 	@grep -q '^source compact/pins.tcl$$' $(COMPACT)/src.new/flow/floorplan.tcl
 	@sed -i 's#^\(\tpython3 spares/plan.py $$(FLOW)/1_floorplan.def $$@\) #\1 --pitch $$(SPARE_PITCH) #' \

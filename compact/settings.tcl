@@ -32,6 +32,11 @@ set core_margin_y 18.9
 set macro_halo 30.0
 set core_utilization 0.553
 
+# The die keeps aspect 1.5. The core's is 1.46, because the east margin,
+# which carries lane 2's wires round lane 1's SRAM, is wider than the north
+# and south ones, and the floorplan check holds the core to it.
+set core_aspect 1.46
+
 # Power grid
 # The TopMetal1 straps sit half a pitch east of 2.4's place, so that none
 # stands over the west end of the lane SRAMs, where the wires round lane 1's

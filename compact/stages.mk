@@ -8,4 +8,4 @@ SPARE_PITCH ?= $(shell sed -n 's/^set spare_pitch \([0-9.]*\).*/\1/p' flow/setti
 $(FLOW)/stamps/spare_plan: flow/settings.tcl
 
 # The ECO stage's setup repair
-$(FLOW)/stamps/eco: compact/eco_setup.tcl
+$(FLOW)/stamps/eco: compact/eco_setup.tcl compact/eco_hold.tcl
