@@ -1,8 +1,9 @@
-# Area budget and routing headroom of release 2.4's layout
+# Area budget and routing headroom of release 2.4's layout, or of another
+# release's with BUDGET_FLOW and BUDGET_SETTINGS
 
-BUDGET := build/compact/budget
-BUDGET_FLOW := build/speed/flow
-BUDGET_SETTINGS := build/speed/src/flow/settings.tcl
+BUDGET ?= build/compact/budget
+BUDGET_FLOW ?= build/speed/flow
+BUDGET_SETTINGS ?= build/speed/src/flow/settings.tcl
 BUDGET_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BUDGET_LEFS = $(BUDGET_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(BUDGET_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(BUDGET_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef

@@ -4,11 +4,12 @@
 # clk period also covers scan_en's buffer tree into the ring_clk flops,
 # which no sign-off mode times that way, and the repair stopped on it and
 # mended nothing else. The flow times with sign-off's libraries and
-# parasitics here, so the repair aims straight at the floor of +0.1 ns with
-# 0.1 ns in hand.
+# parasitics here, so the repair aims straight at the slack it wants: 0.3 ns,
+# which the register-file read into the multiplier operands kept in 2.4
+# (at 0.2 ns it was left at +0.265 ns).
 set ::SIGNOFF_MODE func
 read_constraints
-repair_timing -setup -setup_margin 0.2
+repair_timing -setup -setup_margin 0.3
 unset ::SIGNOFF_MODE
 
 # Back to the flow's constraints for the hold repair, which covers the scan
