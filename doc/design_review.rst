@@ -756,3 +756,93 @@ was written before or during the review.
        case for 6.25 ns. The locked case at 6.25 ns stays a listed miss.
      - Sign-off's bench on 2.4; ``make speed-locked-config``, which runs
        the locked case at 6.25 ns and shows the miss.
+
+Release 2.5 compact outline
+---------------------------
+
+The plan of the compact release (specification, section Release 2.5
+compact outline) was reviewed against the requirements by working cases
+through it, after the floorplan trials (runs, record 27) and before the
+layout that was routed. The review stopped at five faults, and the plan
+was fixed as below. The RTL and the netlist do not change in 2.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The plan said the rows stay nearly as they were. Of the 421,645
+       um2 that the die loses, 213,611 come from the margins and 63,031
+       from the halos, and 145,003 (34%) from the rows, which fall by
+       7.7%. With 2.4's final cells the lattice region ends near 77% and
+       lane 1 near 83%, while the floorplan check sees only the start
+       (55.3%, regions under 60%).
+     - high
+     - The plan states where the area comes from, margins, halos and
+       rows, and gives each region's expected final density from 2.4's
+       growth beside the start. The region report gives the lattice's
+       final area, density and peak bin, and the release records give
+       every region's final density. No outline within 2,384,000 um2
+       that the trials found keeps the rows whole: 40 um halos leave lane
+       1 over the floorplan's limit (trial J).
+     - Record 27 (trials with each region's start); the region report
+       and ``compact/area_budget.py`` on 2.5's final layout (record 28).
+   * - 2
+     - The lattice region ends past the density (74% on Metal3, 77% on
+       Metal2) at which 2.4's densest read-multiplexer bins fill, so the
+       multipliers' cluster overflows. The +1.148 ns quoted for the
+       register-file read is the region report's figure for paths into
+       the file, and the read into a multiplier operand had only +0.30 to
+       +0.55 ns in 2.4.
+     - high
+     - The plan gives the read-into-operand class slack from sign-off's
+       timing (``speed/classes.py``) and holds it to at least +0.30 ns.
+       The overflow over the multiplier cluster is stated as expected,
+       and the trials that aimed at it (padding, strap positions, less
+       repair area) are recorded. What remains is a listed miss.
+     - ``make compact-classes`` on sign-off's timing; the global route's
+       congestion report (record 28).
+   * - 3
+     - The plan said that with sign-off's library the slack at global
+       route is what sign-off reads. The match was shown only on a routed
+       layout with sign-off's parasitics. At global route the parasitics
+       are estimates, and the ECO's setup margin of 0.05 ns would leave a
+       routed slack between 0 and +0.1 ns unrepaired, under the floor.
+     - medium
+     - Figures at global route are marked as the flow's estimates, and
+       the release is judged by sign-off on the routed layout. The ECO
+       stage of 2.5, which times with sign-off's libraries and
+       parasitics, repairs setup with a margin of 0.3 ns, the slack that
+       the register-file read kept in 2.4, on the functional mode's
+       constraints. On the routed layout sign-off read +0.096 ns before
+       the ECO and +0.204 ns after it.
+     - Sign-off's timing of the routed layout before the ECO and of the
+       final layout, at every corner in both modes (record 28).
+   * - 4
+     - The lanes' SRAM read into ``dout_q`` had 25 ps over the floor in
+       2.4, and 2.5 moves every lane SRAM and rebuilds the tree. A 25 ps
+       shift of an SRAM's clock pin against its ``dout_q`` flops would
+       put it under the floor, and the plan did nothing about it.
+     - medium
+     - The plan names the class and its remedy: if it falls under +0.1
+       ns, the ``dout_q`` flops are clocked later as their own leaf
+       group (useful skew), since their onward paths keep 0.3 ns. The
+       ECO's setup margin (fault 3) also sizes its two buffers.
+     - The SRAM-pins class from ``make compact-classes`` and the clock
+       report at every corner (record 28).
+   * - 5
+     - The spare lattice is drawn at 110 um to keep 2.1's share of cell
+       area. At 2.1's 120 um the reach rule alone needs 97 clusters, so
+       15 clusters (4,355 um2, 30 flops) serve no reach.
+     - low
+     - The count stays, for the reason the plan now gives: the spares
+       serve changes of the logic, whose size does not change, so the
+       release keeps the number of spare cells per cell of logic, as 2.1
+       set it. The reach is checked as before, and the share is reported
+       as a result.
+     - ``spares/plan.py`` count and the spare check on the final layout.

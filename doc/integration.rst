@@ -824,3 +824,102 @@ typical and fast corners, parasitics, the abstract, the netlist, the
 constraints of both modes at 6.25 ns and the ring register map. The cell
 name is ``kirriemuir_ec`` as in every release, so a chip holds either 2.3
 or 2.4, never both.
+
+Release 2.5 in a compact outline
+--------------------------------
+
+Release 2.5 is release 2.4 in a die 15% smaller, for the chip that uses
+the 160 MHz grade and needs the block's area back. It has 2.4's ports,
+function, RTL, netlist, clocks, modes, resets, scan chains, ring register
+map and port budgets in ns, and the pins stay on the same sides, on the
+same layers and in the same order along each side. The outline and the
+pin positions change, so the chip moves the block and its pin routes. It
+is a new layout (specification, section Release 2.5 compact outline), so
+its abstract, timing views and parasitics are new, and 2.4's views must
+not be used with it. Run numbers in this section are rows of the table in
+Layout runs: run 34 is release 2.5.
+
+What changes for the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The outline. The die is 1893.12 x 1258.74 um (2,382,946 um2) against
+  2.4's 2049.60 x 1368.36 um (2,804,591 um2), 15.0% smaller. The supply
+  pins stay on TopMetal1 and TopMetal2 is left to the chip, as before.
+* The pin positions. Each side's pins lie in a shorter window between the
+  same SRAM ends as in 2.4, in 2.4's order. The table below gives each
+  port's side, layers and span, and ``compact/pins.txt`` gives every pin's
+  box. The north pins, which were 319 um wide, now take 213 um.
+* The insertion delay, to which the chip clocks the neighbours of the
+  stream ports, as in 2.4: 1.550, 0.993 and 0.689 ns at the slow,
+  typical and fast corners, against 2.4's 1.610, 1.039 and 0.704 ns.
+
+Every other figure of the integration of 2.4 holds: the 160 MHz clock,
+the sample rate, the stream and ring budgets in ns, and the BIST and core
+scan budgets of 2.5 ns.
+
+============== ==== ===== ============== =================
+Port           Pins Side  Layers         Position (um)
+============== ==== ===== ============== =================
+rx_tdata       24   west  Metal3         575.40 to 728.70
+rx_tuser       2    west  Metal3         910.56 to 911.40
+ref_tdata      24   west  Metal3         921.90 to 959.70
+ref_tuser      2    west  Metal3         923.58 to 929.04
+rx_tvalid      1    west  Metal3         950.04
+ref_tvalid     1    west  Metal3         963.90
+out_tdata      24   east  Metal3         564.90 to 596.40
+out_tvalid     1    east  Metal3         569.10
+out_tuser      2    east  Metal3         582.96 to 584.64
+bist_addr      6    north Metal2         815.04 to 849.60
+bist_bm        64   north Metal2, Metal4 815.04 to 900.48
+bist_din       64   north Metal2, Metal4 816.96 to 911.52
+bist_en        1    north Metal2         820.80
+bist_men       1    north Metal4         820.80
+bist_ren       1    north Metal2         821.76
+bist_sel       3    north Metal2, Metal4 821.76 to 822.72
+bist_wen       1    north Metal4         824.64
+ring_clk       1    north Metal2         825.60
+ring_in_data   8    north Metal2, Metal4 825.60 to 833.28
+ring_in_valid  1    north Metal4         834.24
+ring_node_id   6    north Metal2, Metal4 835.20 to 840.00
+ring_out_data  8    north Metal2, Metal4 842.88 to 849.60
+ring_out_valid 1    north Metal4         850.56
+ring_rst_n     1    north Metal2         852.48
+bist_dout      64   north Metal2, Metal4 961.92 to 1027.68
+scan_en        1    south Metal2         841.92
+test_mode      1    south Metal4         841.92
+rst_n          1    south Metal2         842.88
+scan_in        9    south Metal2, Metal4 843.84 to 989.76
+clk            1    south Metal2         904.80
+scan_out       9    south Metal2, Metal4 904.80 to 908.64
+============== ==== ===== ============== =================
+
+The table is written by ``compact/pin_table.py`` from ``compact/pins.txt``.
+Positions are the pin centres along the side, from the die's south-west
+corner, and a port whose bits share a position on two layers has pins on
+both.
+
+=================================== ============== ============== =====
+Figure                              Release 2.4    Release 2.5    Run
+=================================== ============== ============== =====
+Die (um)                            2049.60 x      1893.12 x      34
+                                    1368.36        1258.74
+Die area (um2)                      2,804,591      2,382,946      34
+``clk`` sinks (SRAM clock pins)     7,780 (10)     7,784 (10)     34
+``clk`` insertion, slow/typ/fast    1.610, 1.039,  1.550, 0.993,  34
+(ns)                                0.704          0.689
+``clk`` skew, slow/typ/fast (ns)    0.294, 0.193,  0.323, 0.206,  34
+                                    0.129          0.153
+Setup, slow corner, func            +0.125 ns      +0.204 ns      34
+Hold, fast corner                   +0.086 ns      +0.075 ns      34
+``out_*``, ``ref_*`` at the slow    +1.270 ns,     +1.194 ns,     34
+corner                              +0.967 ns      +1.165 ns
+Power, workload, typical corner     101.8 mW       101.8 mW       34
+Static drop, VDD and VSS            0.09%, 0.09%   0.15%, 0.10%   34
+=================================== ============== ============== =====
+
+The hand-off views are built by ``make compact-handoff`` into
+``build/compact/handoff/``: Liberty at the slow, typical and fast
+corners, parasitics, the abstract with the new outline and pins, the
+netlist, the constraints of both modes at 6.25 ns and the ring register
+map. The cell name is ``kirriemuir_ec`` as in every release, so a chip
+holds one of 2.4 and 2.5, never both.

@@ -663,3 +663,109 @@ its global route, which 2.4 clears. These are added:
   sign-off with the flow platform's copy (revision 0.1.3). On 2.4 the ECO
   stage read -0.09 ns where sign-off reads +0.125 ns on the same
   parasitics. This holds for every release.
+
+Release 2.5
+-----------
+
+Release 2.5 is release 2.4 in a die 15% smaller, 1893.12 x 1258.74 um
+(2,382,946 um2) against 2,804,591 um2, as the replacement for 2.4 in a
+smaller place (integration notes, section Release 2.5 in a compact
+outline). Its RTL and netlist are 2.4's, and so are its ports, the sides,
+layers and order of its pins, its clocks and its port budgets in ns. The
+area comes from the core margins, the halos and 7.7% of the rows
+(specification, section Release 2.5 compact outline). It is run 34 of
+Layout runs (records 26 to 28). Releases 1.0 to 2.4 keep their files, and
+their layouts rebuild as before. Release 2.5 consists of:
+
+* ``compact/``: the layout settings (the outline, margins and halos, the
+  spare pitch, the TopMetal1 strap offset, and sign-off's cell library for
+  every timing of the flow), the pin list moved from 2.4's
+  (``pins.txt``, written by ``pins.py``, read by ``pins.tcl``), the
+  global placement with its padded units, the ECO stage's setup and hold
+  repairs, the floorplan trials (``trials/``), the studies of 2.4's
+  layout (``timer_compare.tcl``, ``timer_compare.py``,
+  ``area_budget.py``, ``headroom.tcl``, ``headroom.py``), the pin table of
+  the integration notes (``pin_table.py``) and the make rules that build
+  its copy under ``build/compact/src``;
+* the sign-off configuration
+  ``signoff/kirriemuir_ec_3lane_160_compact.toml``, which includes the
+  specification's compact limits
+  (``signoff/kirriemuir_ec_3lane_160_compact.limits.toml``, the 160 MHz
+  limits with the die at most 2,384,000 um2) and 2.4's settings, holds the
+  ports and pin order against 2.4's final layout by its ``[frozen]``
+  table, and plants the faults of ``signoff/faults_compact.toml``;
+* the hand-off views and the ring register map that ``make handoff``
+  builds into ``build/compact/handoff``. None of them is committed.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/kirriemuir_ec_3lane_160_compact.toml --record`` on
+run 34 ended ``SIGNOFF PASS kirriemuir_ec_3lane_160_compact: 31 passed;
+not applicable: rebuilt, levels, record`` with nothing pending and its
+planted faults caught 12 of 12, and the same configuration with the
+release bars (``make compact-signoff-run SIGNOFF_FLAGS=--release``) ended
+``SIGNOFF PASS ... 32 passed`` with the record 20 of 20. The project's
+own checks on its layout passed (record 28). Two earlier runs of the
+layout failed or were replaced, and record 28 gives why.
+
+================================ ============================================
+Figure                           Release 2.5
+================================ ============================================
+Die                              1893.12 x 1258.74 um, 2,382,946 um2
+                                 (limit 2,384,000), aspect 1.504; core
+                                 1782.24 x 1220.94 um, 55.3% at the floorplan
+Power at the workload, 6.25 ns   101.8 mW (typical corner), limit 111.1 mW;
+                                 the breakdown gives 101.85 mW
+Setup slack, slow corner         +0.204 ns (func), +19.44 ns (shift)
+Hold slack, fast corner          +0.075 ns
+Clock insertion and skew, clk    1.550 ns and 0.323 ns at the slow
+                                 corner, 7,784 sinks, 94 clock gates
+                                 (project's clock report)
+Clock gate enables               worst setup slack +0.703 ns
+Static drop                      VDD 0.15%, VSS 0.10%
+Global route                     four edges one track over the adjusted
+                                 capacity, none over the real capacity
+Lattice region                   812,067 um2 (762,884 um2 of rows), 77.0%
+                                 full; register-file read into operands
+                                 +0.300 ns
+Spares                           113 clusters, 2,324 cells, 2.74% of the
+                                 cell area
+Cells                            68,729 after synthesis (2.4's netlist)
+================================ ============================================
+
+Known limits
+~~~~~~~~~~~~
+
+Every limit of release 2.4 stands for 2.5, with these changes and
+additions:
+
+* The global route leaves four gcell edges one track over the flow's
+  adjusted capacity: one at the north-west corner of lane 1's SRAM and
+  three over the lattice multipliers, each with real tracks free. By the
+  project's definition the target of no edge over capacity is not met.
+  Four attempts aimed at it (30 um halos, less repair area, the TopMetal1
+  straps moved, padding on the register file) left four to eight (record
+  27). Per-side halos and a new synthesis for area were not tried.
+* The rows lost 7.7%, so every region ends denser than in 2.4: the
+  lattice region 77.2% against 71.4%, lane 1 80.2% against 77.2% (record
+  28). A later change in metal has less room there.
+* The ECO's setup repair runs on the functional mode's constraints, and
+  its hold repair and the slew repair after it on the flow's own, which
+  leave scan_en and test_mode free. Sign-off times both modes. The flow's
+  own bound on scan_en's tree into the ring_clk flops is not met in the
+  layout (-0.31 ns after routing), since that path is timed by no mode of
+  sign-off: in func scan_en is held low, and in shift every clock runs at
+  40 ns.
+* The layout flow of 2.5 times with sign-off's cell library (revision
+  0.1.3), and synthesis, whose netlist 2.5 keeps from 2.4, used the kit's
+  (0.1.4). Releases 1.0 to 2.4 keep the kit's library in their flows.
+* The lattice classes lost 0.1 to 0.3 ns of slack in the denser region
+  and were sized back to +0.24 to +0.31 ns by the ECO. The worst path is
+  the lanes' SRAM read into ``dout_q`` at +0.204 ns.
+* The power is 2.4's. Counted cycle by cycle, the SRAMs' clock pins would
+  put 2.5 at about 110.6 mW, within 0.5 mW of the budget, as for 2.4.
+* A whole ``make signoff`` of the eight releases from a clean checkout was
+  not run for this release. Releases 1.0 to 2.4 rebuilt with the final
+  DEFs of their signed-off layouts, and sign-off was not run on them
+  again (record 28).

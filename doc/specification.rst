@@ -2361,3 +2361,275 @@ Checks
 * Sign-off at 6.25 ns with every target of the limits, and the project's
   own checks as on 2.3. The floor for setup slack at the slow corner in
   func is +0.1 ns.
+
+Release 2.5 compact outline
+---------------------------
+
+Release 2.5 is release 2.4's function at 160 MHz in a die 15% smaller,
+so that the chip with the 160 MHz grade gets the block's area back. It
+replaces 2.4 in a smaller place: the ports, the pin sides and the order of
+the pins on each side are 2.4's, while the outline and the pin positions
+change. The RTL, the 160 MHz constraints, 2.3's clock gates, the ring
+register map and the port budgets in ns stay as they are, and so does the
+netlist: 2.4's synthesis is used unchanged. The limits are the 160 MHz
+limits with the die at most 2,384,000 um2. The build copies 2.4's sources
+and adds the files of ``compact/``, and the configuration is
+``signoff/kirriemuir_ec_3lane_160_compact.toml``.
+
+Where 2.4's area goes
+~~~~~~~~~~~~~~~~~~~~~
+
+``compact/area_budget.py`` splits 2.4's final layout (runs, record 26):
+
+======================= ========== ========== =========== =======
+Zone                    Area (um2) Rows (um2) Cells (um2) Density
+======================= ========== ========== =========== =======
+lattice region          828,191    825,668    589,533     71.4%
+lane 1 region           314,408    313,187    241,669     77.2%
+lane 2 region           270,700    268,177    199,114     74.2%
+lane 0 band             308,217    306,997    204,956     66.8%
+north-west strip        94,205     92,984     51,377      55.3%
+channel keep-outs (5)   72,148     72,053     6,062       8.4%
+SRAMs (5)               252,446    --         --          --
+halos (40 um)           243,726    --         --          --
+core margins            420,549    --         --          --
+die                     2,804,591  1,879,065  1,292,711   68.8%
+======================= ========== ========== =========== =======
+
+The core margins hold 420,549 um2, which is almost exactly the 420,591 um2
+that the die must lose, and the halos another 243,726 um2. No cell may
+stand in either. 2.4's global route used at most 6.4% of any layer in the
+margins (``compact/headroom.tcl``), except at the outer end of lane 1's
+SRAM. The rows, in contrast, are already full: every region is at 67 to
+77% after the repairs, and the densest 36 um bins of the lattice's
+multipliers and register-file read multiplexers are at 90 to 100%. By
+2.4's demand per bin, the first of those bins fills Metal3 when the
+lattice region as a whole reaches 74%, and Metal2 at 77%.
+
+The SRAMs are 784.48 um wide. The lattice SRAMs on the west edge and the
+lane SRAMs on the east edge take 1,569 um of the core's width between
+them whatever the outline, so only the gap between the two columns, with
+its halos and channels, shrinks with the core. The white space that no
+cell needs is the margins and the halos. Of the 421,645 um2 that the die
+loses, 213,611 um2 come from the margins, 63,031 um2 from the halos (40
+to 30 um) and 145,003 um2 from the rows, which fall by 7.7%. The rows
+cannot stay whole: the trials found no outline within the limit that
+keeps them (runs, record 27).
+
+The cells grow by 36% between the floorplan and the final layout: scan
+flops 112,449 um2, spares 34,350 um2, repair buffers and rebuilt logic at
+placement 135,091 um2, and the clock tree with its hold buffers and repairs
+67,813 um2.
+
+Timer against sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+The layout flow timed with the kit's cell library (revision 0.1.4), and
+sign-off times with the platform's copy (revision 0.1.3). On 2.4's final
+layout with sign-off's parasitics, OpenROAD with 0.1.3 gives sign-off's
+figures exactly (setup +0.1249 ns at the slow corner, hold +0.0863 ns at
+the fast corner), and with 0.1.4 it gives +0.0734 ns and +0.0789 ns, as
+the layout tool does. Derates, uncertainty, clock propagation, CRPR and
+the parasitics are the same in both timers (runs, record 26). The cause is
+the pin capacitance ranges: 0.1.4 gives 392 of 412 of them a spread, and
+the timer takes the top for late paths, a median 8.9% above 0.1.3's single
+value. With the ranges removed, 0.1.4 gives sign-off's figures too.
+
+2.5's flow therefore times with the platform's 0.1.3 cell libraries, set
+in ``compact/settings.tcl``. Its repairs and ECO then aim at the slacks
+that sign-off will report. The SRAM views stay the kit's, which equal the
+copy that sign-off reads. Synthesis, whose netlist 2.5 keeps, ran with
+0.1.4 and is not redone. The locked flow stays as it is.
+
+Outline
+~~~~~~~
+
+The die is 1893.12 x 1258.74 um on the site and row grid, 2,382,946 um2
+at aspect 1.504, within the 2,384,000 um2 of the limit. With 2.4's
+margins its core would be 1731.84 x 1152.90 um at 60.3% utilization, and
+the lattice region would start at 74.4% with scan flops (trial A, runs,
+record 27). We keep the rows instead and cut the margins and the halos to
+what the wires need:
+
+============ ======== =====================================================
+Margin       Width    Reason
+============ ======== =====================================================
+west         30.24 um wires round the west ends of the lattice SRAMs, from
+                      the strip above lattice B to its pins below; at
+                      20 um it was one track over beside B (trial G)
+east         80.64 um about 130 wires of lane 2 pass the outer end of lane
+                      1's SRAM to the combine stage; at 40 um it was three
+                      tracks over there (trial C)
+north, south 18.90 um five rows for the pins and the rings of the power
+                      grid; 2.4's global route used under 5% of them
+============ ======== =====================================================
+
+The core is 1782.24 x 1220.94 um (2,176,008 um2). The netlist's 1,203,416
+um2 of cells and SRAMs fill 55.3% of it at the floorplan, and the
+floorplan check holds the layout to that. It is less than the 60% that
+the limits assumed with 2.4's margins, because most of the area comes
+from the margins and halos. The floorplan sees only the start, so the
+regions are budgeted at their end as well, with 2.4's growth from the
+floorplan to the final layout (1.34 in the lattice region, 1.44 in lane
+1, 1.47 in lane 2 and 1.49 in the rest of the core):
+
+============== ========== ============== =============== ===============
+Region         Rows (um2) Start, as      Expected end    2.4's end
+                          synthesized
+============== ========== ============== =============== ===============
+lattice        762,884    58.3%          78%             71%
+lane 1         300,343    58.2%          84%             77%
+lane 2         277,763    52.5%          77%             74%
+rest of core   400,874    46.3%          69%             64%
+============== ========== ============== =============== ===============
+
+The lattice region ends past the density at which 2.4's densest
+read-multiplexer bins would fill Metal3 (74%), so its cluster of
+multipliers is expected to leave a few edges over the adjusted capacity.
+The trials that aimed at it are in record 27.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is 2.0's, drawn from the data flow, on the new outline
+(``derivative/floorplan.tcl`` with ``compact/settings.tcl``):
+
+* The lattice SRAMs are flush with the west edge: A at the south-west
+  corner with its pins up, B at 0.86 of the core's height with its pins
+  down. The lattice region lies between them from the west edge to a
+  boundary at 882.84 um, which the floorplan sets so that the lattice and
+  lane 1 start equally full. It is 852.6 x 952.5 um with 762,884 um2 of
+  rows, 58.3% full as synthesized and 65.0% with scan flops (2.4: 832,484
+  um2, 53.4% and 59.6%). The input stage shares it, next to the stream
+  pins.
+* The lane SRAMs are flush with the east edge, at x = 1028.00 um: lane 0
+  at the top of its band with its pins down, lanes 1 and 2 at the foot of
+  their bands with their pins up. Each lane band is a third of the core's
+  height. Lanes 1 and 2 are held to their bands east of the boundary (58.2%
+  and 52.5% as synthesized), and lane 0 shares the rest of the core with
+  the ring and the BIST pipeline (46.3%).
+* The combine stage joins lane 1's region, above lane 1's SRAM, beside
+  the ``out_*`` pins, so lanes 0 and 2 reach it from either side.
+* Halos are 30 um on every side of every SRAM (2.4: 40 um). At 20 um,
+  horizontal wires over lane 1's SRAM's north-west corner ran one or two
+  tracks over (trials G and H1). At 40 um, lane 1's region starts at
+  60.3%, over the floorplan's 60% limit (trial J).
+* The channel keep-outs beside each SRAM's inner end stay 120 um wide. They
+  keep the placer's cells out of the mouths through which the north-south
+  wires pass, and repair buffers may still go in. On the south edge only
+  153.28 um lie between the halos of lattice A and lane 2, so the two
+  keep-outs overlap and fill that gap, and the lane SRAMs' keep-outs
+  reach 4.84 um into the lattice region.
+* Lattice B stays at 0.86. At 0.87 and 0.88 the strip above it is too thin
+  for the ring and BIST logic, and the BIST bus overflowed round B's
+  north-east corner and beside the west margin (trials E and I).
+* The lattice multipliers and power accumulator keep 2.4's one site of
+  padding. Two sites made the lattice region denser around them and left
+  13 edges over (trial F).
+
+Pins
+~~~~
+
+The pins stay on 2.4's sides, in 2.4's order along each side, on 2.4's
+layers: the streams in on the west between the lattice SRAMs, the
+cancelled stream out on the east above lane 1's SRAM, ring and BIST on
+the north between lattice B and lane 0's SRAM, clocks, resets and test on
+the south between lattice A and lane 2's SRAM. ``compact/pins.py`` maps
+each pin from its window between those SRAMs' ends in 2.4 to the same
+window in 2.5, and puts it on the nearest track that keeps 2.4's spacing
+of two tracks between pins on one layer. Pins that share a position in
+2.4 share one in 2.5. The result is ``compact/pins.txt``, which the
+floorplan reads and ``make compact-pins-check`` writes again and compares.
+
+========= ===== ==================== ==================== =================
+Side      Pins  Window in 2.4 (um)   Window in 2.5 (um)   Layers
+========= ===== ==================== ==================== =================
+north     231   844.96 to 1164.32    814.72 to 1028.00    Metal2, Metal4
+south     22    844.96 to 1164.32    814.72 to 1028.00    Metal2, Metal4
+west      54    117.28 to 1107.54    83.26 to 1035.72     Metal3
+east      27    536.86 to 1251.08    491.50 to 1175.48    Metal3
+========= ===== ==================== ==================== =================
+
+The north window is 213 um against 319 um, since the SRAMs keep their
+width. The 231 pins need 112 um on each of Metal2 and Metal4 at two
+tracks apart, so they fit with room.
+
+Power grid
+~~~~~~~~~~
+
+The grid is 2.0's, laid out again on the outline: Metal1 rails, Metal5
+straps 1.4 um wide every 75.6 um and TopMetal1 straps 2.2 um wide every
+75.6 um, with the SRAM grid on Metal4 and Metal5 and the supply pins on
+TopMetal1. TopMetal2 is left to the chip. The core has 24 TopMetal1
+straps against 25 in 2.4, and each feeds an equal share of the same
+current over a shorter span. Scaled by the power density, 2.4's 0.09%
+becomes about 0.10%, far within 3%, and sign-off's drop check measures
+it. The TopMetal1 straps sit half a pitch east of 2.4's place (offset 51.4
+um), off the west end of the lane SRAMs, where the wires round lane 1's
+SRAM turn (trial L1).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in 2.4: one root buffer, leaf clusters of eight, and
+the 2.3 clock gates. The core's half-perimeter is 3,003 um against 3,151
+um, so insertion should fall slightly from 2.4's 1.610 ns at the slow
+corner and skew stay near its 0.294 ns. The limit is 2.7 ns of insertion
+and 0.6 ns of skew over every sink, SRAM clock pins included, at every
+corner, by the project's clock report.
+
+Spares
+~~~~~~
+
+2.1's plan scaled to the area. The spares serve changes of the logic,
+whose size does not change, so the release keeps 2.1's number of spare
+cells per cell of logic. At 2.1's 120 um pitch the smaller core would
+take 97 clusters, which the reach rule alone needs, so the lattice of
+cluster places is drawn at 110 um. The plan gives 112 clusters, 16 of
+them added for cover, against 2.4's 110, which keeps the share of cell
+area near 2.7%. Every row point
+is within 130 um of a cluster by the grid that goes round the SRAMs, so
+every cell is within 150 um of a spare of each kind. The register group
+stays at the centre of the ``ring_clk`` flops.
+
+Timing
+~~~~~~
+
+The flow times with sign-off's libraries. Its slacks at global route are
+estimates on estimated parasitics, and the layout is judged by sign-off
+on the routed layout. The ECO stage times with sign-off's libraries and
+sign-off's parasitics of the routed layout, so its setup repair aims
+straight at the slack it wants, a margin of 0.3 ns, which the
+register-file read kept in 2.4 (``compact/eco_setup.tcl``). That repair runs on the functional mode's
+constraints: in the flow's own mode the crossing bound of one clk period
+also covers scan_en's buffer tree into the ring_clk flops, which no
+sign-off mode times so, and the repair stopped on it. After the hold
+repair, which sizes buffers down to add delay, the slew and load limits
+are mended again (``compact/eco_hold.tcl``), since one such buffer left an
+SRAM data pin over its 0.595 ns slew limit.
+
+The classes of 2.4 are watched on sign-off's timing (``make
+compact-classes``). The register-file read into a multiplier operand had
++0.30 to +0.55 ns in 2.4 and must keep at least +0.30 ns in the denser
+lattice. (The +1.148 ns of the region report counts the paths into the
+file.) The lanes' SRAM read into ``dout_q`` had +0.125 ns behind the
+macro's 5.49 ns clock-to-output, and its SRAMs move. If it falls under
++0.1 ns, the ``dout_q`` flops are clocked later as a leaf group of their
+own, since their onward paths keep 0.3 ns. ``ref_*`` enters on the west
+edge next to the input stage, and ``out_*`` leaves on the east edge
+beside the combine stage, as in 2.4.
+
+Power
+~~~~~
+
+The same netlist at the same clock, with the core's half-perimeter 5%
+shorter and a clock tree of the same size. Power should stay near 2.4's
+101.8 mW, an estimate until the workload is run. The goal is 111.1 mW.
+
+What is judged
+~~~~~~~~~~~~~~
+
+Ideas are judged at global route, by the overflow against the flow's
+adjusted capacity and the flow's timing, and a layout goes to detailed
+routing only with setup met there. Every target of 2.4 holds, with the die
+at most 2,384,000 um2, and the checks run on 2.5 as on 2.4.

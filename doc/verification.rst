@@ -915,3 +915,18 @@ times every path at every corner in both modes instead.
 
 No RTL line is new, so there are no mutants of new lines. Sign-off's own
 mutants run on the 2.4 copy as on 2.3's.
+
+Release 2.5
+-----------
+
+Release 2.5 keeps 2.4's RTL and netlist, so its function is 2.4's, and it
+is checked on its own copy under ``build/compact/src``. Sign-off's bench,
+coverage and mutants run on the copy at 6.25 ns with 2.4's ``config``
+case, and the locked ``config`` case stays 2.4's listed miss. Sign-off's
+gate-level bench runs on 2.5's final netlist, sign-off's equivalence check
+and ``make compact-equivalence`` prove that netlist equal to the RTL,
+``make compact-scan`` shifts all nine chains, and ``make compact-xcheck``
+finds no unknown after reset. CI runs 2.5's flow through placement on the
+compact floorplan, sign-off's early run on it, the floorplan check and
+equivalence of the placed netlist. No RTL line is new, so there are no
+mutants of new lines, and no gate-level run with delays was made.

@@ -4,6 +4,8 @@ Release 2.5 floorplan trials
 Fourteen floorplans of 2.4's netlist in the compact die, each run from the
 floorplan to global route on four threads and judged there by the
 overflow against the flow's adjusted capacity and by the flow's timing.
+Trials A, D, G, H2 and L1 are runs 30 to 34 of Layout runs, and L1 is
+release 2.5 (record 28).
 Each trial's settings are a file of ``compact/trials/``, which takes the
 place of ``compact/settings.tcl`` in a build folder of its own::
 
@@ -95,7 +97,7 @@ What the trials showed
 The layout that was routed
 --------------------------
 
-L1 became ``compact/settings.tcl``. Its four edges are each one track
+L1 became ``compact/settings.tcl`` (run 34). Its four edges are each one track
 over the adjusted capacity, on Metal2 and Metal3, whose adjustment keeps
 45% and 40% of the tracks free for pin access. None is over the real
 capacity. The release's target of no edge over the adjusted capacity is

@@ -111,6 +111,20 @@ Run Layout                   Stage         WNS (ns)  TNS (ns) Hold     Overflow 
 29  Same (release 2.4)       ECO and       +0.125    0.00     +0.086   --         0     1,545,157
                              antenna,
                              sign-off
+30  Compact die, 2.4's       trial global  -0.04     --       --       9          --    1,549,362
+    margins (trial A)        route
+31  Margins 20/60/19 um,     trial global  +0.13     --       --       5          --    1,535,495
+    20 um halos (trial D)    route
+32  Margins 20/81/19 um,     trial global  +0.21     --       --       20         --    1,538,273
+    sign-off's library,      route
+    2.4's pins (trial G)
+33  West margin 30 um, 30 um trial global  +0.12     --       --       5          --    1,533,283
+    halos (trial H2)         route
+34  TopMetal1 straps half a  global route  +0.16     --       --       4          --    1,536,868
+    pitch east (trial L1)
+34  Same (release 2.5)       ECO and       +0.204    0.00     +0.075   --         0     1,537,498
+                             antenna,
+                             sign-off
 === ======================== ============= ========= ======== ======== ========== ===== ============
 
 Records:
@@ -166,6 +180,13 @@ Records:
 * ``25_release_2_4.rst``: release 2.4's sign-off, 2.3 and 2.4 side by side
   by class and by power, the project's checks, and ``make signoff`` with
   the release bars from a clean checkout of the seven releases.
+* ``26_compact_studies.rst``: release 2.4's layout timed again against
+  sign-off with each cell library, its area by zone and by stage, and its
+  routing use by area.
+* ``27_compact_floorplan.rst``: runs 30 to 34, the floorplan trials of
+  release 2.5 in the compact die.
+* ``28_release_2_5.rst``: release 2.5's sign-off, 2.4 and 2.5 side by
+  side by area, class and power, and the project's checks.
 
 Area is that of all cells and SRAMs as the stage reports it. Hold has no
 value before the clock tree, which repairs it. The slacks of runs 8
@@ -192,4 +213,9 @@ Run 23's sign-off run was stopped before DRC, so its router count is the
 flow's. Runs 27 to 29 are release 2.4 at 6.25 ns, on four threads, with
 their global-route slacks the flow's and their routed slacks sign-off's.
 Run 27 went to detailed routing only for sign-off's timing, without the
-ECO, and run 28 was judged at global route.
+ECO, and run 28 was judged at global route. Runs 30 to 34 are release 2.5 in the
+compact die, on four threads, judged at global route, with the flow's
+slack on ``clk`` after the global route's repairs and the edges one or
+more tracks over the adjusted capacity. Runs 30 and 31 time with the
+kit's library, the others with sign-off's. Run 34's routed slacks are
+sign-off's.

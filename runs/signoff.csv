@@ -49,6 +49,24 @@ kirriemuir_ec_3lane_160,setup_slack_ns,0.124944
 kirriemuir_ec_3lane_160,synth_cells,68729
 kirriemuir_ec_3lane_160,timed_endpoints,49182
 kirriemuir_ec_3lane_160,wire_length_um,4.89794e+06
+kirriemuir_ec_3lane_160_compact,bench_cancellation_depth_db,30.8
+kirriemuir_ec_3lane_160_compact,bench_hold_depth_free_db,30.8
+kirriemuir_ec_3lane_160_compact,bench_hold_depth_held_db,31.1
+kirriemuir_ec_3lane_160_compact,bench_latency_cycles,27
+kirriemuir_ec_3lane_160_compact,bench_sample_interval_cycles,28
+kirriemuir_ec_3lane_160_compact,cell_area_um2,1.28505e+06
+kirriemuir_ec_3lane_160_compact,core_area_um2,2.17601e+06
+kirriemuir_ec_3lane_160_compact,die_area_um2,2.38295e+06
+kirriemuir_ec_3lane_160_compact,excepted_endpoints,15770
+kirriemuir_ec_3lane_160_compact,exceptions,14
+kirriemuir_ec_3lane_160_compact,hold_slack_ns,0.075011
+kirriemuir_ec_3lane_160_compact,max_delays_ns,46.25
+kirriemuir_ec_3lane_160_compact,period_ns,6.25
+kirriemuir_ec_3lane_160_compact,power_mw,101.836
+kirriemuir_ec_3lane_160_compact,setup_slack_ns,0.20446
+kirriemuir_ec_3lane_160_compact,synth_cells,68729
+kirriemuir_ec_3lane_160_compact,timed_endpoints,49198
+kirriemuir_ec_3lane_160_compact,wire_length_um,4.67892e+06
 kirriemuir_ec_3lane_hold,bench_cancellation_depth_db,30.8
 kirriemuir_ec_3lane_hold,bench_hold_depth_free_db,30.8
 kirriemuir_ec_3lane_hold,bench_hold_depth_held_db,31.1
