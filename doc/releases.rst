@@ -707,7 +707,9 @@ planted faults caught 12 of 12, and the same configuration with the
 release bars (``make compact-signoff-run SIGNOFF_FLAGS=--release``) ended
 ``SIGNOFF PASS ... 32 passed`` with the record 20 of 20. The project's
 own checks on its layout passed (record 28). Two earlier runs of the
-layout failed or were replaced, and record 28 gives why.
+layout failed or were replaced, and record 28 gives why. The kit's extra
+DRC rules pass on its GDS, and the strict antenna reading finds no
+marker.
 
 ================================ ============================================
 Figure                           Release 2.5
@@ -767,5 +769,6 @@ additions:
   put 2.5 at about 110.6 mW, within 0.5 mW of the budget, as for 2.4.
 * A whole ``make signoff`` of the eight releases from a clean checkout was
   not run for this release. Releases 1.0 to 2.4 rebuilt with the final
-  DEFs of their signed-off layouts, and sign-off was not run on them
-  again (record 28).
+  DEFs of their signed-off layouts, 2.4's sign-off with the release bars
+  passed again beside 2.5's files, and sign-off was not run again on 1.0
+  to 2.2 (record 28).

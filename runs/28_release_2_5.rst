@@ -206,6 +206,38 @@ rows. Counted cycle by cycle, the SRAMs' clock pins draw 25.84 mW against
 the timer's 17.10 mW, as in 2.4, which would put 2.5 at about 110.6 mW,
 within 0.5 mW of the 111.1 mW budget.
 
+Other readings
+--------------
+
+The kit's extra DRC rules, run as for the other releases from a copy of
+the configuration without ``[decks]``, without faults and without the
+frozen table, on run 34's GDS (final DEF 49a83fc3), passed in 1,759 s,
+and every marker database (front end, back end, wells and the six parts
+of the extra rules) is empty::
+
+    PASS  drc          3 of 3 items passed, 1759 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The kit's antenna deck read strictly (``make antenna-strict
+ANTENNA_GDS=build/compact/flow/final.gds``) found no marker::
+
+    PASS strict antenna: 0 markers in 31 rules
+
+Release 2.4's configuration with the release bars (``make
+speed-signoff-run SIGNOFF_FLAGS=--release``), on 2.4's layout rebuilt in
+the same working build with 2.5's files and the new lock in place, ended
+``SIGNOFF PASS kirriemuir_ec_3lane_160: 32 passed; not applicable:
+rebuilt, levels``, with its record 20 of 20 and its faults 12 of 12, in
+21 minutes.
+
+CI (``.ci/run`` with an empty HOME, from a clean checkout) passed its 32
+steps in 1,755 s (29.3 minutes) at commit f7d90e1, beside the first
+sign-off runs of 2.5, and in 1,984 s (33.1 minutes) at commit 68090b5,
+beside the extra DRC rules, the strict antenna reading and 2.4's sign-off
+run. Commit 68090b5 differs from f7d90e1 in 2.5's ECO stage and area report, which CI does
+not reach, and in documents.
+
 Not run
 -------
 
@@ -214,5 +246,5 @@ not run in this session (it takes over three hours). Releases 1.0 to 2.4
 were rebuilt in the working build before 2.5 was added to it, and every
 final DEF has the SHA-256 of its signed-off layout (2e0ed64e, 2cd98beb,
 40444554, 378461ad, e531e2ce, 516094d8, 33cb75c9). Their sign-off
-configurations and files did not change, and sign-off was not run on them
-again. No gate-level run with delays was made.
+configurations and files did not change. Sign-off with the release bars
+was run again on 2.4 (above) and not on 1.0 to 2.2. No gate-level run with delays was made.
