@@ -769,6 +769,6 @@ additions:
   put 2.5 at about 110.6 mW, within 0.5 mW of the budget, as for 2.4.
 * A whole ``make signoff`` of the eight releases from a clean checkout was
   not run for this release. Releases 1.0 to 2.4 rebuilt with the final
-  DEFs of their signed-off layouts, 2.4's sign-off with the release bars
-  passed again beside 2.5's files, and sign-off was not run again on 1.0
-  to 2.2 (record 28).
+  DEFs of their signed-off layouts, the sign-off runs of 2.2, 2.3 and 2.4
+  with the release bars passed again beside 2.5's files, and sign-off was
+  not run again on 1.0 to 2.1 (record 28).

@@ -229,7 +229,10 @@ speed-signoff-run SIGNOFF_FLAGS=--release``), on 2.4's layout rebuilt in
 the same working build with 2.5's files and the new lock in place, ended
 ``SIGNOFF PASS kirriemuir_ec_3lane_160: 32 passed; not applicable:
 rebuilt, levels``, with its record 20 of 20 and its faults 12 of 12, in
-21 minutes.
+21 minutes. The same runs of 2.3 (``make power-signoff-run``) and 2.2 (``make
+hold-signoff-run``) ended ``SIGNOFF PASS kirriemuir_ec_3lane_power: 32
+passed`` and ``SIGNOFF PASS kirriemuir_ec_3lane_hold: 32 passed``, each
+with its record 20 of 20 and its faults 13 of 13.
 
 CI (``.ci/run`` with an empty HOME, from a clean checkout) passed its 32
 steps in 1,755 s (29.3 minutes) at commit f7d90e1, beside the first
@@ -247,4 +250,4 @@ were rebuilt in the working build before 2.5 was added to it, and every
 final DEF has the SHA-256 of its signed-off layout (2e0ed64e, 2cd98beb,
 40444554, 378461ad, e531e2ce, 516094d8, 33cb75c9). Their sign-off
 configurations and files did not change. Sign-off with the release bars
-was run again on 2.4 (above) and not on 1.0 to 2.2. No gate-level run with delays was made.
+was run again on 2.2, 2.3 and 2.4 (above) and not on 1.0 to 2.1. No gate-level run with delays was made.
