@@ -315,7 +315,10 @@ frames in flight finish within those cycles. FLAGS bit 6 shows the switch.
 When ``bist_en`` is seen low the SRAMs return to functional mode two
 cycles later, and the block starts to clear them one cycle after that,
 because the SRAMs allow no access at the edge after their BIST enable
-falls. The block is ready again within 80 cycles of ``bist_en`` falling.
+falls. ``bist_en`` may fall before the switch, and the clear then starts
+once the frames in flight have finished. The block is ready again within
+80 cycles of ``bist_en`` being seen low, or within 140 cycles of its first
+being seen high if that is later.
 The interface description, section BIST, gives the access and read-back
 timing.
 
@@ -634,7 +637,7 @@ Release 2.2 with LANE_HOLD
 
 Release 2.2 is a drop-in for release 2.1 and release 2.0: the same outline,
 pins, pin order, layers, clocks, budgets, resets, modes and scan chains,
-with one more ring register, LANE_+0.086 ns at 0x0C (interface description,
+with one more ring register, LANE_HOLD at 0x0C (interface description,
 section Release 2.2). It was made on 2.1's routed database by wiring 97 of
 its spare cells, with every cell in its place (specification, section
 Release 2.2 LANE_HOLD). Run numbers in this section are rows of the table

@@ -37,7 +37,7 @@ Port               Dir   Width  Clock     Edge  Use
 ``bist_ren``       in    1      clk       north read enable
 ``bist_addr``      in    6      clk       north word address
 ``bist_din``       in    64     clk       north write data
-``bist_bm``        in    64     clk       north write bit mask
+``bist_bm``        in    64     clk       north write bit mask, 1 writes the bit
 ``bist_dout``      out   64     clk       north read data
 ``scan_en``        in    1      both      south scan shift enable, 0 in function
 ``test_mode``      in    1      static    south test mode, 0 in function
@@ -205,7 +205,7 @@ the defaults are then published.
 Registers 0x03 to 0x08 and 0x0B, marked copy, are the ring side's copy of
 the core's status. The core sends its status word across one handshake
 after another, so the copy is refreshed every few ring cycles and a read
-returns a value at most about 12 ring cycles old. Ring reset clears the
+returns a value at most 12 ring cycles old. Ring reset clears the
 copy, so it reads zero until the next status word arrives. The counters
 and the stale flags themselves are cleared by core reset only, and neither
 BIST nor ring reset changes them. No register is cleared by reading it.
@@ -257,14 +257,15 @@ FREEZE with the old STEP. Each sample still uses one configuration in
 every lattice stage and one FREEZE value in both lanes (specification,
 section Configuration).
 
-PUBLISH bit 0 falls when the handshake has completed, which can be before
-the next status word has carried the new value into ACTIVE_STEP,
-ACTIVE_FLOOR and ACTIVE_FREEZE. To know that the core holds what was
-written, read PUBLISH in a frame after the last write until it reads
-0x0000 (no publish in flight or pending), and only then read the matching
-ACTIVE register until it matches. An ACTIVE register read on its own can
-match too early after more than one write, because the copy can be about
-12 ring cycles old (section Freezing a carrier gives an example).
+PUBLISH bit 0 falls when the handshake has completed, within 9 ring cycles
+of the publish start, or of the end of a core reset that the publish
+meets. That can be before the next status word has carried the new value
+into ACTIVE_STEP, ACTIVE_FLOOR and ACTIVE_FREEZE. To know that the core
+holds what was written, read PUBLISH in a frame after the last write until
+it reads 0x0000 (no publish in flight or pending), and only then read the
+matching ACTIVE register until it matches. An ACTIVE register read on its
+own can match too early after more than one write, because the copy can be
+up to 12 ring cycles old (section Freezing a carrier gives an example).
 
 Freezing a carrier
 ~~~~~~~~~~~~~~~~~~
@@ -501,8 +502,14 @@ presented at the port at edge ``k`` reaches the selected SRAM at edge
 ``k+2``, and the data of a read presented at edge ``k`` is on ``bist_dout``
 after edge ``k+4``, until the next read's data replaces it. When
 ``bist_en`` is seen low the SRAMs return to functional mode two cycles
-later, the SRAM clear starts one cycle after that, and the core is ready
-again within 80 cycles.
+later and the SRAM clear starts one cycle after that. ``bist_en`` may fall
+before the switch (an aborted memory test), and the clear then starts once
+the frames in flight have finished. The core is ready again within 80
+cycles of ``bist_en`` being seen low, or within 140 cycles of its first
+being seen high if that is later.
+
+A core reset ends a BIST session. A ``bist_en`` that is still high starts a
+new one at the third rising edge of ``clk`` after ``rst_n`` rises.
 
 The SRAMs allow no access at the edge before and the edge after their
 ``A_BIST_EN`` changes (the macro's datasheet, section on the BIST port). The
@@ -696,10 +703,11 @@ the period, 2.5 ns in func mode. Its scan chains hold 971 or 972 flops on
 
 The ring runs at 25 MHz in both releases, so a ring access takes the same
 time in ns and more ``clk`` cycles at 160 MHz. A write's publish request
-reaches the core 5.5 to 6.5 ring periods after the write starts, which is
-31 to 36 ``clk`` cycles at 7.142 ns and 36 to 41 at 6.25 ns, and the core
-takes it one to three ``clk`` edges later. Where a publish lands within
-the stream therefore depends on the clock, and a publish that landed
-between two samples at 140 MHz can land one sample later at 160 MHz.
-Software that times a configuration change to the stream must allow for
-that, as it must for the ring's phase in any release.
+reaches the core 5.5 to 6.5 ring periods after the write starts (the
+``ring_clk`` edge at which the upstream node launches the write's header),
+which is 31 to 36 ``clk`` cycles at 7.142 ns and 36 to 41 at 6.25 ns, and
+the core takes it one to three ``clk`` edges later. Where a publish lands
+within the stream therefore depends on the clock, and a publish that
+landed between two samples at 140 MHz can land one sample later at 160
+MHz. Software that times a configuration change to the stream must allow
+for that, as it must for the ring's phase in any release.

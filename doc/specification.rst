@@ -57,7 +57,10 @@ counts it, when any of these holds:
 
 A received sample whose carrier has had no accepted reference since that
 carrier's previous accepted received sample reuses the last reference (zero
-after reset) and sets the carrier's sticky stale flag.
+after reset) and sets the carrier's sticky stale flag. The clear after a
+BIST session also drops each carrier's last reference, so until a
+reference of the carrier is accepted again (in the same cycle included),
+its received samples pair with zero and set the stale flag.
 
 Number formats and arithmetic
 -----------------------------
@@ -199,12 +202,20 @@ Cancellation depth
 
 With the default configuration (STEP 0x04A5, FLOOR 4) the block must cancel
 a stationary echo by at least 30 dB once it has converged. The reference
-case is four carriers of coloured complex Gaussian reference (a first-order
-pole of radius 0.85, 280 to 340 LSB rms) passed through random 16-tap
-complex echo paths (tap gains decaying as exp(-k/6), about 168 LSB rms at
-the received port) with 2 LSB rms of white noise on each part. The ratio of
-received to residual power over samples 385 to 512 of each carrier is
-31.2 dB in the model, against 36.3 dB that the noise alone would allow.
+case is drawn by the model's case generator as follows:
+
+* each carrier's reference is coloured complex Gaussian noise from a
+  first-order pole of radius 0.85, its angle uniform from -3 to 3 radians,
+* the four carriers have 300, 320, 280 and 340 LSB rms of the complex
+  sample, each part carrying half the power,
+* each carrier has a random 16-tap complex echo path, tap ``k`` with both
+  parts Gaussian of 0.3 rms times exp(-k/6), which gives about 168 LSB rms
+  of the complex sample at the received port,
+* 2 LSB rms of white noise is added to each part.
+
+The ratio of received to residual power, pooled over samples 385 to 512 of
+all four carriers, is 31.2 dB in the model, against 36.3 dB that the noise
+alone would allow.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -271,12 +282,16 @@ Word            Contents
                 ``[39:24]`` u.I, ``[23:8]`` u.Q
 =============== ========================================================
 
+Bits and words that the maps do not name read zero.
+
 A history word ``m`` holds ``x(m)`` and ``u(m-1)``. Lane ``L`` holds the
 words of global taps ``8L`` to ``8L+7``. A head pointer per carrier, shared
 by all lanes, points at the oldest slot. For sample ``n`` each lane reads
 its oldest word and hands it to lane ``L+1`` as that lane's new word, then
 writes its own new word into the oldest slot (lane 0's new word is
-``{x(n), u(n-1)}``), and the head advances.
+``{x(n), u(n-1)}``), and the head advances. Core reset and the clear after
+BIST set every head pointer to 0, so the k-th sample of a carrier after
+either (k from 0) is written into history slot ``k mod 8``.
 
 The whitened partial of tap ``k`` needs ``u(n-k)``, which is in the history
 word of tap ``k-1``. Lane ``L`` therefore hands lane ``L+1`` the u field of
@@ -291,7 +306,9 @@ cycles. The updated coefficients wait in an eight-entry write-back buffer.
 Lattice
 -------
 
-The lattice runs on a free-running 28-cycle frame that starts at core reset.
+The lattice runs on a free-running 28-cycle frame that starts at core reset
+and again at the end of every BIST session, at the edge at which the SRAM
+clear starts.
 A sample accepted at port cycle ``t`` is admitted at the first frame start
 after ``t + 1``, at most 28 cycles later. The lattice must hand ``u(n)`` and
 ``step(n)`` to the lanes within 80 cycles of that frame start, and must have
@@ -309,6 +326,8 @@ A ``32 + c``          ``[14:0]`` Pu
 B ``8c + m - 1``      ``[63:48]`` b.I, ``[47:32]`` b.Q, ``[31:16]`` c.I,
                       ``[15:0]`` c.Q (of ``b_{m-1}``, ``c_{m-1}``)
 ===================== =====================================================
+
+Bits and words that the maps do not name read zero.
 
 Register file
 ~~~~~~~~~~~~~
@@ -681,7 +700,9 @@ every per-carrier register of the datapath is cleared as at core reset
 clear starts one cycle later (``clear_hold``), so that no access meets the
 edge after the SRAMs' ``A_BIST_EN`` falls. For the same reason the SRAMs'
 ``A_BIST_EN`` rises on the switch (``bist_switch``), an edge before the
-first BIST access. The interface description gives the BIST timing.
+first BIST access. ``bist_en`` may fall before the switch (an aborted
+memory test). The SRAMs then stay in functional mode, and the datapath
+clear and the SRAM clear wait until the frames in flight have finished. The interface description gives the BIST timing.
 
 Clocks
 ------
