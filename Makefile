@@ -20,6 +20,7 @@ include hold/hold.mk
 include power/power.mk
 include speed/speed.mk
 include compact/compact.mk
+include reset/reset.mk
 include tools/lockstep.mk
 include tools/samples.mk
 include tools/power.mk
@@ -224,14 +225,18 @@ unit:
 # 6.25 ns, its bench in four-state simulation at 6.25 ns and its output
 # samples against 2.3's. Release 2.5 adds its flow through placement on
 # the compact floorplan, sign-off's early run on it, the floorplan check
-# and equivalence. Every step runs, and the summary line counts them.
+# and equivalence. Release 2.6 adds sign-off's function checks of its
+# copy, its bench in four-state simulation, 2.5's RTL failing its new
+# checks and its unit benches. Every step runs, and the summary line counts
+# them.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_STEPS := ci-function ci-freeze-function ci-unit ci-four-state ci-xcheck ci-layout ci-equivalence ci-early ci-floorplan \
 	ci-3lane-function ci-3lane-layout ci-3lane-equivalence ci-3lane-early ci-3lane-floorplan \
 	ci-spares-layout ci-spares-check ci-spares-early ci-hold-function ci-hold-mutants ci-hold-registers \
 	ci-power-function ci-power-four-state ci-power-lockstep ci-power-mutants ci-power-hold-timing \
 	ci-speed-function ci-speed-four-state ci-speed-samples \
-	ci-compact-layout ci-compact-early ci-compact-floorplan ci-compact-equivalence
+	ci-compact-layout ci-compact-early ci-compact-floorplan ci-compact-equivalence \
+	ci-reset-function ci-reset-four-state ci-reset-before ci-reset-unit
 
 ci:
 	@passed=0; failed=0; \
@@ -275,7 +280,9 @@ ci-floorplan: check-floorplan
 # at 6.25 ns, after 2.3's layout timed at 6.25 ns and sorted by class,
 # and release 2.5 from 2.4's netlist in the compact outline, after 2.4's
 # layout timed by OpenROAD against sign-off and split by area and routing
-# use. Every step runs, and the summary line counts them.
+# use, and release 2.6 from its own synthesis in 2.5's outline, with its
+# bench on 2.5's RTL and the mutants of its mended lines. Every step runs,
+# and the summary line counts them.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-handoff signoff-run signoff-scan signoff-xcheck signoff-clocks signoff-region \
 	signoff-floorplan signoff-equivalence \
@@ -293,7 +300,10 @@ SIGNOFF_STEPS := signoff-handoff signoff-run signoff-scan signoff-xcheck signoff
 	speed-clocks speed-region speed-floorplan-check speed-equivalence speed-paths speed-gates speed-classes speed-breakdown \
 	speed-timing compact-timer-compare compact-area-budget compact-headroom compact-pins-check \
 	compact-handoff compact-signoff-run compact-check compact-scan compact-xcheck compact-clocks compact-region \
-	compact-floorplan-check compact-equivalence compact-paths compact-gates compact-classes compact-breakdown
+	compact-floorplan-check compact-equivalence compact-paths compact-gates compact-classes compact-breakdown \
+	reset-handoff reset-signoff-run reset-check reset-scan reset-xcheck reset-clocks reset-region \
+	reset-floorplan-check reset-equivalence reset-paths reset-gates reset-classes reset-breakdown \
+	reset-unit reset-bench-on-2-5 reset-mutants
 
 signoff:
 	@passed=0; failed=0; \

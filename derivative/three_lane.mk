@@ -59,7 +59,7 @@ $(DERIV_SRC)/design.json: $(DERIV)/stamps/source
 		>> $(DERIV)/src.new/flow/settings.tcl
 	@cp derivative/floorplan.tcl $(DERIV)/src.new/flow/floorplan.tcl
 	@cp derivative/antenna.tcl $(DERIV)/src.new/flow/antenna.tcl
-	@sed -i -e '/^include eco\/freeze\//d' -e '/^include derivative\//d' -e '/^include spares\//d' -e '/^include hold\//d' -e '/^include power\//d' -e '/^include speed\//d' -e '/^include compact\//d' \
+	@sed -i -e '/^include eco\/freeze\//d' -e '/^include derivative\//d' -e '/^include spares\//d' -e '/^include hold\//d' -e '/^include power\//d' -e '/^include speed\//d' -e '/^include compact\//d' -e '/^include reset\//d' \
 		-e '/^include tools\/lockstep.mk/d' -e '/^include tools\/samples.mk/d' -e '/^include tools\/power.mk/d' $(DERIV)/src.new/Makefile
 	@echo "include derivative/stages.mk" >> $(DERIV)/src.new/Makefile
 	@grep -q '^include derivative/stages.mk' $(DERIV)/src.new/Makefile
