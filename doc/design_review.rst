@@ -846,3 +846,101 @@ was fixed as below. The RTL and the netlist do not change in 2.5.
        set it. The reach is checked as before, and the share is reported
        as a result.
      - ``spares/plan.py`` count and the spare check on the final layout.
+
+Release 2.6 reset mends
+-----------------------
+
+The RTL change of release 2.6 (specification, section Release 2.6 reset
+mends) was reviewed against the interface description, the integration
+notes, the SRAM model's rule and the constraints, with directed
+simulations of every reset phase and length around the BIST switch, the
+end of a session, the clear, and back-to-back resets, before the released
+layout was built. No fault was found in either mend. The review found the
+faults below in what surrounds them, and the change was fixed before the
+layout that was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The bench could not tell 2.5's RTL from 2.6's: every run passed on
+       both, and so did a mutant that leaves the SRAMs in BIST mode after
+       a core reset. The unit tests of the control and the ring failed on
+       2.6, since they expect the clear at the first edge after reset and
+       no request during the clear, and the ring test leaves the new
+       reset port open.
+     - medium
+     - The bench gains core resets in BIST sessions at its ports, and
+       unit benches check the status copy, the enables and the mode under
+       reset. They fail on 2.5 and pass on 2.6, and the unit tests follow
+       the new timing and port (``reset/test.patch``).
+     - ``make reset-sim``, ``make reset-unit``, ``make
+       reset-bench-on-2-5``, the mutants of the mended lines
+       (verification, section Release 2.6).
+   * - 2
+     - The documents said that a core reset returns all core state to
+       reset, that the status request stays until the clear has ended,
+       that each reset has one synchronizer, and the constraints' comment
+       that each reset is bounded to one period of the clock it resets,
+       none of which holds for 2.6.
+     - medium
+     - The interface description, the integration notes and the
+       specification state 2.6's behaviour, and 2.6 has its own
+       constraints, which bound ``ring_rst_n`` into ``clk`` registers to
+       one ``clk`` period.
+     - Sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks on
+       2.6's constraints.
+   * - 3
+     - In test mode the reset synchronizers pass the pin, and a pulse on
+       ``rst_n`` that meets no clock edge gave no ``reset_exit``, since
+       its register sampled ``rst_n``. The clear was then skipped, and
+       after a session the SRAMs stayed in BIST mode with the core ready.
+     - medium
+     - ``reset_exit`` comes from registers that core reset clears and
+       that then load 1, so any pulse gives the exit and the clear.
+     - ``ctrl_tb`` and ``core_reset_tb``, with pulses that meet no edge.
+   * - 4
+     - The OR of ``rst_n`` and ``ring_rst_n`` can give a runt where one
+       reset is asserted as the other is released, which clears the
+       status request.
+     - low
+     - The runt is harmless, since the ring side is then entering or
+       leaving reset and the core holds every load through its clear. The
+       argument is written in the specification and beside the wire.
+     - Analysis only, since simulation without delays cannot show a runt.
+   * - 5
+     - A core reset asserted within the setup window of an edge at which
+       an ``A_BIST_EN`` register or the status request would change can
+       leave that register either way at that edge.
+     - low
+     - No access meets such an edge, because every enable is in reset,
+       and the request passes a two-flop synchronizer. Written in the
+       specification.
+     - Analysis only.
+   * - 6
+     - After power-up the ``A_BIST_EN`` registers are unknown until the
+       second cycle after core reset, and the SRAM model starts its checks
+       only at the first edge with ``A_BIST_EN`` low.
+     - low
+     - No access is made under reset. Written in the specification.
+     - Sign-off's gate-level runs from random values and from all ones.
+   * - 7
+     - The readiness term ``~reset_exit`` could never matter, since no
+       configuration is held in that cycle, so no test could kill its
+       mutant.
+     - low
+     - Removed.
+     - --
+   * - 8
+     - Comments still said that the request is held until the clear is
+       over, and the exit port was named for BIST.
+     - low
+     - The comments say what the RTL does, and the port is
+       ``reset_exit``.
+     - --

@@ -291,9 +291,10 @@ asynchronously and released through a two-flop synchronizer in the block,
 at the second rising edge of its own clock after the pin rises, so the top
 needs no synchronizer of its own. Either reset may be asserted alone or
 with the other, and the interface description gives the outcome of each
-case and the time until the core is ready. ``test_mode`` bypasses both
+case and the time until the core is ready. ``test_mode`` bypasses the
 synchronizers so that scan controls the resets, and it must be low in
-function.
+function. Release 2.6 has a third synchronizer on ``clk``, asserted only
+when both resets are (section Release 2.6 with the reset mends).
 
 ``ring_node_id`` sets the node's address on the ring. Every node on one
 ring needs its own value from 0 to 63, because a frame is taken by the
@@ -926,3 +927,36 @@ corners, parasitics, the abstract with the new outline and pins, the
 netlist, the constraints of both modes at 6.25 ns and the ring register
 map. The cell name is ``kirriemuir_ec`` as in every release, so a chip
 holds one of 2.4 and 2.5, never both.
+
+Release 2.6 with the reset mends
+--------------------------------
+
+Release 2.6 is a drop-in for release 2.5: the same ports, outline, pins,
+pin order, layers, clocks, modes, budgets and ring register map, with two
+faults of core reset mended (specification, section Release 2.6 reset
+mends). It is a new synthesis and a new layout, so its abstract, timing
+views and parasitics are new, and 2.5's views must not be used with it.
+Run numbers in this section are rows of the table in Layout runs: run 38
+is release 2.6.
+
+What changes for the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* After core reset the core is ready three cycles later than 2.5, well
+  within the 200 cycles of the interface description, section Timing of
+  readiness.
+* A core reset during a BIST session may be applied at any time. The
+  SRAMs stay on the BIST ports until the second cycle after the reset,
+  accesses presented during the reset are ignored, and the clear follows.
+  The BIST controller need not hold the reset off a session.
+* ``ring_rst_n`` now also reaches ``clk`` registers, through a
+  synchronizer that both resets together assert. 2.6's constraints
+  (``constraints/kirriemuir_ec_160_reset.sdc``) bound that path to one
+  ``clk`` period, and the hand-off constraints carry the bound.
+* Scan has 8,011 flops in its nine chains against 2.5's 8,003: the four
+  new registers (the new synchronizer and the two that mark the end of
+  core reset) on ``clk``, and four more spare flops on ``ring_clk``, whose
+  chain holds 233. The ``clk`` chains hold 972 or 973 flops.
+
+Every other figure of the integration of 2.5 holds.
+

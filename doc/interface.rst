@@ -206,7 +206,9 @@ Registers 0x03 to 0x08 and 0x0B, marked copy, are the ring side's copy of
 the core's status. The core sends its status word across one handshake
 after another, so the copy is refreshed every few ring cycles and a read
 returns a value at most 12 ring cycles old. Ring reset clears the
-copy, so it reads zero until the next status word arrives. The counters
+copy, so it reads zero until the next status word arrives. That first
+word can be one that the core loaded before the ring reset, and so older
+than 12 ring cycles. The counters
 and the stale flags themselves are cleared by core reset only, and neither
 BIST nor ring reset changes them. No register is cleared by reading it.
 
@@ -371,10 +373,12 @@ the order is free.
      - Taken as usual. Its publish waits for the core, which captures the
        older publish in flight first if there is one, then the newest.
    * - Core reset during a status copy
-     - The core's status word and request stay unchanged until the SRAM
-       clear has ended and the old acknowledge has gone. The ring side
-       captures the pre-reset word whole, and the copy shows the core's
-       reset state from the first word after the clear.
+     - A raised request stays until the ring side acknowledges it, and the
+       core loads no new word until the SRAM clear has ended and the old
+       acknowledge has gone. The ring side captures the pre-reset word
+       whole, and the copy shows the core's reset state from the first
+       word after the clear. Releases 1.0 to 2.5 drop a request that the
+       ring side has not yet sampled (section Release 2.6).
    * - Core reset alone
      - All core state returns to reset. The ring registers keep their
        values and are published again.
@@ -711,3 +715,25 @@ within the stream therefore depends on the clock, and a publish that
 landed between two samples at 140 MHz can land one sample later at 160
 MHz. Software that times a configuration change to the stream must allow
 for that, as it must for the ring's phase in any release.
+
+Release 2.6
+-----------
+
+Release 2.6 has release 2.5's ports, ring frames, register map and every
+outcome on this page, with two faults of core reset mended. Two things
+differ at the ports:
+
+* The SRAM clear after core reset starts three cycles later, at the
+  fourth rising edge of ``clk`` after core reset ends, so the core is
+  ready three cycles later than in 2.5. The bounds of section Timing of
+  readiness hold.
+* A core reset during a BIST session leaves the SRAMs on the BIST ports
+  until the end of the second cycle after the reset. BIST accesses
+  presented while core reset is asserted are ignored, no SRAM is enabled,
+  and the SRAMs then return to functional mode and are cleared as at the
+  end of a session. In 2.5 the SRAMs left BIST mode as core reset was
+  asserted, next to the last access, and the lane SRAMs were written at
+  word 0 while it lasted.
+
+A status request raised before a core reset now reaches the copy, as the
+row Core reset during a status copy states.

@@ -45,6 +45,19 @@ Cells                            61,620 synthesized, 58,914 logic cells
 Known limits
 ~~~~~~~~~~~~
 
+* A core reset while the SRAMs are on the BIST ports clears their
+  ``A_BIST_EN`` between two clock edges, next to the access at the last
+  edge, and while core reset is asserted every lane SRAM is written at word
+  0 at each edge. The macro allows no access at the edge before or after an
+  ``A_BIST_EN`` change, and what it does with one is undefined. The clear
+  after the reset rewrites every word, so no wrong data has been seen at a
+  port. Release 2.6 mends this (section Release 2.6).
+* A core reset drops a status request that the ring side has not yet
+  seen, so the status word in flight is lost and the copy keeps the older
+  word until the first one after the SRAM clear (interface description,
+  section Collisions on the ring, row Core reset during a status copy).
+  About one core reset in six to twelve meets that window. No hang or
+  wrong sample follows. Release 2.6 mends this too.
 * Two mutants of sign-off's draw survive, the lattice SRAM A clock
   inverted and the reset of the per-carrier ``hi16(w0)`` register removed.
   Neither changes anything at a port or register that the specification
@@ -135,6 +148,11 @@ Known limits
 Every limit of release 1.0 stands for 1.1; the drc-only run with the
 kit's extra rules and the strict antenna reading passed on the 1.1 GDS as
 they did on 1.0's (records 6 and 9). These limits are added:
+
+* The two reset faults of release 1.0 stand: a core reset in BIST mode
+  puts an SRAM access next to an ``A_BIST_EN`` change, and a core reset
+  drops a status request that the ring side has not yet seen. Release 2.6
+  mends both.
 
 * At its release, mutant 101 of sign-off's draw survived: the publish
   register loading in every ring cycle instead of when a publish starts.
@@ -228,6 +246,11 @@ Known limits
 
 Every limit of release 1.1 that concerns the function stands for 2.0, and
 so do the two surviving mutants of 1.0. These are added:
+
+* The two reset faults of release 1.0 stand: a core reset in BIST mode
+  puts an SRAM access next to an ``A_BIST_EN`` change, and a core reset
+  drops a status request that the ring side has not yet seen. Release 2.6
+  mends both.
 
 * The lattice region holds the same logic in a box 5% smaller than in
   1.0, at 70.7% of its rows, and the register file's worst slack is
@@ -325,6 +348,11 @@ Known limits
 
 Every limit of release 2.0 stands for 2.1. These are added:
 
+* The two reset faults of release 1.0 stand: a core reset in BIST mode
+  puts an SRAM access next to an ``A_BIST_EN`` change, and a core reset
+  drops a status request that the ring side has not yet seen. Release 2.6
+  mends both.
+
 * The global route leaves two gcell edges in the lattice region, above
   cluster 67, one track each over the capacity that the flow keeps in
   reserve, with free tracks under the real capacity. Release 2.0 used none
@@ -420,6 +448,11 @@ Known limits
 
 Every limit of release 2.1 stands for 2.2, apart from the ones on a change
 in metal, which this release makes. These are added:
+
+* The two reset faults of release 1.0 stand: a core reset in BIST mode
+  puts an SRAM access next to an ``A_BIST_EN`` change, and a core reset
+  drops a status request that the ring side has not yet seen. Release 2.6
+  mends both.
 
 * The gain of holding lane 2 at a site with a 16-tap echo is small: 0.44
   dB on average over 40 draws, and 4 of 40 still fall below 30 dB. A held
@@ -521,6 +554,11 @@ Known limits
 
 Every limit of release 2.2 stands for 2.3, apart from those on the change
 in metal, which this release does not make. These are added:
+
+* The two reset faults of release 1.0 stand: a core reset in BIST mode
+  puts an SRAM access next to an ``A_BIST_EN`` change, and a core reset
+  drops a status request that the ring side has not yet seen. Release 2.6
+  mends both.
 
 * Global route leaves eight gcell edges over the lattice's multipliers one
   track over the capacity that the flow's adjustment keeps, each with real
@@ -630,6 +668,11 @@ Known limits
 
 Every limit of release 2.3 stands for 2.4, apart from the eight edges of
 its global route, which 2.4 clears. These are added:
+
+* The two reset faults of release 1.0 stand: a core reset in BIST mode
+  puts an SRAM access next to an ``A_BIST_EN`` change, and a core reset
+  drops a status request that the ring side has not yet seen. Release 2.6
+  mends both.
 
 * The locked bench's ``config`` case fails at 6.25 ns, on 2.3's RTL as on
   2.4's: its ``hold_phase`` segments expect the LANE_HOLD publish request
@@ -742,6 +785,11 @@ Known limits
 Every limit of release 2.4 stands for 2.5, with these changes and
 additions:
 
+* The two reset faults of release 1.0 stand: a core reset in BIST mode
+  puts an SRAM access next to an ``A_BIST_EN`` change, and a core reset
+  drops a status request that the ring side has not yet seen. Release 2.6
+  mends both.
+
 * The global route leaves four gcell edges one track over the flow's
   adjusted capacity: one at the north-west corner of lane 1's SRAM and
   three over the lattice multipliers, each with real tracks free. By the
@@ -772,3 +820,76 @@ additions:
   DEFs of their signed-off layouts, the sign-off runs of 2.2, 2.3 and 2.4
   with the release bars passed again beside 2.5's files, and sign-off was
   not run again on 1.0 to 2.1 (record 28).
+
+Release 2.6
+-----------
+
+Release 2.6 is release 2.5 with two faults of core reset mended: a core
+reset in BIST mode no longer puts an SRAM access next to an ``A_BIST_EN``
+change, no SRAM is enabled under core reset, and a core reset keeps a
+status request until the ring side has taken its word (specification,
+section Release 2.6 reset mends). It takes 2.5's place: the same ports,
+outline, pins and pin order, held by the frozen table against 2.5's final
+layout. It is a new synthesis and a new layout on 2.5's floorplan with a
+region for the ring node, run 39 of Layout runs (record 29), built by
+commit fd699e7 (final DEF SHA-256 940e2cbf). Release 2.6 consists of:
+
+* ``reset/``: the RTL patch, the bench and unit-bench patch, the mutants
+  of the mended lines, the layout settings, the global placement with the
+  ring node's region, and the make rules that build its copy under
+  ``build/reset/src``;
+* ``tools/synth_reset.tcl`` (inferred clock gating off) and
+  ``constraints/kirriemuir_ec_160_reset.sdc``;
+* the sign-off configuration
+  ``signoff/kirriemuir_ec_3lane_160_reset.toml``, with the specification's
+  compact limits, its own settings
+  (``signoff/kirriemuir_ec_160_reset_setup.toml``) and the faults of
+  ``signoff/faults_reset.toml``.
+
+Sign-off
+~~~~~~~~
+
+The ``--record`` run of sign-off on run 39 passed 30 checks, and its
+faults check failed on a setup error of one planted fault, since mended
+(record 29). The figures below come from that run and from the project's
+own checks, which all pass. 2.6 is not signed off: a whole run of the
+sign-off command with the fix, and one with the release bars, are open.
+
+================================ ============================================
+Figure                           Release 2.6
+================================ ============================================
+Setup slack, slow corner         +0.217 ns (func)
+Hold slack, fast corner          +0.081 ns
+Power at the workload, 6.25 ns   99.5 mW (typical corner), limit 111.1 mW
+Static drop                      0.13% on the worse rail
+Clock insertion and skew, clk    1.531 ns and 0.352 ns at the slow corner,
+                                 7,788 sinks, 94 clock gates (project's
+                                 clock report)
+Global route                     21 edges over the adjusted capacity after
+                                 its repairs (2 before), none over the real
+                                 capacity
+Spares                           113 clusters, 2,328 cells, 2.81% of the
+                                 cell area
+Cells                            68,906 after synthesis
+Function                         12 runs and four unit benches pass; 16 of
+                                 19 mutants of the mended lines killed
+================================ ============================================
+
+Known limits
+~~~~~~~~~~~~
+
+Every limit of release 2.5 stands for 2.6, apart from the two reset
+faults, which it mends. These are added:
+
+* 2.6 is not signed off (section Sign-off above).
+* The global route leaves 21 edges over the adjusted capacity, against
+  2.5's four.
+* The status copy across a core reset is checked by unit benches only,
+  not by the bench that sign-off runs at gate level, and three mutants of
+  the mended lines survive (verification, section Release 2.6).
+* After a ring reset alone, the first status word can be one that the core
+  loaded before the reset, older than the 12 ring cycles of the Registers
+  section, as in every release.
+* CI took 62.9 minutes beside a sign-off run and the mutants, over the aim
+  of about 30.
+

@@ -2654,3 +2654,112 @@ Ideas are judged at global route, by the overflow against the flow's
 adjusted capacity and the flow's timing, and a layout goes to detailed
 routing only with setup met there. Every target of 2.4 holds, with the die
 at most 2,384,000 um2, and the checks run on 2.5 as on 2.4.
+
+Release 2.6 reset mends
+-----------------------
+
+Release 2.6 is release 2.5 with two faults of the RTL mended, both about
+core reset. It has 2.5's ports, outline, pins, pin order, clocks and
+ring register map, from a new synthesis and a new layout with 2.5's flow.
+Its floorplan is 2.5's with one region more, for the ring node. The
+limits are 2.5's. The build copies 2.5's sources, applies
+``reset/rtl.patch`` and the bench's new checks, and adds ``reset/``, and
+the configuration is ``signoff/kirriemuir_ec_3lane_160_reset.toml``.
+
+The faults
+~~~~~~~~~~
+
+* A core reset while the SRAMs are on the BIST ports. The ``A_BIST_EN``
+  registers in ``u_bist`` were cleared by core reset, so ``A_BIST_EN``
+  changed between two edges, next to whatever access the SRAM had at the
+  last edge. ``u_ctrl`` also reset ``clear_active`` to 1, which the lanes
+  decode into their SRAM enables, so every lane SRAM was written at word 0
+  at each edge while core reset was asserted. The SRAMs allow no access at
+  the edge before or after ``A_BIST_EN`` changes.
+* A core reset cleared the core side's status request, so a word that the
+  ring side had not yet sampled never reached the copy, against the rule
+  of the interface description (section Collisions on the ring, row Core
+  reset during a status copy).
+
+BIST mode through a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``A_BIST_EN`` registers (one beside each SRAM) have no reset. They are
+set at the switch and cleared when the session is left, as before, and
+core reset leaves them as they were. ``u_ctrl`` raises ``reset_exit`` in
+the second cycle after core reset ends, from two registers that core
+reset clears, since the reset net itself must reach no data input.
+``reset_exit`` clears the ``A_BIST_EN`` registers at the edge that ends
+that cycle and starts the clear as ``leave`` does at the end of a session,
+so ``clear_hold`` holds the next cycle and the first lane write is at the
+fourth edge after core reset ends, three edges later than in 2.5. Until
+then ``clear_busy`` is high, so the status word waits as before.
+``clear_active`` resets to 0. Under
+core reset every SRAM enable is low: the lanes' because ``clear_active``
+and their slot counters are in reset, the lattice's and the BIST
+pipeline's because they are reset registers.
+
+``A_BIST_EN`` therefore changes only at a clock edge, and the edge before
+and the edge after each change carry no access, whatever the reset's
+phase and length. The registers that make ``reset_exit`` are cleared
+asynchronously, so a test-mode pulse on ``rst_n`` that meets no edge still
+gives ``reset_exit`` and the clear.
+
+Two points are not seen in simulation without delays. If core reset is
+asserted within a register's setup window of an edge at which an
+``A_BIST_EN`` register would change (the switch, the end of a session or
+``reset_exit``), that register can take either value at that edge. No
+access meets it, since every enable is already in reset, and it settles
+at the next edge. After power-up the ``A_BIST_EN`` registers are unknown
+until the end of the second cycle after core reset, so the SRAMs may sit in
+BIST mode under the power-up reset with no access.
+
+The status request
+~~~~~~~~~~~~~~~~~~
+
+``status_req`` is cleared only when both resets are asserted together, as
+at power-up, when the status word is undefined. Its clear comes from a
+third reset synchronizer on ``clk``, ``u_reset_sync_both``, whose input is
+``rst_n | ring_rst_n``. Core reset alone takes ``status_load`` and the
+acknowledge's synchronizer low, so a raised request stays until the ring
+side acknowledges it, and no new word is loaded until the clear has ended
+and the old acknowledge has gone. Where one reset is asserted as the other
+is released, the OR of the two pins can give a runt that clears the
+request. The ring side is then itself entering or leaving reset, and the
+core holds every status load through its clear, so no undefined word
+reaches the copy.
+
+Constraints and synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``constraints/kirriemuir_ec_160_reset.sdc`` is 2.4's with the paths from
+``ring_rst_n`` into ``clk`` registers (the new synchronizer, and in test
+mode the request's clear) bounded to one ``clk`` period. Synthesis runs
+with inferred clock gating off (``tools/synth_reset.tcl``): the clock
+gates are the RTL's 94 wrappers, as in 2.5, whose build inferred none.
+With gating on, 2.6's RTL got ten gates on 57 ring registers in sets of
+five and six (runs, record 29).
+
+Ring node region
+~~~~~~~~~~~~~~~~
+
+2.5's floorplan leaves the ring node free in the part of the core that no
+region takes, and the ring_clk registers have no timing pressure at 40
+ns. In 2.6's first layouts the placer moved up to a fifth of them into the
+lattice and the lanes, after the core-side registers that their crossing
+paths reach. The spare plan then put ring flops in 34 clusters instead of
+2.5's 8, which took the spares to 3.01% of the cell area, over the 3.0%
+that the spare check allows, and the ring's wires went round lattice B
+through the west margin (runs 38 and 39, record 29). 2.6 holds the ring
+node (``u_ring.u_node`` and its reset synchronizer) to an inclusive
+region, the north band from lattice B's south edge to lane 0's SRAM halo
+(``reset/global_place.tcl``), where it sits beside the ring pins as in
+2.5. Other cells may join it there.
+
+What is judged
+~~~~~~~~~~~~~~
+
+The bench's new checks fail on 2.5's RTL and pass on 2.6's, every run of
+2.5's bench still passes (verification, section Release 2.6), and every
+target of 2.5 holds on the new layout, with sign-off on the routed layout
+as the judge.

@@ -930,3 +930,100 @@ finds no unknown after reset. CI runs 2.5's flow through placement on the
 compact floorplan, sign-off's early run on it, the floorplan check and
 equivalence of the placed netlist. No RTL line is new, so there are no
 mutants of new lines, and no gate-level run with delays was made.
+
+Release 2.6
+-----------
+
+Release 2.6 is checked on its own copy under ``build/reset/src``, at 6.25
+ns. The bench keeps its twelve runs and reaches nothing inside the block,
+so sign-off runs it on the RTL and on the gate-level netlists. The checks
+of the two mends that need to see inside the block are unit benches.
+
+================================ ============================================
+Check                            What it does
+================================ ============================================
+``bist`` run, core resets 0 to 7 Core resets 1 to 64 edges after the switch,
+                                 at drawn sixteenths of the period, three with
+                                 no BIST traffic and five with a lattice A
+                                 access in every cycle up to the reset (two of
+                                 them pulses that meet no edge, one in test
+                                 mode). The SRAM model stops the run on an
+                                 access next to an ``A_BIST_EN`` change. After
+                                 each reset the words of the session must read
+                                 zero and the core must be ready within 200
+                                 cycles.
+``bist`` run, core resets 8 to   Resets before the switch and at edges 191
+11                               and 192 with ``bist_en`` kept high: a write one
+                                 edge before the new switch is ignored, one at
+                                 the switch lands, and the core is ready within
+                                 80 cycles.
+``ring_status_tb`` (unit)        The ring unit with the block's three reset
+                                 synchronizers. A status request is steered
+                                 to each of the 32 phases between the clocks,
+                                 and the core is reset in every clk cycle
+                                 between the request's rise and the ring
+                                 side's first sampling edge, 119 trials, each
+                                 with its own word. RX_DROPS, REF_DROPS and
+                                 SAT_COUNT, read over ring frames, must show
+                                 the pre-reset word.
+``ctrl_tb`` (unit)               No clear and no BIST enable under core reset,
+                                 ``A_BIST_EN`` kept under reset, no access next
+                                 to a mode change, ``clear_busy`` high from the
+                                 reset to the end of the clear, the clear at
+                                 the fourth edge after core reset ends and
+                                 readiness at edge 68, a reset in a session
+                                 after the switch and a pulse that meets no
+                                 edge.
+``core_reset_tb`` (unit)         The whole block, with a monitor on the five
+                                 SRAMs' enables and ``A_BIST_EN`` under core
+                                 reset, resets in traffic, in the clear, in
+                                 BIST sessions and in test mode, and two
+                                 status trials through the block's own
+                                 request reset.
+``ring_tb`` (unit)               2.5's ring checks with the new reset port; a
+                                 request raised before a core reset may now
+                                 stay high into the clear.
+================================ ============================================
+
+On 2.5's RTL the ``bist`` run stops with ``access next to the A_BIST_EN
+change to 0 at word 0`` on lane 2's SRAM (``make reset-bench-on-2-5``,
+which fails if 2.5 passes). The unit benches do not compile against 2.5's
+RTL, whose ports differ. With the new ports added unused to a copy of
+2.5's RTL they fail: ``ctrl_tb`` reports an SRAM enabled under core reset,
+``ring_status_tb`` fails 119 of 119 trials (``copy reads 1000 2000 3000,
+expected 1001 2001 3001``), and ``core_reset_tb`` reports SRAM enables
+under reset and a lost status word. On 2.6's RTL the twelve runs pass in
+7.1 s, and in 10.0 s in four-state simulation, and the four unit benches
+pass (``make reset-unit``).
+
+Mutants of the mended lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reset/mutants.py`` (``make reset-mutants``) applies 19 edits of the
+mended lines, one at a time, and runs the twelve bench runs and the unit
+benches on each. 16 are killed. Three survive:
+
+* the request cleared by ring reset alone, which changes only which word
+  the ring copies first after a ring reset, and the interface description
+  leaves that open;
+* the request's synchronizer kept in test mode, which only delays the
+  request's reset release by two edges inside the clear;
+* the request's reset released on ``ring_clk``, a crossing fault that
+  simulation without delays cannot show.
+
+Weaknesses
+~~~~~~~~~~
+
+* The bench, and so sign-off's gate-level runs, no longer checks the
+  status copy across a core reset. Only the unit benches do, and
+  ``ring_status_tb`` models ``clear_busy`` in a simple way.
+* The SRAM model samples ``A_BIST_EN`` at clock edges only, so a rise and
+  fall between two edges is seen only by ``core_reset_tb``'s monitor.
+* Stimulus comes from fixed seeds, and BIST traffic goes to lattice A
+  alone.
+* Two of the RTL's assertions read reset at the current edge only: the
+  lanes' schedule assertion fires after a core reset shorter than 28 edges
+  in the middle of a slot, and the BIST pipeline's after a pulse that
+  meets no edge. The design's behaviour is right in both cases, and the
+  unit benches hold their resets to avoid them.
+* No gate-level run with delays was made.

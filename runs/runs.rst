@@ -125,6 +125,20 @@ Run Layout                   Stage         WNS (ns)  TNS (ns) Hold     Overflow 
 34  Same (release 2.5)       ECO and       +0.204    0.00     +0.075   --         0     1,537,498
                              antenna,
                              sign-off
+35  2.6, first form of the   global route  +0.18     --       --       17         --    1,524,081
+    mends, inferred gating
+36  Inferred gating off      global route  +0.23     --       --       7          --    1,515,000
+37  Review's mends, 2.6's    global route  +0.02     --       --       10         --    1,540,940
+    constraints
+37  Same                     ECO and       +0.062    0.00     +0.079   --         0     1,542,965
+                             antenna,
+                             sign-off
+38  End of reset from        global route  +0.12     --       --       70         --    1,530,625
+    registers alone
+39  Ring node region         global route  +0.23     --       --       21         --    1,511,643
+39  Same (release 2.6)       ECO and       +0.217    0.00     +0.081   --         0     1,512,621
+                             antenna,
+                             sign-off
 === ======================== ============= ========= ======== ======== ========== ===== ============
 
 Records:
@@ -187,6 +201,8 @@ Records:
   release 2.5 in the compact die.
 * ``28_release_2_5.rst``: release 2.5's sign-off, 2.4 and 2.5 side by
   side by area, class and power, and the project's checks.
+* ``29_release_2_6.rst``: runs 35 to 39, release 2.6's layouts, its
+  sign-off and the project's checks.
 
 Area is that of all cells and SRAMs as the stage reports it. Hold has no
 value before the clock tree, which repairs it. The slacks of runs 8
@@ -218,4 +234,9 @@ compact die, on four threads, judged at global route, with the flow's
 slack on ``clk`` after the global route's repairs and the edges one or
 more tracks over the adjusted capacity. Runs 30 and 31 time with the
 kit's library, the others with sign-off's. Run 34's routed slacks are
-sign-off's.
+sign-off's. Runs 35 to 39 are release 2.6, on four threads, each from a
+new synthesis or placement, with the flow's slack on ``clk`` after the
+global route's repairs and its edges over the adjusted capacity after
+those repairs. The routed slacks of runs 37 and 39 are sign-off's on the
+final layout.
+

@@ -105,3 +105,4 @@ name = "bist_mode_cleared_by_core_reset"
 build = "patch -p1 -i tests/faults/reset_bist_mode.patch"
 command = "make reset-sim || { grep -h -m 1 -E 'ERROR|%Error' build/reset/verify/logs/*.log; false; }"
 says = "access next to the A_BIST_EN change"
+needs = ["build/reset/src/tests/cases/config.hex", "build/compact/src/tests/cases/config.hex", "build/speed/src/tests/cases/config.hex"]
