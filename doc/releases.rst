@@ -851,9 +851,12 @@ Sign-off
 
 The ``--record`` run of sign-off on run 39 passed 30 checks, and its
 faults check failed on a setup error of one planted fault, since mended
-(record 29). The figures below come from that run and from the project's
-own checks, which all pass. 2.6 is not signed off: a whole run of the
-sign-off command with the fix, and one with the release bars, are open.
+(record 29). ``make reset-signoff-run SIGNOFF_FLAGS=--release`` on the
+same layout then ended ``SIGNOFF PASS kirriemuir_ec_3lane_160_reset: 32
+passed; not applicable: rebuilt, levels``, with the record 20 of 20, the
+faults 14 of 14 and nothing pending. The project's own checks on its
+layout all pass. The figures below come from the recorded run and those
+checks.
 
 ================================ ============================================
 Figure                           Release 2.6
@@ -881,7 +884,6 @@ Known limits
 Every limit of release 2.5 stands for 2.6, apart from the two reset
 faults, which it mends. These are added:
 
-* 2.6 is not signed off (section Sign-off above).
 * The global route leaves 21 edges over the adjusted capacity, against
   2.5's four.
 * The status copy across a core reset is checked by unit benches only,

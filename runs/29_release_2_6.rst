@@ -85,8 +85,14 @@ project, which leaves out built files over 1 MB, and the ``config`` case
 (1.2 MB) was among them, so the bench failed without the fault too. The
 fault now names that file under ``needs``, and the faults check was run
 again alone (``signoff run ... --only faults``), which ended ``PASS faults
-14 of 14 items passed``. The whole run with the fix, and a run with the
-release bars, were not made. Figures of the recorded run: setup +0.217 ns
+14 of 14 items passed``. Then ``make reset-signoff-run
+SIGNOFF_FLAGS=--release`` on the same layout ended::
+
+    PASS  faults       14 of 14 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS kirriemuir_ec_3lane_160_reset: 32 passed; not applicable: rebuilt, levels
+
+Figures of the recorded run: setup +0.217 ns
 (slow corner, func), hold +0.081 ns, 99.49 mW at the workload (typical
 corner), worst static drop 0.13%, 68,906 cells after synthesis, clock skew
 0.170 ns at the slow corner by sign-off.
