@@ -19,7 +19,9 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit/sg13g2_sram/lef/$sram.l
 set_dont_use {sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold}
 
 # Design
-read_rtl -top $top {*}$::env(RTL_FILES)
+# Assertions are left out. Some keep a count in their pass actions, which
+# synthesis refuses to build.
+read_rtl -top $top -ignore_assertions {*}$::env(RTL_FILES)
 
 # Registers
 # Every register of the RTL keeps its own flop under its own polarity, so

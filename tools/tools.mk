@@ -49,8 +49,13 @@ log_file: 'eqcheck.log'
 endef
 export eqcheck_job
 
+# Assertions in the reference: built, or left out for RTL whose assertions
+# keep state in their actions (release 2.6)
+REFERENCE_ASSERTIONS ?= build
+REFERENCE_FLAGS := $(if $(filter ignore,$(REFERENCE_ASSERTIONS)),--ignore-assertions)
+
 run_equivalence = dir=$(realpath $(FLOW))/$(2) && rm -rf $$dir && mkdir -p $$dir/in && \
-	gatesyn ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out \
+	gatesyn ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out $(REFERENCE_FLAGS) \
 		-o $$dir/in/reference.v $(RTL) > $$dir/reference.log 2>&1 && \
 	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\boutput(\s*\[[^]]*\])?\s*scan_out;/wire$$1 scan_out;/' \
 		$(1) > $$dir/in/netlist.v && \
