@@ -17,7 +17,8 @@ RESET_CONFIG := signoff/$(TOP)_3lane_160_reset.toml
 RESET_SDC := constraints/$(TOP)_160_reset.sdc
 RESET_PATCHES := $(wildcard reset/rtl.patch reset/model.patch reset/test.patch)
 RESET_MAKE = env -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory -C $(RESET_SRC) DERIVATIVE=3lane \
-	FINAL_STAGE=11_antenna SDC=$(RESET_SDC) SYNTH_SCRIPT=tools/synth_reset.tcl SIM_PERIOD_NS=$(SPEED_PERIOD_NS)
+	FINAL_STAGE=11_antenna SDC=$(RESET_SDC) SYNTH_SCRIPT=tools/synth_reset.tcl SIM_PERIOD_NS=$(SPEED_PERIOD_NS) \
+	REFERENCE_ASSERTIONS=ignore
 RESET_PARASITICS := $(CURDIR)/$(RESET)/signoff_timing/parasitics
 
 .PHONY: reset-source reset-synth reset-floorplan reset-place reset-clock-tree reset-global-route reset-route \
@@ -39,6 +40,7 @@ $(RESET_SRC)/design.json: $(RESET)/stamps/source $(COMPACT_SRC)/design.json
 	@cp -r reset $(RESET)/src.new/
 	@cp tools/synth_reset.tcl $(RESET)/src.new/tools/
 	@cp reset/global_place.tcl $(RESET)/src.new/flow/global_place.tcl
+	@cp reset/global_route.tcl $(RESET)/src.new/flow/global_route.tcl
 	@cp $(RESET_SDC) $(RESET)/src.new/$(RESET_SDC)
 	@sed -i 's#"sdc": \["$(SPEED_SDC)"\]#"sdc": ["$(RESET_SDC)"]#' $(RESET)/src.new/design.json
 	@grep -q '"sdc": \["$(RESET_SDC)"\]' $(RESET)/src.new/design.json

@@ -106,3 +106,17 @@ build = "patch -p1 -i tests/faults/reset_bist_mode.patch"
 command = "make reset-sim || { grep -h -m 1 -E 'ERROR|%Error' build/reset/verify/logs/*.log; false; }"
 says = "access next to the A_BIST_EN change"
 needs = ["build/reset/src/tests/cases/config.hex", "build/compact/src/tests/cases/config.hex", "build/speed/src/tests/cases/config.hex"]
+
+[[fault]]
+name = "lane_assertions_read_across_core_reset"
+build = "patch -p1 -i tests/faults/reset_lane_assertion_history.patch"
+command = "make reset-sim || { grep -h -m 1 -E 'ERROR|%Error' build/reset/verify/logs/*.log; false; }"
+says = "Assertion failed in kirriemuir_ec_tb.dut.u_lane"
+needs = ["build/reset/src/tests/cases/config.hex", "build/compact/src/tests/cases/config.hex", "build/speed/src/tests/cases/config.hex"]
+
+[[fault]]
+name = "bist_assertions_read_across_test_mode_pulse"
+build = "patch -p1 -i tests/faults/reset_bist_assertion_history.patch"
+command = "make reset-sim || { grep -h -m 1 -E 'ERROR|%Error' build/reset/verify/logs/*.log; false; }"
+says = "Assertion failed in kirriemuir_ec_tb.dut.u_bist"
+needs = ["build/reset/src/tests/cases/config.hex", "build/compact/src/tests/cases/config.hex", "build/speed/src/tests/cases/config.hex"]
