@@ -855,9 +855,10 @@ mends) was reviewed against the interface description, the integration
 notes, the SRAM model's rule and the constraints, with directed
 simulations of every reset phase and length around the BIST switch, the
 end of a session, the clear, and back-to-back resets, before the released
-layout was built. No fault was found in either mend. The review found the
-faults below in what surrounds them, and the change was fixed before the
-layout that was signed off.
+layout was built. No fault was found in either mend. The review found
+faults 1 to 8 below in what surrounds them, and fault 9 was found in the
+RTL's assertions after the first layout. Each was fixed before the layout
+that was signed off.
 
 .. list-table::
    :header-rows: 1
@@ -944,3 +945,19 @@ layout that was signed off.
      - The comments say what the RTL does, and the port is
        ``reset_exit``.
      - --
+   * - 9
+     - The assertions that look back with ``$past`` read reset at the
+       current edge only. The lanes' schedule assertion fired after every
+       core reset that ended within 27 edges of a slot start, in traffic,
+       once 2.6's clear no longer began at the reset, and the BIST
+       pipeline's after a test-mode pulse that met no edge. The design's
+       behaviour was right, but a simulation with assertions on stopped,
+       and the unit benches had held their resets long to avoid it.
+     - low
+     - Each module counts its core resets in an assertion's pass action,
+       and an attempt whose history spans a change of the count is left
+       out (specification, section Release 2.6 reset mends). The netlist
+       is unchanged.
+     - The ``core_reset`` run's 756 short resets in traffic and the
+       ``bist`` run's test-mode pulse with every SRAM in use, the unit
+       benches' short resets, and two planted faults that stop the count.

@@ -828,49 +828,57 @@ Release 2.6 is release 2.5 with two faults of core reset mended: a core
 reset in BIST mode no longer puts an SRAM access next to an ``A_BIST_EN``
 change, no SRAM is enabled under core reset, and a core reset keeps a
 status request until the ring side has taken its word (specification,
-section Release 2.6 reset mends). It takes 2.5's place: the same ports,
+section Release 2.6 reset mends). Its assertions that look back leave out
+history that spans a core reset. It takes 2.5's place: the same ports,
 outline, pins and pin order, held by the frozen table against 2.5's final
 layout. It is a new synthesis and a new layout on 2.5's floorplan with a
-region for the ring node, run 39 of Layout runs (record 29), built by
-commit fd699e7 (final DEF SHA-256 940e2cbf). Release 2.6 consists of:
+region for the ring node and a full global route after the repairs, run
+43 of Layout runs (record 30), built by commit 73593ae (final DEF SHA-256
+79f6fd7e). Release 2.6 consists of:
 
 * ``reset/``: the RTL patch, the bench and unit-bench patch, the mutants
   of the mended lines, the layout settings, the global placement with the
-  ring node's region, and the make rules that build its copy under
-  ``build/reset/src``;
-* ``tools/synth_reset.tcl`` (inferred clock gating off) and
-  ``constraints/kirriemuir_ec_160_reset.sdc``;
+  ring node's region, the global route, and the make rules that build its
+  copy under ``build/reset/src``;
+* ``tools/synth_reset.tcl`` (inferred clock gating off, assertions left
+  out) and ``constraints/kirriemuir_ec_160_reset.sdc``;
 * the sign-off configuration
   ``signoff/kirriemuir_ec_3lane_160_reset.toml``, with the specification's
   compact limits, its own settings
   (``signoff/kirriemuir_ec_160_reset_setup.toml``) and the faults of
   ``signoff/faults_reset.toml``.
 
+Run 39, the layout that 2.6 was first signed off on, is rebuilt by commit
+fd699e7 (final DEF SHA-256 940e2cbf). It has the same netlist and
+placement, and its global route leaves 21 edges over the adjusted
+capacity.
+
 Sign-off
 ~~~~~~~~
 
-The ``--record`` run of sign-off on run 39 passed 30 checks, and its
-faults check failed on a setup error of one planted fault, since mended
-(record 29). ``make reset-signoff-run SIGNOFF_FLAGS=--release`` on the
-same layout then ended ``SIGNOFF PASS kirriemuir_ec_3lane_160_reset: 32
-passed; not applicable: rebuilt, levels``, with the record 20 of 20, the
-faults 14 of 14 and nothing pending. The project's own checks on its
-layout all pass. The figures below come from the recorded run and those
+``make reset-signoff-run SIGNOFF_FLAGS=--release`` on run 43 ended
+``SIGNOFF PASS kirriemuir_ec_3lane_160_reset: 32 passed; not applicable:
+rebuilt, levels``, with the record 20 of 20, the faults 16 of 16 and
+nothing pending (record 30). The kit's extra DRC rules and the strict
+antenna reading found nothing on its GDS, and the project's own checks on
+its layout all pass. The figures below come from that run and those
 checks.
 
 ================================ ============================================
 Figure                           Release 2.6
 ================================ ============================================
-Setup slack, slow corner         +0.217 ns (func)
-Hold slack, fast corner          +0.081 ns
+Setup slack, slow corner         +0.213 ns (func), +20.69 ns (shift)
+Hold slack, fast corner          +0.080 ns
 Power at the workload, 6.25 ns   99.5 mW (typical corner), limit 111.1 mW
 Static drop                      0.13% on the worse rail
-Clock insertion and skew, clk    1.531 ns and 0.352 ns at the slow corner,
+Clock insertion and skew, clk    1.532 ns and 0.361 ns at the slow corner,
                                  7,788 sinks, 94 clock gates (project's
                                  clock report)
-Global route                     21 edges over the adjusted capacity after
-                                 its repairs (2 before), none over the real
-                                 capacity
+Global route                     4 edges over the adjusted capacity after
+                                 its repairs, none over the real capacity
+Lattice region                   812,067 um2 (762,884 um2 of rows), 76.1%
+                                 full, peak 100% in a 20 um bin, +0.977 ns
+                                 on paths into the register file
 Spares                           113 clusters, 2,328 cells, 2.81% of the
                                  cell area
 Cells                            68,906 after synthesis
@@ -884,14 +892,15 @@ Known limits
 Every limit of release 2.5 stands for 2.6, apart from the two reset
 faults, which it mends. These are added:
 
-* The global route leaves 21 edges over the adjusted capacity, against
-  2.5's four.
+* The global route leaves four gcell edges one track over the adjusted
+  capacity, as many as 2.5 but in lane 1's and lane 2's bands, each with
+  real tracks free. The target of no edge over capacity is not met.
 * The status copy across a core reset is checked by unit benches only,
   not by the bench that sign-off runs at gate level, and three mutants of
   the mended lines survive (verification, section Release 2.6).
 * After a ring reset alone, the first status word can be one that the core
   loaded before the reset, older than the 12 ring cycles of the Registers
   section, as in every release.
-* CI took 62.9 minutes beside a sign-off run and the mutants, over the aim
-  of about 30.
-
+* The short core resets of the bench fall in the first half of a cycle
+  only.
+* RESULT_CI

@@ -2756,6 +2756,31 @@ region, the north band from lattice B's south edge to lane 0's SRAM halo
 (``reset/global_place.tcl``), where it sits beside the ring pins as in
 2.5. Other cells may join it there.
 
+Global route
+~~~~~~~~~~~~
+
+After the repairs on global-routed wires the design is routed again in
+full (``reset/global_route.tcl``). The setup repair at that stage resizes
+about 7,000 cells, and the incremental update of their routes leaves 21
+gcell edges over the adjusted capacity, where a full route leaves 4, the
+figure of 2.5 (runs, record 30).
+
+Assertions across core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL's assertions that look back with ``$past`` leave out every
+attempt whose history reaches back across a core reset. These are the
+lanes' SRAM schedule, which looks back up to 27 edges to the slot start,
+and the one-edge checks of the taken registers in the lanes, the lattice,
+the input stage and the BIST pipeline. ``disable iff`` reads ``rst_n`` at
+the current edge only, and in test mode a pulse on ``rst_n`` can fall
+between two edges. Each of these modules counts the falling edges of its
+``rst_n`` in the pass action of an assertion (``resets_seen``), and an
+attempt counts only where that count is the same at both ends of its
+history. A slot that no core reset cuts is checked as before. Synthesis
+and the equivalence reference leave assertions out, so the count adds no
+logic.
+
 What is judged
 ~~~~~~~~~~~~~~
 

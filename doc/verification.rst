@@ -957,6 +957,22 @@ Check                            What it does
                                  edge before the new switch is ignored, one at
                                  the switch lands, and the core is ready within
                                  80 cycles.
+``bist`` run, core reset 12      A test-mode pulse that meets no edge, after
+                                 the switch, with a write and a read of each
+                                 of the five SRAMs in turn in every cycle up
+                                 to it. A new session must read every word
+                                 that the first one wrote as zero.
+``core_reset`` run, short resets 756 core resets in traffic, of 1 to 27
+                                 cycles from each of the 28 cycles of a lane
+                                 slot. A beat taken at edge t starts the slot
+                                 at edge t+2, and ``rst_n`` falls between
+                                 edge t+2+c and the next one, in the first
+                                 half of the cycle. Each trial opens 200
+                                 cycles after the last release with a beat
+                                 that must be taken and come out as it was
+                                 received, since the coefficients are zero
+                                 after a core reset, within 36 cycles. The
+                                 RTL's assertions are on.
 ``ring_status_tb`` (unit)        The ring unit with the block's three reset
                                  synchronizers. A status request is steered
                                  to each of the 32 phases between the clocks,
@@ -971,15 +987,20 @@ Check                            What it does
                                  to a mode change, ``clear_busy`` high from the
                                  reset to the end of the clear, the clear at
                                  the fourth edge after core reset ends and
-                                 readiness at edge 68, a reset in a session
-                                 after the switch and a pulse that meets no
-                                 edge.
+                                 readiness at edge 68. In a session after the
+                                 switch, a one-edge reset and two pulses that
+                                 meet no edge, each after a write and a read
+                                 of every SRAM in turn. The BIST unit's
+                                 ``scan_en`` is tied low, so that its
+                                 assertions hold in four-state simulation.
 ``core_reset_tb`` (unit)         The whole block, with a monitor on the five
                                  SRAMs' enables and ``A_BIST_EN`` under core
-                                 reset, resets in traffic, in the clear, in
-                                 BIST sessions and in test mode, and two
-                                 status trials through the block's own
-                                 request reset.
+                                 reset. Resets of 1 to 6 edges at slot
+                                 cycles 0 to 26 in traffic, resets in the
+                                 clear and in BIST sessions, test-mode pulses
+                                 that meet no edge in sessions and in slots,
+                                 and two status trials through the block's
+                                 own request reset.
 ``ring_tb`` (unit)               2.5's ring checks with the new reset port; a
                                  request raised before a core reset may now
                                  stay high into the clear.
@@ -992,8 +1013,19 @@ RTL, whose ports differ. With the new ports added unused to a copy of
 2.5's RTL they fail: ``ctrl_tb`` reports an SRAM enabled under core reset,
 ``ring_status_tb`` fails 119 of 119 trials (``copy reads 1000 2000 3000,
 expected 1001 2001 3001``), and ``core_reset_tb`` reports SRAM enables
-under reset and a lost status word. On 2.6's RTL the twelve runs pass in
-7.1 s, and in 10.0 s in four-state simulation, and the four unit benches
+under reset and a lost status word.
+
+With the RTL's assertions as they were before their mend (specification,
+section Release 2.6 reset mends), the ``core_reset`` run stops in its first
+short reset on the lanes' schedule assertion (``u_lane[2].schedule[4]``,
+at both clock periods and in four-state simulation), and 231 of the 756
+trials fire it when the run goes on, those where the reset ends within 21
+cycles of the slot start. The ``bist`` run stops at core reset 12 on the
+BIST pipeline's access check, and ``ctrl_tb`` and ``core_reset_tb`` fail on
+the same assertions. Two planted faults, which stop the lanes' and the
+BIST unit's count of resets, must make the bench fail on them
+(``signoff/faults_reset.toml``). On 2.6's RTL the twelve runs pass in
+6.1 s, and in 7.3 s in four-state simulation, and the four unit benches
 pass (``make reset-unit``).
 
 Mutants of the mended lines
@@ -1019,11 +1051,14 @@ Weaknesses
   ``ring_status_tb`` models ``clear_busy`` in a simple way.
 * The SRAM model samples ``A_BIST_EN`` at clock edges only, so a rise and
   fall between two edges is seen only by ``core_reset_tb``'s monitor.
-* Stimulus comes from fixed seeds, and BIST traffic goes to lattice A
-  alone.
-* Two of the RTL's assertions read reset at the current edge only: the
-  lanes' schedule assertion fires after a core reset shorter than 28 edges
-  in the middle of a slot, and the BIST pipeline's after a pulse that
-  meets no edge. The design's behaviour is right in both cases, and the
-  unit benches hold their resets to avoid them.
+* Stimulus comes from fixed seeds, and the drawn BIST resets 0 to 11 use
+  lattice A alone. Only reset 12 uses every SRAM.
+* The short resets in traffic fall in the first half of a cycle, from
+  1/16 to 7/16 of the period after the edge.
+* ``lane_tb``, the unit bench of the lanes from earlier releases, leaves
+  ``scan_en`` of the input stage, the lanes and the combine stage open, so
+  the assertions that read ``$past(scan_en)`` are vacuous in its
+  four-state runs.
+* In four-state simulation a run goes on after a failed assertion and may
+  still end with BENCH PASS. The simulator's exit status fails the run.
 * No gate-level run with delays was made.

@@ -139,6 +139,15 @@ Run Layout                   Stage         WNS (ns)  TNS (ns) Hold     Overflow 
 39  Same (release 2.6)       ECO and       +0.217    0.00     +0.081   --         0     1,512,621
                              antenna,
                              sign-off
+40  Incremental update       global route  +0.19     --       --       21         --    1,511,643
+    after the repairs, 50
+    rounds
+41  Full route after the     global route  +0.21     --       --       4          --    1,511,610
+    repairs
+42  Full route, 100 rounds   global route  +0.21     --       --       4          --    1,511,610
+43  Run 41 to the end        ECO and       +0.213    0.00     +0.080   --         0     1,512,739
+    (release 2.6)            antenna,
+                             sign-off
 === ======================== ============= ========= ======== ======== ========== ===== ============
 
 Records:
@@ -203,6 +212,9 @@ Records:
   side by area, class and power, and the project's checks.
 * ``29_release_2_6.rst``: runs 35 to 39, release 2.6's layouts, its
   sign-off and the project's checks.
+* ``30_release_2_6_assertions_route.rst``: runs 40 to 43, release 2.6's
+  assertions across core reset, the full global route after the repairs,
+  its sign-off and the project's checks.
 
 Area is that of all cells and SRAMs as the stage reports it. Hold has no
 value before the clock tree, which repairs it. The slacks of runs 8
@@ -238,5 +250,9 @@ sign-off's. Runs 35 to 39 are release 2.6, on four threads, each from a
 new synthesis or placement, with the flow's slack on ``clk`` after the
 global route's repairs and its edges over the adjusted capacity after
 those repairs. The routed slacks of runs 37 and 39 are sign-off's on the
-final layout.
+final layout. Runs 40 to 42 start from run 39's clock-tree database,
+whose netlist and placement 2.6's final form keeps, and run 43 is the
+release. Their global-route slacks are the flow's on ``clk`` and their
+edges those left after the repairs, and run 43's routed slacks are
+sign-off's.
 

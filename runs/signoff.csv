@@ -72,19 +72,19 @@ kirriemuir_ec_3lane_160_reset,bench_hold_depth_free_db,30.8
 kirriemuir_ec_3lane_160_reset,bench_hold_depth_held_db,31.1
 kirriemuir_ec_3lane_160_reset,bench_latency_cycles,27
 kirriemuir_ec_3lane_160_reset,bench_sample_interval_cycles,28
-kirriemuir_ec_3lane_160_reset,cell_area_um2,1.26018e+06
+kirriemuir_ec_3lane_160_reset,cell_area_um2,1.26029e+06
 kirriemuir_ec_3lane_160_reset,core_area_um2,2.17601e+06
 kirriemuir_ec_3lane_160_reset,die_area_um2,2.38295e+06
 kirriemuir_ec_3lane_160_reset,excepted_endpoints,15791
 kirriemuir_ec_3lane_160_reset,exceptions,15
-kirriemuir_ec_3lane_160_reset,hold_slack_ns,0.08079
+kirriemuir_ec_3lane_160_reset,hold_slack_ns,0.080467
 kirriemuir_ec_3lane_160_reset,max_delays_ns,46.25
 kirriemuir_ec_3lane_160_reset,period_ns,6.25
-kirriemuir_ec_3lane_160_reset,power_mw,99.4852
-kirriemuir_ec_3lane_160_reset,setup_slack_ns,0.216648
+kirriemuir_ec_3lane_160_reset,power_mw,99.4953
+kirriemuir_ec_3lane_160_reset,setup_slack_ns,0.213007
 kirriemuir_ec_3lane_160_reset,synth_cells,68906
 kirriemuir_ec_3lane_160_reset,timed_endpoints,49217
-kirriemuir_ec_3lane_160_reset,wire_length_um,4.5536e+06
+kirriemuir_ec_3lane_160_reset,wire_length_um,4.55395e+06
 kirriemuir_ec_3lane_hold,bench_cancellation_depth_db,30.8
 kirriemuir_ec_3lane_hold,bench_hold_depth_free_db,30.8
 kirriemuir_ec_3lane_hold,bench_hold_depth_held_db,31.1
