@@ -903,4 +903,5 @@ faults, which it mends. These are added:
   section, as in every release.
 * The short core resets of the bench fall in the first half of a cycle
   only.
-* RESULT_CI
+* CI took 36.8 minutes beside a sign-off run and a layout build, over
+  the aim of about 30.

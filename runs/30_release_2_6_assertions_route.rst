@@ -176,6 +176,14 @@ final DEF found no marker::
 
     PASS strict antenna: 0 markers in 31 rules
 
+CI
+--
+
+``.ci/run`` with an empty HOME, from a clean clone of commit 6e42c22,
+passed its 36 steps in 2,210 s (36.8 minutes), beside the release run of
+sign-off and a layout build of release 2.0. Later commits change
+documents only.
+
 Not done
 --------
 
